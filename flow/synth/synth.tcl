@@ -41,6 +41,12 @@ set hierarchy_args [expr {[info exists kept_modules] ? "--keep-hierarchy" : ""}]
 read_slang --top $top_module {*}$hierarchy_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top_module
 
+# Map unpacked arrays to flops now, before synth's memory passes widen them
+# (opt_mem_widen), so that every flop keeps the name of its RTL register bit
+# and the comparison with the RTL can pair them.
+memory_collect
+memory_map
+
 # drop simulation assertions and messages
 chformal -remove
 delete {t:$print}
