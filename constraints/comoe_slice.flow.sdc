@@ -19,3 +19,9 @@ set_max_delay 6000 -from [get_ports {scan_en test_mode}]
 # sign-off measured 0.737 ns on the routed slice of slice-07, so a fanout limit
 # makes repair split them (and every other net of that size) into local groups.
 set_max_fanout 24 [current_design]
+
+# Sign-off on slice-09 measured 0.414 ns on a 20-load net across the slice
+# that the flow's repair had passed under the 0.32 ns limit on its wire
+# estimate, so the flow repairs to 0.26 ns; sign-off keeps the limit of the
+# specification.
+set_max_transition 260 [current_design]

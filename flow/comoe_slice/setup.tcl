@@ -85,8 +85,13 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # of them at 69.3 ps at SS on the extracted wires and at 37.2 ps on the tree
 # stage's placement estimate, so tree buffers whose sinks exceed 32 ps there
 # (about 63 ps extracted at SS, 59 ps at TT) take the next size.
-set clock_slew_target 32
-set clock_upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Sign-off on slice-09, built with that target, still found 8 such pins at
+# 64.6 ps, all hazard-queue entry flops, whose nets a clock gate (ICGx1) drives
+# and which the upsizing did not reach; the clock gates now take the next size
+# too, and the target is 30 ps.
+set clock_slew_target 30
+set clock_upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 
 # global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.25 M6 0.25}
@@ -101,8 +106,10 @@ set eco_setup_target 20
 # Sign-off on slice-08 found 12 pins over the slew limit, the worst at 0.484 ns
 # at the end of a 117 um wire from the north edge's logic to a south-edge
 # output buffer, which repair at global route had passed; wires longer than
-# 60 um are buffered.
-set max_wire_length 60
+# 60 um are buffered. Sign-off on slice-09 still found 16 pins over the limit,
+# the worst at 0.414 ns on a 20-load net that a wire buffer drives across the
+# slice, so the cap is now 50 um and the flow's SDC tightens the slew limit.
+set max_wire_length 50
 set eco_hold_target 12
 
 # fill
