@@ -126,6 +126,23 @@ $(SLICE_VIEWS_OUT) &: build/comoe_slice/views.stamp
 	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee build/comoe_slice/logs/views_$$corner.log || exit 1; \
 	done
 
+# The slice's views from its tree stage, in a folder of their own, let the top
+# start while the slice routes: make top-gds SLICE_VIEWS=build/comoe_slice/views_4_cts.
+# Sign-off of the top reads the final views.
+SLICE_EARLY_VIEWS_OUT := build/comoe_slice/views_4_cts/comoe_slice.lef $(foreach corner,$(VIEW_CORNERS),build/comoe_slice/views_4_cts/comoe_slice_$(corner).lib)
+.PHONY: slice-early-views
+slice-early-views: $(SLICE_EARLY_VIEWS_OUT)
+
+build/comoe_slice/views_4_cts.stamp: build/comoe_slice/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_slice/setup.tcl constraints/comoe_slice.func.sdc --setting source=4_cts
+
+$(SLICE_EARLY_VIEWS_OUT) &: build/comoe_slice/views_4_cts.stamp
+	@mkdir -p build/comoe_slice/views_4_cts build/comoe_slice/logs
+	for corner in $(VIEW_CORNERS); do \
+	  DESIGN=comoe_slice BUILD_DIR=build/comoe_slice CORNER=$$corner VIEW_SOURCE=4_cts VIEW_DIR=build/comoe_slice/views_4_cts \
+	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee build/comoe_slice/logs/views_4_cts_$$corner.log || exit 1; \
+	done
+
 # the top's own views for the chip, from its final database
 TOP_VIEWS_OUT := build/comoe_d2d/views/comoe_d2d.lef $(foreach corner,$(VIEW_CORNERS),build/comoe_d2d/views/comoe_d2d_$(corner).lib)
 

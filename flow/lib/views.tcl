@@ -11,7 +11,10 @@ read_db $build_dir/$::env(VIEW_SOURCE).odb
 set_wire_parasitics
 
 # Once the tree is built, the budgets count from its mean arrival, and a routed source is timed on its extracted wires.
-file mkdir $build_dir/views
+# The views go to VIEW_DIR where given (the tree-stage views that let the top
+# start early), else to the block's views folder.
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+file mkdir $view_dir
 set stage [scan $::env(VIEW_SOURCE) %d]
 set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc constraints/$design.func.sdc
@@ -23,7 +26,7 @@ if {$stage >= 5} {
 
 # write the LEF once and the Liberty for this corner
 if {$corner eq "SS"} {
-  set lef $build_dir/views/$design.lef
+  set lef $view_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
 
   # The occupied-layer abstract covers the edge pins with one obstruction per
@@ -54,7 +57,7 @@ if {$corner eq "SS"} {
   set pin_layers [lsort [array names pin_boxes]]
 
   # collect the shapes on those layers inside the bands, clipped to them
-  set shapes_lef $build_dir/views/${design}_shapes.lef
+  set shapes_lef $view_dir/${design}_shapes.lef
   write_abstract_lef -bloat_factor 1 $shapes_lef
   set channel [open $shapes_lef]
   set shapes_text [read $channel]
@@ -106,5 +109,5 @@ if {$corner eq "SS"} {
   close $channel
   }
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
-puts "wrote $build_dir/views/${design}_$corner.lib from $::env(VIEW_SOURCE)"
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+puts "wrote $view_dir/${design}_$corner.lib from $::env(VIEW_SOURCE)"
