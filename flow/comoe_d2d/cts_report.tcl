@@ -23,6 +23,7 @@ if {$spread > $clock_group_limit} {
 # failing loads a delay cell of their own where their setup slack allows it.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
 
 proc insert_hold_delays {cell margin setup_reserve rounds} {
   global timing_corners
