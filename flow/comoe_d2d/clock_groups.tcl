@@ -250,12 +250,26 @@ proc remove_delay {owner count} {
   }
 }
 
+# Each group's mean register arrival, averaged over the corners timed, in ps.
+proc corner_mean_arrivals {samples} {
+  global timing_corners
+  set sums {}
+  foreach corner $timing_corners {
+    dict for {group figures} [clock_group_arrivals $samples $corner] {
+      set sum [expr {[dict exists $sums $group] ? [dict get $sums $group] : 0.0}]
+      dict set sums $group [expr {$sum + [lindex $figures 2]}]
+    }
+  }
+  return [dict map {group sum} $sums {expr {$sum / [llength $timing_corners]}}]
+}
+
 # Delay every group that arrives early with buffers ahead of its hub or tap.
 # A hub takes the delay that all its groups need, and each tap the rest. The
 # target is the latest group that has no delay buffer. The groups are balanced
-# at the slow corner, where the one-cycle nets across the strip set the period.
-# At the fast corner the trunk's wire delay does not shrink as the delay
-# buffers do, so the far groups arrive later there. The first round adds one
+# on the mean of their arrivals at the corners timed (SS and FF): at FF the
+# trunk's wire delay and the slices' own trees do not shrink as the delay
+# buffers do, so a balance at SS alone left the far groups up to 68 ps late at
+# FF (top-06), and the mean splits that difference between the corners. The first round adds one
 # buffer to each early hub or tap to measure its step. Once no buffer moves,
 # the buffer next to each tap that is still off the target, or the tap itself,
 # takes the size that brings its group nearest the target.
@@ -301,7 +315,7 @@ proc balance_clock_groups {} {
   set before {}
   for {set round 1} {$round <= 10} {incr round} {
     estimate_parasitics -placement
-    set totals [dict map {group figures} [clock_group_arrivals $samples $slow] {lindex $figures 2}]
+    set totals [corner_mean_arrivals $samples]
 
     # measure the step of each hub and tap that changed
     dict for {owner group_list} $members {
@@ -350,7 +364,7 @@ proc balance_clock_groups {} {
         incr changed $count
       }
     }
-    puts [format "clock tree: round %d, target %.1f ps at %s, %d delay buffers added or taken out" $round $target $slow $changed]
+    puts [format "clock tree: round %d, target %.1f ps (mean of the corners), %d delay buffers added or taken out" $round $target $changed]
     if {!$changed} break
   }
 
@@ -366,7 +380,7 @@ proc balance_clock_groups {} {
     set best [list [$stage getMaster] [expr {abs($target - [dict get $totals $group])}]]
     foreach name $clock_trim_buffers {
       $stage swapMaster [$database findMaster $name]
-      set mean [lindex [dict get [clock_group_arrivals $subset $slow] $group] 2]
+      set mean [dict get [corner_mean_arrivals $subset] $group]
       if {abs($target - $mean) < [lindex $best 1]} {
         set best [list [$stage getMaster] [expr {abs($target - $mean)}]]
       }

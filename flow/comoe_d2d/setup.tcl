@@ -123,7 +123,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_tap_buffer BUFx12_ASAP7_75t_L
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+# The groups are balanced at SS. At FF an LVT delay buffer keeps about 0.58 of
+# its SS delay, while the trunk's wire and the slices' own trees keep more
+# (0.64 in the slice's views), so groups behind long delay chains arrive early
+# there (top-06 on the slice's tree-stage views: group means within 24.9 ps at
+# SS and 68.4 ps at FF, the inner end 30 ps early and slice 7 30 ps late).
+# Swapping the chains of that database to SLVT showed about 0.65 for an SLVT
+# buffer, so the chains are built of SLVT buffers. With SLVT chains and the
+# groups balanced on the mean of both corners (clock_groups.tcl), a trial on
+# that database gave group means within 16.1 ps at SS and 28.1 ps at FF.
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_estimate 20.0
 set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_group_tolerance 6.0
