@@ -93,7 +93,79 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "ECO: $setup_swaps cells to SLVT for setup, $hold_swaps cells to RVT for hold"
 
-# Read the wires again, because the timer's update after the swaps can report a stale worst slack.
+# Hold endpoints that the swaps leave below zero (slice-10: one at -2.1 ps at
+# FF, whose launching flop feeds a path with little setup slack) take a delay
+# cell at their data pin, where their setup slack allows it. The other cells
+# are locked while the new ones are legalized, and only the nets whose pins
+# changed are routed again.
+set eco_hold_cell [lindex $hold_cells 1]
+set eco_hold_setup_reserve 100
+set endpoints {}
+foreach corner $timing_corners {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max -1e-3] {
+    lappend endpoints [get_full_name [get_property [lindex [get_property $path_end points] end] pin]]
+  }
+}
+set hold_loads {}
+foreach name [lsort -unique $endpoints] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} {
+    puts "ECO: hold endpoint $name is a port and takes no delay cell"
+    continue
+  }
+  if {[get_property $pin slack_max] < $eco_hold_setup_reserve} {
+    puts "ECO: hold endpoint $name kept, its setup slack is under $eco_hold_setup_reserve ps"
+    continue
+  }
+  lappend hold_loads $name
+}
+if {[llength $hold_loads]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  unset_dont_use [get_lib_cells */$eco_hold_cell]
+  set router_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
+  global_route {*}$router_options -start_incremental
+  set touched {}
+  set count 0
+  foreach name $hold_loads {
+    incr count
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lappend touched [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    lappend touched [$block findNet eco_hold_net_$count]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route {*}$router_options -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_2_eco.drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO: $count delay cells ($eco_hold_cell) for hold, detailed route violations $violations"
+  if {$violations > 0 || ![design_is_routed]} {
+    write_db $build_dir/5_2_eco.failed.odb
+    stop_flow "the hold ECO's route left $violations violations, see 5_2_eco.failed.odb"
+  }
+} else {
+  puts "ECO: no hold endpoint below zero takes a delay cell"
+}
+
+# Read the wires again, because the timer's update after the swaps can report a
+# stale worst slack. Nets that the hold ECO routed anew have no extracted wires
+# here; the finish stage extracts them.
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
