@@ -140,7 +140,8 @@ if {[llength $hold_loads]} {
     lassign [[$iterm getInst] getLocation] x y
     insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    lappend touched [$block findNet eco_hold_net_$count]
+    # insert_buffer appends a number to the names given, so take the new net from the load
+    lappend touched [$iterm getNet]
   }
   detailed_placement
   foreach inst $locked {
