@@ -53,7 +53,9 @@ foreach height $node_heights {
   set buffer [odb::dbInst_create $block [$database findMaster $clock_trunk_buffer] clock_trunk_$index]
   $buffer setLocation $trunk_x [expr {round($height * $dbu)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_trunk_$index]
+  # Nets take names of their own: a net named like an instance makes SPEF's
+  # internal nodes (net:index) read as that instance's pins (STA-1652, top-06).
+  set net [odb::dbNet_create $block clock_trunk_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $upstream
@@ -98,7 +100,7 @@ dict for {group sinks} $groups {
       $hub setLocation [expr {round($trunk_x)}] [expr {round([lindex $node_heights $node] * $dbu)}]
       $hub setPlacementStatus PLACED
       [$hub findITerm A] connect $upstream
-      set hub_net [odb::dbNet_create $block clock_hub_$region]
+      set hub_net [odb::dbNet_create $block clock_hub_net_$region]
       $hub_net setSigType CLOCK
       [$hub findITerm Y] connect $hub_net
       dict set hubs $region $hub_net

@@ -229,7 +229,7 @@ proc add_delay {owner count} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$x - round(($length + 1) * 1.0 * $dbu)}] $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $input disconnect
     [$buffer findITerm A] connect $upstream
