@@ -95,9 +95,7 @@ puts "ECO: $setup_swaps cells to SLVT for setup, $hold_swaps cells to RVT for ho
 
 # Hold endpoints that the swaps leave below zero (slice-10: one at -2.1 ps at
 # FF, whose launching flop feeds a path with little setup slack) take a delay
-# cell at their data pin, where their setup slack allows it. The other cells
-# are locked while the new ones are legalized, and only the nets whose pins
-# changed are routed again.
+# cell at their data pin, where their setup slack allows it.
 set eco_hold_cell [lindex $hold_cells 1]
 set eco_hold_setup_reserve 100
 set endpoints {}
@@ -119,17 +117,31 @@ foreach name [lsort -unique $endpoints] {
   }
   lappend hold_loads $name
 }
-if {[llength $hold_loads]} {
+
+# Pins over the flow's slew limit on the extracted wires (slice-10: 50 pins
+# over 0.26 ns, the worst at 0.72 ns, where repair at global route had
+# buffered the nets before the router's detours) are repaired by buffering.
+set slew_pins [sta::max_slew_violation_count]
+puts "ECO: $slew_pins pins over the slew limit on the extracted wires"
+
+# The placement ECO reroutes incrementally with the stock router. A block that
+# routes with CUGR (the top) leaves it out, since its incremental mode has not
+# been tried here; its misses stay in the report.
+set router_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
+if {"-use_cugr" in $router_options} {
+  puts "ECO: the block routes with CUGR, so the placement ECO is left out ([llength $hold_loads] hold endpoints, $slew_pins slew pins)"
+} elseif {[llength $hold_loads] || $slew_pins} {
   set dbu [$block getDbUnitsPerMicron]
-  set locked {}
+  # Lock the placed cells, so that only new cells move, and remember each
+  # cell's master and place, to find the nets whose pins change.
+  set before {}
   foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
   }
   unset_dont_use [get_lib_cells */$eco_hold_cell]
-  set router_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
   global_route {*}$router_options -start_incremental
   set touched {}
   set count 0
@@ -140,33 +152,49 @@ if {[llength $hold_loads]} {
     lassign [[$iterm getInst] getLocation] x y
     insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    # insert_buffer appends a number to the names given, so take the new net from the load
-    lappend touched [$iterm getNet]
+  }
+  if {$slew_pins} {
+    repair_design -slew_margin 0 -cap_margin 0
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  # every net of a new, resized or moved cell is routed again
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
   }
-  foreach net [lsort -unique $touched] {
+  set touched [lsort -unique $touched]
+  foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "ECO: $count delay cells ($eco_hold_cell) for hold, $changed cells new, resized or moved, [llength $touched] nets to route again"
+  check_placement -verbose
   global_route {*}$router_options -end_incremental
   detailed_route -output_drc $build_dir/reports/5_2_eco.drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  puts "ECO: $count delay cells ($eco_hold_cell) for hold, detailed route violations $violations"
+  puts "ECO: detailed route violations $violations"
   if {$violations > 0 || ![design_is_routed]} {
     write_db $build_dir/5_2_eco.failed.odb
-    stop_flow "the hold ECO's route left $violations violations, see 5_2_eco.failed.odb"
+    stop_flow "the placement ECO's route left $violations violations, see 5_2_eco.failed.odb"
   }
 } else {
-  puts "ECO: no hold endpoint below zero takes a delay cell"
+  puts "ECO: no hold endpoint below zero and no slew miss, so no cell is placed"
 }
 
 # Read the wires again, because the timer's update after the swaps can report a
-# stale worst slack. Nets that the hold ECO routed anew have no extracted wires
-# here; the finish stage extracts them.
+# stale worst slack. Nets that the placement ECO routed anew have no extracted
+# wires here; the finish stage extracts them.
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
