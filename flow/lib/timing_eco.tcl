@@ -118,11 +118,46 @@ foreach name [lsort -unique $endpoints] {
   lappend hold_loads $name
 }
 
-# Pins over the flow's slew limit on the extracted wires (slice-10: 50 pins
-# over 0.26 ns, the worst at 0.72 ns, where repair at global route had
-# buffered the nets before the router's detours) are repaired by buffering.
-set slew_pins [sta::max_slew_violation_count]
-puts "ECO: $slew_pins pins over the slew limit on the extracted wires"
+# Pins over the flow's slew limit on the extracted wires (slice-10: 63 pins
+# over 0.26 ns, the worst at 0.72 ns on the D pin of a flop that an AND3x1
+# drives over a long wire) get a stronger driver: the largest drive of the same
+# cell up to x4, or x16 for a buffer. repair_design cannot serve here, since it
+# reads no extracted wires and falls back to wire-load models (EST-0027).
+proc stronger_master {master} {
+  if {![regexp {^(.+x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_(?:L|R|SL))$} [$master getName] -> base strength fraction f tail]} {
+    return NULL
+  }
+  set limit [expr {[string match BUF* $base] ? 16 : 4}]
+  set best NULL
+  foreach candidate {2 3 4 5 6 8 10 12 16} {
+    if {$candidate <= $strength || $candidate > $limit} continue
+    foreach suffix {"" f} {
+      set found [[ord::get_db] findMaster $base$candidate$suffix$tail]
+      if {$found ne "NULL"} {
+        set best $found
+      }
+    }
+  }
+  return $best
+}
+# the flow's limit, a fifth under the specification's 0.32 ns
+set eco_slew_limit 260
+set slew_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] && [get_property $pin slew_max] > $eco_slew_limit} {
+      dict set slew_drivers [[$driver getInst] getName] [get_property $pin slew_max]
+      break
+    }
+  }
+}
+puts "ECO: [dict size $slew_drivers] drivers of pins over $eco_slew_limit ps on the extracted wires"
+set slew_pins [dict size $slew_drivers]
 
 # The placement ECO reroutes incrementally with the stock router. A block that
 # routes with CUGR (the top) leaves it out, since its incremental mode has not
@@ -153,9 +188,20 @@ if {"-use_cugr" in $router_options} {
     insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   }
-  if {$slew_pins} {
-    repair_design -slew_margin 0 -cap_margin 0
+  set upsized 0
+  dict for {name slew} $slew_drivers {
+    set inst [$block findInst $name]
+    set stronger [stronger_master [$inst getMaster]]
+    if {$stronger eq "NULL"} {
+      puts [format "ECO: %s (%s) drives a pin at %.1f ps and has no stronger twin" $name [[$inst getMaster] getName] $slew]
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster $stronger
+    incr upsized
   }
+  puts "ECO: $upsized drivers upsized for slew"
+
   detailed_placement
   # every net of a new, resized or moved cell is routed again
   set changed 0
