@@ -2,14 +2,16 @@ Runs
 ====
 
 The pictures in ``runs/pictures`` are generated: ``comoe_slice_routed.png`` by
-``scripts/layout_png.py`` from the GDS of slice-07 (``make
-build/comoe_slice/6_final.png``), and ``comoe_d2d_placed.png`` by
-``scripts/def_png.py`` from the placed top of top-04 (``make
-build/comoe_d2d/3_place.png``).
+``scripts/layout_png.py`` from the GDS of slice-10 after its placement ECO
+(``make build/comoe_slice/6_final.png``), ``comoe_d2d_routed.png`` by the same
+script at a width of 250 pixels from the GDS of top-06 (the slices and the PHY
+are black boxes there), and ``comoe_d2d_placed.png`` by ``scripts/def_png.py``
+from the placed top of top-04 (``make build/comoe_d2d/3_place.png``).
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/comoe_slice.toml
 --record`` and holds the main figures of the slice's last whole sign-off run
-(slice-07), against which the next run is compared.
+(slice_11 of slice-10), against which the next run is compared. It has no row
+for the top yet.
 
 Each row is one run of the flow that decided something. WNS and TNS are setup
 slack at SS (0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold is the worst
@@ -160,3 +162,43 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - 0
      - 38,639
      - 7,010.6
+   * - `top-05 <top-05-final-views-route.rst>`_
+     - top, final views of slice-09
+     - detailed route (cut off)
+     - +5.0 after the tree, -10.8 at global route
+     - 
+     - -61.6 (SS), -35.4 (FF) after the tree
+     - 10
+     - 430 after 8 iterations
+     - 41,191 (after the tree)
+     - 
+   * - `slice-10 <slice-10-names-slew-and-placement-eco.rst>`_
+     - slice, 142 um wide
+     - finish, GDS, two whole sign-offs
+     - -24.0 (-26.7 in sign-off)
+     - -0.024
+     - +20.2 (SS), +2.7 (FF)
+     - 0
+     - 0
+     - 40,343
+     - 7,214.7
+   * - `top-06 <top-06-tree-stage-views.rst>`_
+     - top, tree-stage views of slice-10
+     - finish, GDS, whole sign-off
+     - -75.1 (-111.7 in sign-off)
+     - -0.140
+     - +15.3 (SS), +13.5 (FF)
+     - 3
+     - 0
+     - 41,239
+     - 6,391.0
+   * - `top-07 <top-07-final-views-eol-keepout.rst>`_
+     - top, final views of slice-10
+     - detailed route (458 violations)
+     - +0.1 after the tree, -52.0 at global route
+     - -0.245 at global route
+     - +32.9 (SS), +25.0 (FF) after the tree
+     - 7
+     - 458
+     - 41,450 (after the tree)
+     - 
