@@ -318,8 +318,9 @@ def main():
     cells_file, boxes_file = build_models(folder, platform)
     cells = cell_directions(cells_file)
     cells.update(cell_directions(boxes_file))
-    for flavour in ("L", "R", "SL"):
-        cells[f"ICGx1_ASAP7_75t_{flavour}"] = {"GCLK": "output", "CLK": "input", "ENA": "input", "SE": "input"}
+    for size in ("x1", "x2", "x3", "x4"):
+        for flavour in ("L", "R", "SL"):
+            cells[f"ICG{size}_ASAP7_75t_{flavour}"] = {"GCLK": "output", "CLK": "input", "ENA": "input", "SE": "input"}
     design = modules[top]
 
     # every master must have a model, except physical cells without pins
