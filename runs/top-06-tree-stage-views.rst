@@ -136,3 +136,30 @@ corners, sdc, constrained and exceptions passed. Every miss is listed in
   (58.5, 1,095) um at the PHY end;
 - macros: the slice's LEF obstructions on M3 and M5 differ from the final LEF;
 - goals: the workload's 0.9985 and 0.992 flit per cycle against 1.
+
+Further checks on the routed levels
+-----------------------------------
+
+- ``make scan-sim-slice SCAN_SLICE=build/comoe_slice/6_final.odb``: PASS, 8
+  chains of 1,189 to 1,190 flops (31 s), on the slice of slice-10 after its
+  placement ECO, once the clock gates up to x4 had models (commit 6c97e7a;
+  the first try stopped with ``no model for ICGx2_ASAP7_75t_L``).
+- ``make scan-sim-top SCAN_TOP=build/comoe_d2d/6_final.odb
+  SCAN_SLICE=build/comoe_slice/6_final.odb``: PASS, 8 chains of 10,444 to
+  10,454 flops through the top and every slice (150 s).
+- ``make flat-timing`` on the renamed top netlist, its SPEF written again, and
+  the slice's final netlist and SPEF for each instance: every run is MISSED,
+  and every run names 6,957 drivers without parasitics, so the figures are
+  incomplete and not yet diagnosed:
+
+  - func SS: setup -143.9 ps (TNS -3.391 ns), across slice edges, hold +20.2 ps;
+  - func FF: hold -25.8 ps (TNS -4.510 ns);
+  - shift SS: hold -10.8 ps; shift FF: hold -39.7 ps (TNS -8.372 ns).
+
+  The hierarchical figures of the sign-off run (setup -111.7 ps at SS, hold
+  +15.1 ps at FF in mode func) are the better ones until the missing
+  parasitics are found.
+- ``make targets`` (with the sign-off reports of slice_11 and top_06 for IR):
+  11 passed, 5 failed: cell count, the slice's utilization less its SRAMs
+  (53.8% against 52%), the clock balance at SS and FF, and the IR sum, which
+  has no top figure.

@@ -38,7 +38,7 @@ SRAMs' typical-only views are estimates.
 | SLVT share | at most 25% of cells | 1.9% over all levels (1.9% slice, 1.7% top) | slice-10, top-06 |
 | Static IR | at most 3% per rail (1.0% slice, 2.0% top) | slice 0.39% at 28.6 mW with ideal supplies at its pins; top not measured, since its power check needs the workload on its final netlist, which fails | slice-10, top-06 (open) |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
-| Flat timing across levels, LVS with VDDQ separate | met, clean | flat timing not run on the routed levels; LVS of the top not traced, since the top was built on the slice's tree-stage abstract | top-06 (open) |
+| Flat timing across levels, LVS with VDDQ separate | met, clean | flat timing on the routed levels: setup -143.9 ps at SS, hold -25.8 ps at FF, with 6,957 drivers lacking parasitics, so incomplete; LVS of the top not traced, since the top was built on the slice's tree-stage abstract | top-06 (open) |
 
 Every figure above was measured on the RTL of the commit that its run names or
 earlier, as each run record says.
@@ -69,9 +69,9 @@ Closed so far:
   passes 14 checks and lists every miss,
 - the top's clock tree balanced within 30 ps at SS and FF on its own wire
   estimate (top-07),
-- the scan-shift simulation of both levels (`make scan-sim`, run on the
-  slice-09 slice in the previous record) and the four-state reset simulation
-  of the top (`make xsim`).
+- the scan-shift simulation of both routed levels (`make scan-sim`: 8 chains
+  through the top and every slice) and the four-state reset simulation of the
+  top (`make xsim`).
 
 Open, and listed in `signoff/pending` with figures and causes:
 
@@ -88,8 +88,8 @@ Open, and listed in `signoff/pending` with figures and causes:
   crossing, and gate-level simulation of the top netlist, which fails from
   random starts in an assertion of the slices' RTL and so leaves power and IR
   unmeasured; rtl and equivalence of the egress scheduler's registers,
-- flat timing across the routed levels, and the scan-shift simulation of the
-  routed top,
+- flat timing across the routed levels, which misses and lacks parasitics
+  on 6,957 drivers,
 - the cell count, about twice the plan's 174,000.
 
 The RTL is not frozen: the top's gate-level simulation and its rtl check are
