@@ -32,6 +32,10 @@ the committed files, and each stage writes its database under
        check on the legal placement
    * - ``make slice-views``
      - the slice's LEF and one Liberty file per corner in ``build/comoe_slice/views``
+   * - ``make slice-early-views``
+     - the same views from the slice's tree stage, in ``build/comoe_slice/views_4_cts``,
+       so that the top can start while the slice routes
+       (``make top-gds SLICE_VIEWS=...``); the top's sign-off reads the final views
    * - ``make clean-slice``
      - removes the slice's databases, reports and logs
 
@@ -111,7 +115,10 @@ Stages and databases
      - ``5_2_eco.odb``
      - threshold-voltage swaps on the extracted routed design: setup paths
        below the block's target to SLVT, hold paths below its target to RVT
-       where setup allows
+       where setup allows; then, where the block routes with the stock
+       router, a placement ECO: a delay cell at each hold endpoint still
+       below zero, and a stronger twin for each driver of a pin over 0.26 ns,
+       with the other cells locked and the touched nets routed again
    * - finish
      - ``flow/lib/finish.tcl``
      - ``6_final.odb``
@@ -129,11 +136,19 @@ slow clock-to-output and hides hold misses at the top. Both levels' SDC files
 leave out ``set_driving_cell`` when ``::timing_view`` is set, since
 ``write_timing_model`` would otherwise add the port driver's delay to every arc.
 
-The timing ECO changes threshold voltage only, because the three flavours of a
-cell share one layout, so the routed wires stay valid. Buffering on a database
-loaded from disk made the incremental global route report congestion and the
-detailed router start again on every net, and ``repair_timing -sequence
-vt_swap`` stopped with a crash, so neither is used. The flow's figures differ
+The timing ECO first changes threshold voltage, because the three flavours of a
+cell share one layout, so the routed wires stay valid; ``repair_timing
+-sequence vt_swap`` stopped with a crash, so the swaps are scripted. What the
+swaps leave is taken by the placement ECO (slice-10): it records every cell's
+master and place, locks the placed cells, inserts the delay cells and upsizes
+the drivers, legalizes, destroys the wires of every net on a new, resized or
+moved cell, and routes again from an incremental global route; the detailed
+router then takes about 15 minutes on the slice and must end without a
+violation. ``repair_design`` is not used there, since on a routed database it
+reads no extracted wires and falls back to wire-load models (EST-0027). The
+threshold-voltage rounds run before the placement ECO, so they do not see what
+the reroute costs (slice-10: one output from +34 to -24 ps). The top leaves the
+placement ECO out, since CUGR's incremental mode has not been tried. The flow's figures differ
 from sign-off's by a few picoseconds (slice-08: an output at +10.6 ps in the flow
 and -4.1 ps in sign-off, a bus input's hold at +0.7 ps and -6.6 ps), so the
 slice's ECO aims 20 ps above zero for setup and 12 ps for hold
@@ -159,10 +174,33 @@ repair at global route, the top's worst setup path there is the strip-long
 database, so detailed routing starts from 5% of the period
 (``route_setup_floor``).
 
-The slice's tree stage upsizes each tree buffer whose sinks exceed 32 ps of
-slew on the placement estimate (``clock_slew_target``). Sign-off holds clock
-pins to 60 ps at TT, and on slice-08 it read 65.2 ps on a pin where the flow's
-estimate was 37.2 ps and its extracted figure at SS 69.3 ps.
+The slice's tree stage upsizes each tree buffer and clock gate whose sinks
+exceed 30 ps of slew on the placement estimate (``clock_slew_target``). Sign-off
+holds clock pins to 60 ps at TT; on slice-08 it read 65.2 ps on a pin where the
+flow's estimate was 37.2 ps, and slice-09, which upsized buffers only, still
+had 8 pins over behind clock gates. Sizing the gates too passed on slice-10.
+
+The top's tree stage balances the groups (each slice, and each end's
+registers) with delay chains ahead of their taps. The chains are SLVT buffers
+and the groups are balanced on the mean of their SS and FF arrivals, since an
+LVT delay buffer keeps about 0.58 of its SS delay at FF while the trunk's
+wires and the slices' own trees keep about 0.64; on the tree stage's estimate
+this took the group means from 24.9 and 68.4 ps apart to 21.5 and 23.2 ps
+(top-06, top-07). On the extracted wires of the routed top-06, built before
+that change, the groups were 143.8 ps apart at SS, since the trunk's routed
+wires are much slower than the estimate: the balance on routed wires is open.
+After balancing, the stage repairs hold once more and puts a delay cell at any
+load that repair leaves under its margin (top-05 left mesh inputs at -61.6 ps).
+Clock nets are named apart from their buffers, because SPEF reads a net's
+internal nodes ``net:index`` as the pins of a cell of the same name.
+
+The slice's abstract keeps its own routed shapes within 0.8 um of its north
+and south edges. The top's detailed router then finds end-of-line keep-out
+violations between its wires to the slices' pins and those shapes (top-07:
+458 on M5, which no iteration removed); the abstract from the slice's tree
+stage has no routed shapes there and routes clean, but does not describe the
+finished slice. The slice's edge band must keep its own wires clear of the
+pins' keep-out before the top can route on the final abstract.
 
 Every stage stops with an error when one of its checks fails:
 

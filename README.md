@@ -121,6 +121,7 @@ levels.
 | `make model` | the Murphi models of the protocol and of the slice pipeline (about 13 minutes, outside CI) |
 | `make slice` | the slice from RTL to a placed database in `build/comoe_slice/` |
 | `make slice-views` | the slice's LEF and Liberty for the top, from its final database |
+| `make slice-early-views` | the same views from the slice's tree stage, for a top started early with `SLICE_VIEWS` |
 | `make top` | the top from RTL to a placed database in `build/comoe_d2d/` |
 | `make slice-gds` | the slice through clock tree, routing, the timing ECO and finish, to its GDS |
 | `make top-route` | the top through its clock tree and routing |
