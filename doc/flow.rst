@@ -156,8 +156,10 @@ slice's ECO aims 20 ps above zero for setup and 12 ps for hold
 
 Global routing and its repair differ by level. The slice uses the stock router
 and repairs at global-route parasitics, with repair aiming 80 ps above zero
-(extraction took 40 to 90 ps off the repaired slack) and wires over 60 um
-buffered (a 117 um wire that repair passed ended at 0.484 ns of slew). The top
+(extraction took 40 to 90 ps off the repaired slack) and wires over 50 um
+buffered (a 117 um wire that repair passed ended at 0.484 ns of slew); the
+flow's SDC repairs the slice to 0.26 ns of slew against the specification's
+0.32 ns. The top
 uses CUGR, since the stock router left M7 over the slices unused. Repair at
 global-route parasitics reroutes each changed net with the stock router, which
 stops on congestion over the slices (GRT-0232), so the top repairs after its
