@@ -110,8 +110,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the testbench on both levels with
-`signoff run --only lock,design,bench`, the slice's flow through global
+It runs the reference model's tests, the testbench and its mutants on both
+levels with `signoff run --only lock,design,bench,mutants`, the slice's flow through global
 placement with its floorplan and scan check, and `signoff run --early` on both
 levels.
 
