@@ -58,7 +58,7 @@ if {$corner eq "SS"} {
 
   # collect the shapes on those layers inside the bands, clipped to them
   set shapes_lef $view_dir/${design}_shapes.lef
-  write_abstract_lef -bloat_factor 1 $shapes_lef
+  write_abstract_lef -bloat_factor 0 $shapes_lef
   set channel [open $shapes_lef]
   set shapes_text [read $channel]
   close $channel
@@ -70,6 +70,7 @@ if {$corner eq "SS"} {
   foreach layer $pin_layers {
     set band_rects($layer) {}
   }
+  set own_track_shapes 0
   set layer ""
   foreach line [split [string range $shapes_text $obstruction end] "\n"] {
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
@@ -77,9 +78,18 @@ if {$corner eq "SS"} {
     if {$y0 >= $band_depth && $y1 <= $height - $band_depth} continue
     # Leave out every shape that touches a pin, which can only be the pin's own
     # net, because pin access finds no point on a pin that an obstruction abuts.
+    # Leave out as well every shape that lies within a pin's own track. Such a
+    # shape is the pin's own wire, which the shape-level abstract cuts back a
+    # spacing short of the pin; kept, it puts the top's wire end at the pin
+    # into its end-of-line keep-out (top-07: 458 Lef58EolKeepOut markers).
     foreach pin $pin_boxes($layer) {
       lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
       if {$x0 <= $pin_x1 && $x1 >= $pin_x0 && $y0 <= $pin_y1 && $y1 >= $pin_y0} {
+        set y1 $y0
+        break
+      }
+      if {$x0 >= $pin_x0 - 0.001 && $x1 <= $pin_x1 + 0.001} {
+        incr own_track_shapes
         set y1 $y0
         break
       }
@@ -90,6 +100,8 @@ if {$corner eq "SS"} {
       }
     }
   }
+
+  puts "views: $own_track_shapes shapes on the pins' own tracks left out of the band"
 
   # swap each pin layer's full obstruction for its inner part and the band shapes
   set channel [open $lef]
