@@ -37,6 +37,27 @@ proc scan_next_hop {net end} {
   return {}
 }
 
+# Find where a chain's exit path can move to a new last flop. Placement repair
+# may have buffered the last flop's output for its own loads and the chain
+# together, so only the part of the path that carries the chain alone moves.
+proc scan_exit_pin {end buffers} {
+  set pin $end
+  foreach buffer [lreverse $buffers] {
+    set net [$pin getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      break
+    }
+    set pin [$buffer findITerm A]
+  }
+  return $pin
+}
+
 # Reorder each chain once the tree is built, so that neighbours on a chain
 # share a leaf clock net. Flops on different gated branches can be clocked
 # tens of picoseconds apart, and a chain stitched by location alone then
@@ -70,7 +91,7 @@ proc restitch_scan_by_clock {chains {segments {{* scan_in scan_out}}} {band_heig
           lappend hop_buffers {*}$buffers
         }
         if {$kind eq "end"} {
-          set exit_pin $pin
+          set exit_pin [scan_exit_pin $target $buffers]
           break
         }
         if {$first_pin eq ""} {
