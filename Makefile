@@ -50,7 +50,7 @@ floorplan-%: build/%/2_floorplan.odb ;
 place-%: build/%/3_place.odb ;
 cts-%: build/%/4_cts.odb ;
 route-%: build/%/5_route.odb ;
-eco-%: build/%/5_2_eco.odb ;
+eco-%: build/%/5_3_eco.odb ;
 finish-%: build/%/6_final.odb ;
 
 build/%/1_synth.stamp: FORCE
@@ -102,7 +102,18 @@ build/%/5_2_eco.odb: private THREADS = $(ROUTE_THREADS)
 build/%/5_2_eco.odb: build/%/5_2_eco.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_2_eco.log
 
-build/%/6_finish.stamp: build/%/5_2_eco.odb FORCE
+# A second round works from the first one's extracted wires, since the first
+# reroutes the nets of the cells that it adds or resizes (slice-10: an output
+# missed by 26.7 ps and 24 pins over the slew limit after one round).
+build/%/5_3_eco.stamp: build/%/5_2_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/extract.tcl flow/lib/timing_eco.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
+
+build/%/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
+build/%/5_3_eco.odb: build/%/5_3_eco.stamp
+	DESIGN=$* BUILD_DIR=$(@D) EXTRACT_STAGE=5_2_eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/5_2_eco_extract.log
+	DESIGN=$* BUILD_DIR=$(@D) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_3_eco.log
+
+build/%/6_finish.stamp: build/%/5_3_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc)
 
 build/%/6_final.odb: build/%/6_finish.stamp

@@ -3,17 +3,20 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 
+# A second round starts from the first one's database and its extracted wires.
 set ::clock_tree_built 1
-load_stage_corners $build_dir/5_route.odb
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_2_eco"}]
+load_stage_corners $build_dir/$source_stage.odb
 set block [ord::get_db_block]
 set database [ord::get_db]
 
-# Time on the route stage's extracted wires. Extracting here would drop the
+# Time on the source stage's extracted wires. Extracting here would drop the
 # router's patches from the database that this stage saves.
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$source_stage.spef
 }
-report_corner_timing 5_2_eco_before
+report_corner_timing ${eco_stage}_before
 set slow [lindex $timing_corners 0]
 
 # The ECO changes threshold voltage only. A cell's three flavours share one
@@ -227,12 +230,12 @@ if {"-use_cugr" in $router_options} {
   puts "ECO: $count delay cells ($eco_hold_cell) for hold, $changed cells new, resized or moved, [llength $touched] nets to route again"
   check_placement -verbose
   global_route {*}$router_options -end_incremental
-  detailed_route -output_drc $build_dir/reports/5_2_eco.drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/$eco_stage.drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
   puts "ECO: detailed route violations $violations"
   if {$violations > 0 || ![design_is_routed]} {
-    write_db $build_dir/5_2_eco.failed.odb
-    stop_flow "the placement ECO's route left $violations violations, see 5_2_eco.failed.odb"
+    write_db $build_dir/$eco_stage.failed.odb
+    stop_flow "the placement ECO's route left $violations violations, see $eco_stage.failed.odb"
   }
 } else {
   puts "ECO: no hold endpoint below zero and no slew miss, so no cell is placed"
@@ -242,11 +245,11 @@ if {"-use_cugr" in $router_options} {
 # stale worst slack. Nets that the placement ECO routed anew have no extracted
 # wires here; the finish stage extracts them.
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$source_stage.spef
 }
 
 # check and save
 check_vt_share
-report_corner_timing 5_2_eco
-report_cells 5_2_eco
-save_stage 5_2_eco
+report_corner_timing $eco_stage
+report_cells $eco_stage
+save_stage $eco_stage
