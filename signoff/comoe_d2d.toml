@@ -774,3 +774,27 @@ reason = "test_mode is 0 in mode func, which is the only mode the bench drives"
 module = "comoe_ahb_slave"
 text = ["return sum[16] ? 16'hFFFF : sum[15:0];"]
 reason = "a counter saturates only after 65,535 events, far more than a bench run of a few thousand cycles makes"
+
+# Link header fields that the mesh port does not carry
+[[allow]]
+what = "constant_output"
+names = ["mesh_out_flit[232]", "mesh_out_flit[233]", "mesh_out_flit[234]", "mesh_out_flit[235]", "mesh_out_flit[236]", "mesh_out_flit[237]", "mesh_out_flit[238]", "mesh_out_flit[239]", "mesh_out_flit[240]", "mesh_out_flit[241]", "mesh_out_flit[242]", "mesh_out_flit[243]", "mesh_out_flit[244]", "mesh_out_flit[245]", "mesh_out_flit[246]", "mesh_out_flit[247]"]
+reason = "the mesh port returns credits on its own wires, so the link header's two credit-return fields and its reserved bits go out as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_in_flit[232]", "mesh_in_flit[233]", "mesh_in_flit[234]", "mesh_in_flit[235]", "mesh_in_flit[236]", "mesh_in_flit[237]", "mesh_in_flit[238]", "mesh_in_flit[239]", "mesh_in_flit[240]", "mesh_in_flit[241]", "mesh_in_flit[242]", "mesh_in_flit[243]", "mesh_in_flit[244]", "mesh_in_flit[245]", "mesh_in_flit[246]", "mesh_in_flit[247]", "mesh_in_flit[248]", "mesh_in_flit[249]", "mesh_in_flit[250]"]
+reason = "the top finds a request's slice by hashing its line address and takes credits on the mesh port's own wires, so the header's slice, credit-return and reserved fields are ignored on receipt"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike and IDLE and BUSY alike, so only HTRANS[1] is read"
+
+# Reset synchronizer in the inner end
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_inner.u_reset_sync.stage1", "u_inner.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n asserts both stages at once and its release reaches the logic through the two-stage synchronizer"

@@ -215,7 +215,7 @@ add_pdn_stripe -grid top -layer M9 -width $upper_strap_width \
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
