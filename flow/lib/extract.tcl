@@ -1,6 +1,7 @@
 # Extraction of a routed stage
 
 source flow/lib/common.tcl
+source flow/lib/checks.tcl
 
 # Extract in a session of its own, which saves no database, because extraction
 # drops the router's patches from the one that it reads.
