@@ -119,6 +119,11 @@ Stages and databases
        router, a placement ECO: a delay cell at each hold endpoint still
        below zero, and a stronger twin for each driver of a pin over 0.26 ns,
        with the other cells locked and the touched nets routed again
+   * - second timing ECO
+     - ``flow/lib/extract.tcl``, ``flow/lib/timing_eco.tcl``
+     - ``5_3_eco.odb``
+     - extraction of ``5_2_eco`` in a session of its own, then the same ECO
+       again on those wires
    * - finish
      - ``flow/lib/finish.tcl``
      - ``6_final.odb``
@@ -147,7 +152,10 @@ router then takes about 15 minutes on the slice and must end without a
 violation. ``repair_design`` is not used there, since on a routed database it
 reads no extracted wires and falls back to wire-load models (EST-0027). The
 threshold-voltage rounds run before the placement ECO, so they do not see what
-the reroute costs (slice-10: one output from +34 to -24 ps). The top leaves the
+the reroute costs (slice-10: one output from +34 to -24 ps), so a second round
+(``5_3_eco``) works from the first round's extracted wires. Extraction runs in
+a session that saves no database, because it drops the router's patches from
+the database that it reads. The top leaves the
 placement ECO out, since CUGR's incremental mode has not been tried. The flow's figures differ
 from sign-off's by a few picoseconds (slice-08: an output at +10.6 ps in the flow
 and -4.1 ps in sign-off, a bus input's hold at +0.7 ps and -6.6 ps), so the
@@ -193,16 +201,24 @@ that change, the groups were 143.8 ps apart at SS, since the trunk's routed
 wires are much slower than the estimate: the balance on routed wires is open.
 After balancing, the stage repairs hold once more and puts a delay cell at any
 load that repair leaves under its margin (top-05 left mesh inputs at -61.6 ps).
+It then puts two delay cells in front of the reset synchronizer's reset pins.
+In mode shift, ``rst_n`` is a tester input timed from the mean clock arrival,
+the synchronizer is clocked about 60 ps after that mean, and its removal check
+missed by 60.9 ps at SS (top-06); the flow times mode func alone, where the
+release is asynchronous, so its repair never sees that check.
+The top's flow SDC aims slew at 240 ps and fanout at 24, because repair on the
+placement estimate left scan-enable nets of up to 118 loads, which reached
+518 ps on the routed wires (top-06: 1,120 pins over 320 ps).
 Clock nets are named apart from their buffers, because SPEF reads a net's
 internal nodes ``net:index`` as the pins of a cell of the same name.
 
 The slice's abstract keeps its own routed shapes within 0.8 um of its north
-and south edges. The top's detailed router then finds end-of-line keep-out
-violations between its wires to the slices' pins and those shapes (top-07:
-458 on M5, which no iteration removed); the abstract from the slice's tree
-stage has no routed shapes there and routes clean, but does not describe the
-finished slice. The slice's edge band must keep its own wires clear of the
-pins' keep-out before the top can route on the final abstract.
+and south edges, taken unbloated from a shape-level abstract. The shapes that
+touch a pin or lie within a pin's own track are left out: they are the pin's
+own wire, which the shape-level abstract cuts back a spacing short of the pin,
+and kept as obstructions they put the top's wire ends at the pins into their
+end-of-line keep-out (top-07: 458 Lef58EolKeepOut violations at the pins'
+inner ends, which no iteration removed).
 
 Every stage stops with an error when one of its checks fails:
 
@@ -442,7 +458,11 @@ bands of 5 um from south to north. Neighbours on different gated branches can be
 clocked tens of picoseconds apart, and in slice-06 this cut the hops between
 clock nets from 8,218 to 2,197 and the hold buffers of the tree stage from 7,548
 to 2,714. When a
-chain's end moves to the last flop, the net that it leaves is removed together
+chain's end moves to the last flop, only the part of the exit path whose nets
+carry the chain alone moves with it. Placement repair can buffer a last flop's
+output for its own loads and the chain together, and moving that buffer took
+the functional loads to another flop (top-06: ``rxb_flit[19]`` read
+``rx_flit[91]``, 71 registers differing in equivalence). The net that it leaves is removed together
 with the buffers and ties that drove only it, or renamed when it still connects
 other pins. A net that kept the port's name would otherwise be written by
 ``write_verilog`` as the port itself, with two drivers.
