@@ -60,15 +60,41 @@ close $channel
 
 # count the drivers that the parasitics leave out
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set channel [open $report a]
-puts -nonewline $channel $annotation
-close $channel
-set unannotated 0
-foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-  incr unannotated $count
+
+# A driver without a load has no wire, so neither SPEF has its net: the clock
+# tree's dummy loads, unused SRAM outputs and unused inputs. Leave these out.
+set unannotated {}
+set unloaded 0
+set partial 0
+foreach line [split $annotation \n] {
+  if {[string match "Found * partially unannotated drivers." $line]} {
+    set partial 1
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set loads 0
+    set pins [[sta::find_pin $name] connected_pin_iterator]
+    while {[$pins has_next]} {
+      if {[[$pins next] is_load]} {
+        incr loads
+      }
+    }
+    $pins finish
+    if {$partial || $loads} {
+      lappend unannotated $name
+    } else {
+      incr unloaded
+    }
+  }
 }
+set channel [open $report a]
+puts $channel "[llength $unannotated] drivers without parasitics, $unloaded more without a load"
+foreach name $unannotated {
+  puts $channel " $name"
+}
+close $channel
+puts "[llength $unannotated] drivers without parasitics, $unloaded more without a load"
+set unannotated [llength $unannotated]
 
 # report setup at the slow corner and hold at every corner
 set summary [format "flat %s %s:" $mode $corner]
