@@ -100,6 +100,7 @@ puts "ECO: $setup_swaps cells to SLVT for setup, $hold_swaps cells to RVT for ho
 # FF, whose launching flop feeds a path with little setup slack) take a delay
 # cell at their data pin, where their setup slack allows it.
 set eco_hold_cell [lindex $hold_cells 1]
+set eco_split_buffer BUFx6f_ASAP7_75t_R
 set eco_hold_setup_reserve 100
 set endpoints {}
 foreach corner $timing_corners {
@@ -146,16 +147,21 @@ proc stronger_master {master} {
 # the flow's limit, a fifth under the specification's 0.32 ns
 set eco_slew_limit 260
 set slew_drivers {}
+set slew_loads {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
     if {[llength $pin] && [get_property $pin slew_max] > $eco_slew_limit} {
-      dict set slew_drivers [[$driver getInst] getName] [get_property $pin slew_max]
-      break
+      set driver_name [[$driver getInst] getName]
+      if {![dict exists $slew_drivers $driver_name] || [get_property $pin slew_max] > [dict get $slew_drivers $driver_name]} {
+        dict set slew_drivers $driver_name [get_property $pin slew_max]
+      }
+      dict lappend slew_loads $driver_name $name
     }
   }
 }
@@ -191,19 +197,38 @@ if {"-use_cugr" in $router_options} {
     insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   }
+  # A driver without a stronger twin (slice-10: an AO21x2, a hold cell and a
+  # BUFx16f, up to 0.41 ns on the wire's far pins) hands its slow loads to a
+  # buffer half way along the wire, which halves the wire that each drives.
   set upsized 0
+  set split 0
   dict for {name slew} $slew_drivers {
     set inst [$block findInst $name]
     set stronger [stronger_master [$inst getMaster]]
-    if {$stronger eq "NULL"} {
-      puts [format "ECO: %s (%s) drives a pin at %.1f ps and has no stronger twin" $name [[$inst getMaster] getName] $slew]
+    if {$stronger ne "NULL"} {
+      $inst setPlacementStatus PLACED
+      $inst swapMaster $stronger
+      incr upsized
       continue
     }
-    $inst setPlacementStatus PLACED
-    $inst swapMaster $stronger
-    incr upsized
+    set loads [lsort -unique [dict get $slew_loads $name]]
+    lassign [$inst getLocation] x y
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $loads {
+      lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] load_x load_y
+      set x_sum [expr {$x_sum + $load_x}]
+      set y_sum [expr {$y_sum + $load_y}]
+    }
+    set middle_x [expr {($x + $x_sum / [llength $loads]) / 2.0 / $dbu}]
+    set middle_y [expr {($y + $y_sum / [llength $loads]) / 2.0 / $dbu}]
+    incr split
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins [get_pins $loads] -location [list $middle_x $middle_y] \
+      -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    puts [format "ECO: %s (%s) drives %d pins up to %.1f ps and has no stronger twin; a buffer at (%.1f, %.1f) takes them" \
+      $name [[$inst getMaster] getName] [llength $loads] $slew $middle_x $middle_y]
   }
-  puts "ECO: $upsized drivers upsized for slew"
+  puts "ECO: $upsized drivers upsized and $split nets split for slew"
 
   detailed_placement
   # every net of a new, resized or moved cell is routed again
