@@ -211,20 +211,25 @@ if {"-use_cugr" in $router_options} {
       incr upsized
       continue
     }
-    set loads [lsort -unique [dict get $slew_loads $name]]
+    # Take each pin by itself, because a list of escaped names passed as one
+    # argument loses its bus bits (slice-11: eg_flit[97] not found).
+    set loads {}
+    foreach load [lsort -unique [dict get $slew_loads $name]] {
+      lappend loads [get_pins $load]
+    }
     lassign [$inst getLocation] x y
     set x_sum 0.0
     set y_sum 0.0
     foreach load $loads {
-      lassign [[[sta::sta_to_db_pin [get_pins $load]] getInst] getLocation] load_x load_y
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
       set x_sum [expr {$x_sum + $load_x}]
       set y_sum [expr {$y_sum + $load_y}]
     }
     set middle_x [expr {($x + $x_sum / [llength $loads]) / 2.0 / $dbu}]
     set middle_y [expr {($y + $y_sum / [llength $loads]) / 2.0 / $dbu}]
     incr split
-    insert_buffer -buffer_cell $eco_split_buffer -load_pins [get_pins $loads] -location [list $middle_x $middle_y] \
-      -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads -location [list $middle_x $middle_y] \
+      -buffer_name ${eco_stage}_slew_$split -net_name ${eco_stage}_slew_net_$split
     puts [format "ECO: %s (%s) drives %d pins up to %.1f ps and has no stronger twin; a buffer at (%.1f, %.1f) takes them" \
       $name [[$inst getMaster] getName] [llength $loads] $slew $middle_x $middle_y]
   }
