@@ -171,7 +171,9 @@ set global_route_repair 0
 # on the final views left 10 (min resource -1.75 tracks in one gcell at the
 # PHY end), so up to 12 units go on to detailed routing, which must then end
 # without a violation.
-set global_route_overflow_limit 12
+# With the flow's fanout limit of 24 (1,300 more buffers), the residual rose to
+# 15 units on M4 in the channel between slices 1 and 2 (top-08), so up to 20 go on.
+set global_route_overflow_limit 20
 # Without repair at global route the worst setup paths there are the control
 # nets that run the whole strip on repeater chains (link_active into u_slice0),
 # which the threshold-voltage ECO speeds up after routing. CUGR moves that path
