@@ -229,7 +229,7 @@ if {"-use_cugr" in $router_options} {
     set middle_y [expr {($y + $y_sum / [llength $loads]) / 2.0 / $dbu}]
     incr split
     insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads -location [list $middle_x $middle_y] \
-      -buffer_name ${eco_stage}_slew_$split -net_name ${eco_stage}_slew_net_$split
+      -buffer_name slew_split_${eco_stage}_$split -net_name slew_split_net_${eco_stage}_$split
     puts [format "ECO: %s (%s) drives %d pins up to %.1f ps and has no stronger twin; a buffer at (%.1f, %.1f) takes them" \
       $name [[$inst getMaster] getName] [llength $loads] $slew $middle_x $middle_y]
   }
