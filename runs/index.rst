@@ -2,7 +2,7 @@ Runs
 ====
 
 The pictures in ``runs/pictures`` are generated: ``comoe_slice_routed.png`` by
-``scripts/layout_png.py`` from the GDS of slice-10 after its placement ECO
+``scripts/layout_png.py`` from the GDS of slice-11
 (``make build/comoe_slice/6_final.png``), ``comoe_d2d_routed.png`` by the same
 script at a width of 250 pixels from the GDS of top-06 (the slices and the PHY
 are black boxes there), and ``comoe_d2d_placed.png`` by ``scripts/def_png.py``
@@ -10,7 +10,7 @@ from the placed top of top-04 (``make build/comoe_d2d/3_place.png``).
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/comoe_slice.toml
 --record`` and holds the main figures of the slice's last whole sign-off run
-(slice_11 of slice-10), against which the next run is compared. It has no row
+(slice_12 of slice-11, SIGNOFF PASS), against which the next run is compared. It has no row
 for the top yet.
 
 Each row is one run of the flow that decided something. WNS and TNS are setup
@@ -201,4 +201,24 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - 7
      - 458
      - 41,450 (after the tree)
+     - 
+   * - `slice-11 <slice-11-second-eco-round.rst>`_
+     - slice, depth 32
+     - GDS, views, sign-off slice_12: SIGNOFF PASS
+     - +42.3
+     - 0
+     - +20.3 (SS), +2.8 (FF)
+     - 
+     - 0
+     - 40,350
+     - 7,215.8
+   * - `top-08 <top-08-edge-band-and-clock-eco.rst>`_
+     - top, trial views of slice-10 with the new edge band
+     - GDS (trial)
+     - -10.5
+     - -0.017
+     - +23.1 (SS), -4.8 (FF)
+     - 15
+     - 0
+     - 42,792
      - 

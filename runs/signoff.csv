@@ -10,16 +10,16 @@ comoe_slice,bench_single_channel_flits_per_cycle,1
 comoe_slice,bench_single_channel_flits_per_cycle_l8,1
 comoe_slice,bench_tx_flits_per_cycle,0.9985
 comoe_slice,bench_tx_flits_per_cycle_l8,0.9985
-comoe_slice,cell_area_um2,7214.74
+comoe_slice,cell_area_um2,7215.76
 comoe_slice,core_area_um2,17217.1
 comoe_slice,die_area_um2,17293.8
 comoe_slice,excepted_endpoints,292
 comoe_slice,exceptions,6
-comoe_slice,hold_slack_ns,0.002667
+comoe_slice,hold_slack_ns,0.002779
 comoe_slice,max_delays_ns,2.352
 comoe_slice,period_ns,1.176
-comoe_slice,power_mw,28.5541
-comoe_slice,setup_slack_ns,-0.026681
+comoe_slice,power_mw,28.546
+comoe_slice,setup_slack_ns,0.042267
 comoe_slice,synth_cells,25648
 comoe_slice,timed_endpoints,42012
-comoe_slice,wire_length_um,506803
+comoe_slice,wire_length_um,506012
