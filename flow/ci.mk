@@ -2,7 +2,7 @@
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-ref ci-function ci-assert ci-flow ci-early sim-assert
 

@@ -111,7 +111,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the testbench and its mutants on both
-levels with `signoff run --only lock,design,bench,mutants`, the slice's flow through global
+levels with `signoff run --only lock,design,bench,mutants,coverage`, the slice's flow through global
 placement with its floorplan and scan check, and `signoff run --early` on both
 levels.
 
