@@ -110,6 +110,11 @@ Stages and databases
      - global route (stopping on overflow over the block's limit), repair at
        global-route parasitics with a wire-length cap, a second setup repair
        where legalization left a miss, detailed route, extraction
+   * - clock ECO (top only)
+     - ``flow/comoe_d2d/clock_eco.tcl``
+     - ``5_1_clock.odb``
+     - the clock groups balanced again on the routed wires by threshold
+       voltage: the trunk to SLVT, the early groups' delay chains slowed
    * - timing ECO
      - ``flow/lib/timing_eco.tcl``
      - ``5_2_eco.odb``
@@ -198,7 +203,12 @@ wires and the slices' own trees keep about 0.64; on the tree stage's estimate
 this took the group means from 24.9 and 68.4 ps apart to 21.5 and 23.2 ps
 (top-06, top-07). On the extracted wires of the routed top-06, built before
 that change, the groups were 143.8 ps apart at SS, since the trunk's routed
-wires are much slower than the estimate: the balance on routed wires is open.
+wires are much slower than the estimate. The top's stage ``5_1_clock``
+balances the groups again on the routed wires by threshold voltage alone, so
+the routing stays valid: on top-09 it took the group means from 162.2 to
+98.6 ps apart at SS and from 151.3 to 87.0 ps at FF. A slowed chain gains about
+three times as much at SS as at FF, so this cannot meet 30 ps at both corners;
+the balance on routed wires is open.
 After balancing, the stage repairs hold once more and puts a delay cell at any
 load that repair leaves under its margin (top-05 left mesh inputs at -61.6 ps).
 It then puts two delay cells in front of the reset synchronizer's reset pins.

@@ -4,14 +4,14 @@ Runs
 The pictures in ``runs/pictures`` are generated: ``comoe_slice_routed.png`` by
 ``scripts/layout_png.py`` from the GDS of slice-11
 (``make build/comoe_slice/6_final.png``), ``comoe_d2d_routed.png`` by the same
-script at a width of 250 pixels from the GDS of top-06 (the slices and the PHY
+script at a width of 250 pixels from the GDS of top-09 (the slices and the PHY
 are black boxes there), and ``comoe_d2d_placed.png`` by ``scripts/def_png.py``
 from the placed top of top-04 (``make build/comoe_d2d/3_place.png``).
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/comoe_slice.toml
 --record`` and holds the main figures of the slice's last whole sign-off run
-(slice_12 of slice-11, SIGNOFF PASS), against which the next run is compared. It has no row
-for the top yet.
+(slice_12 of slice-11, SIGNOFF PASS), against which the next run is compared, and
+those of the top's run top_09 of top-09 (SIGNOFF OPEN).
 
 Each row is one run of the flow that decided something. WNS and TNS are setup
 slack at SS (0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold is the worst
@@ -219,6 +219,16 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - -0.017
      - +23.1 (SS), -4.8 (FF)
      - 15
+     - 0
+     - 42,792
+     - 
+   * - `top-09 <top-09-final-views.rst>`_
+     - top, final views of slice-11
+     - GDS, sign-off top_09: SIGNOFF OPEN (21 pass)
+     - +3.1 (flow), +9.3 (sign-off)
+     - 0
+     - +10.7 (SS), -0.7 (FF); -9.1 in shift at SS (sign-off)
+     - 
      - 0
      - 42,792
      - 

@@ -19,696 +19,696 @@ odb = "build/comoe_d2d/6_final.odb"
 gds = "build/comoe_d2d/6_final.gds"
 
 [power]
-# Static IR is fed at the bump sites. Written by flow/comoe_d2d/bump_sources.tcl: bumps on a 50 um grid per rail, pads 16 um wide
+# Written by flow/comoe_d2d/bump_sources.tcl: bumps on a 50 um grid per rail, pads 16 um wide
 sources.VDD = [
-  ["M9", 40.120, 19.000],
-  ["M9", 40.120, 25.000],
-  ["M9", 40.120, 31.000],
-  ["M9", 30.120, 19.000],
-  ["M9", 30.120, 25.000],
-  ["M9", 30.120, 31.000],
-  ["M9", 40.120, 69.000],
-  ["M9", 40.120, 75.000],
-  ["M9", 40.120, 81.000],
-  ["M9", 30.120, 69.000],
-  ["M9", 30.120, 75.000],
-  ["M9", 30.120, 81.000],
-  ["M9", 40.120, 119.000],
-  ["M9", 40.120, 125.000],
-  ["M9", 40.120, 131.000],
-  ["M9", 30.120, 119.000],
-  ["M9", 30.120, 125.000],
-  ["M9", 30.120, 131.000],
-  ["M9", 40.120, 169.000],
-  ["M9", 40.120, 175.000],
-  ["M9", 40.120, 181.000],
-  ["M9", 30.120, 169.000],
-  ["M9", 30.120, 175.000],
-  ["M9", 30.120, 181.000],
-  ["M9", 40.120, 219.000],
-  ["M9", 40.120, 225.000],
-  ["M9", 40.120, 231.000],
-  ["M9", 30.120, 219.000],
-  ["M9", 30.120, 225.000],
-  ["M9", 30.120, 231.000],
-  ["M9", 40.120, 269.000],
-  ["M9", 40.120, 275.000],
-  ["M9", 40.120, 281.000],
-  ["M9", 30.120, 269.000],
-  ["M9", 30.120, 275.000],
-  ["M9", 30.120, 281.000],
-  ["M9", 40.120, 319.000],
-  ["M9", 40.120, 325.000],
-  ["M9", 40.120, 331.000],
-  ["M9", 30.120, 319.000],
-  ["M9", 30.120, 325.000],
-  ["M9", 30.120, 331.000],
-  ["M9", 40.120, 369.000],
-  ["M9", 40.120, 375.000],
-  ["M9", 40.120, 381.000],
-  ["M9", 30.120, 369.000],
-  ["M9", 30.120, 375.000],
-  ["M9", 30.120, 381.000],
-  ["M9", 40.120, 419.000],
-  ["M9", 40.120, 425.000],
-  ["M9", 40.120, 431.000],
-  ["M9", 30.120, 419.000],
-  ["M9", 30.120, 425.000],
-  ["M9", 30.120, 431.000],
-  ["M9", 40.120, 469.000],
-  ["M9", 40.120, 475.000],
-  ["M9", 40.120, 481.000],
-  ["M9", 30.120, 469.000],
-  ["M9", 30.120, 475.000],
-  ["M9", 30.120, 481.000],
-  ["M9", 40.120, 519.000],
-  ["M9", 40.120, 525.000],
-  ["M9", 40.120, 531.000],
-  ["M9", 30.120, 519.000],
-  ["M9", 30.120, 525.000],
-  ["M9", 30.120, 531.000],
-  ["M9", 40.120, 569.000],
-  ["M9", 40.120, 575.000],
-  ["M9", 40.120, 581.000],
-  ["M9", 30.120, 569.000],
-  ["M9", 30.120, 575.000],
-  ["M9", 30.120, 581.000],
-  ["M9", 40.120, 619.000],
-  ["M9", 40.120, 625.000],
-  ["M9", 40.120, 631.000],
-  ["M9", 30.120, 619.000],
-  ["M9", 30.120, 625.000],
-  ["M9", 30.120, 631.000],
-  ["M9", 40.120, 669.000],
-  ["M9", 40.120, 675.000],
-  ["M9", 40.120, 681.000],
-  ["M9", 30.120, 669.000],
-  ["M9", 30.120, 675.000],
-  ["M9", 30.120, 681.000],
-  ["M9", 40.120, 719.000],
-  ["M9", 40.120, 725.000],
-  ["M9", 40.120, 731.000],
-  ["M9", 30.120, 719.000],
-  ["M9", 30.120, 725.000],
-  ["M9", 30.120, 731.000],
-  ["M9", 40.120, 769.000],
-  ["M9", 40.120, 775.000],
-  ["M9", 40.120, 781.000],
-  ["M9", 30.120, 769.000],
-  ["M9", 30.120, 775.000],
-  ["M9", 30.120, 781.000],
-  ["M9", 40.120, 819.000],
-  ["M9", 40.120, 825.000],
-  ["M9", 40.120, 831.000],
-  ["M9", 30.120, 819.000],
-  ["M9", 30.120, 825.000],
-  ["M9", 30.120, 831.000],
-  ["M9", 40.120, 869.000],
-  ["M9", 40.120, 875.000],
-  ["M9", 40.120, 881.000],
-  ["M9", 30.120, 869.000],
-  ["M9", 30.120, 875.000],
-  ["M9", 30.120, 881.000],
-  ["M9", 40.120, 919.000],
-  ["M9", 40.120, 925.000],
-  ["M9", 40.120, 931.000],
-  ["M9", 30.120, 919.000],
-  ["M9", 30.120, 925.000],
-  ["M9", 30.120, 931.000],
-  ["M9", 40.120, 969.000],
-  ["M9", 40.120, 975.000],
-  ["M9", 40.120, 981.000],
-  ["M9", 30.120, 969.000],
-  ["M9", 30.120, 975.000],
-  ["M9", 30.120, 981.000],
-  ["M9", 40.120, 1019.000],
-  ["M9", 40.120, 1025.000],
-  ["M9", 40.120, 1031.000],
-  ["M9", 30.120, 1019.000],
-  ["M9", 30.120, 1025.000],
-  ["M9", 30.120, 1031.000],
-  ["M9", 40.120, 1069.000],
-  ["M9", 40.120, 1075.000],
-  ["M9", 40.120, 1081.000],
-  ["M9", 30.120, 1069.000],
-  ["M9", 30.120, 1075.000],
-  ["M9", 30.120, 1081.000],
-  ["M9", 90.120, 19.000],
-  ["M9", 90.120, 25.000],
-  ["M9", 90.120, 31.000],
-  ["M9", 80.120, 19.000],
-  ["M9", 80.120, 25.000],
-  ["M9", 80.120, 31.000],
-  ["M9", 90.120, 69.000],
-  ["M9", 90.120, 75.000],
-  ["M9", 90.120, 81.000],
-  ["M9", 80.120, 69.000],
-  ["M9", 80.120, 75.000],
-  ["M9", 80.120, 81.000],
-  ["M9", 90.120, 119.000],
-  ["M9", 90.120, 125.000],
-  ["M9", 90.120, 131.000],
-  ["M9", 80.120, 119.000],
-  ["M9", 80.120, 125.000],
-  ["M9", 80.120, 131.000],
-  ["M9", 90.120, 169.000],
-  ["M9", 90.120, 175.000],
-  ["M9", 90.120, 181.000],
-  ["M9", 80.120, 169.000],
-  ["M9", 80.120, 175.000],
-  ["M9", 80.120, 181.000],
-  ["M9", 90.120, 219.000],
-  ["M9", 90.120, 225.000],
-  ["M9", 90.120, 231.000],
-  ["M9", 80.120, 219.000],
-  ["M9", 80.120, 225.000],
-  ["M9", 80.120, 231.000],
-  ["M9", 90.120, 269.000],
-  ["M9", 90.120, 275.000],
-  ["M9", 90.120, 281.000],
-  ["M9", 80.120, 269.000],
-  ["M9", 80.120, 275.000],
-  ["M9", 80.120, 281.000],
-  ["M9", 90.120, 319.000],
-  ["M9", 90.120, 325.000],
-  ["M9", 90.120, 331.000],
-  ["M9", 80.120, 319.000],
-  ["M9", 80.120, 325.000],
-  ["M9", 80.120, 331.000],
-  ["M9", 90.120, 369.000],
-  ["M9", 90.120, 375.000],
-  ["M9", 90.120, 381.000],
-  ["M9", 80.120, 369.000],
-  ["M9", 80.120, 375.000],
-  ["M9", 80.120, 381.000],
-  ["M9", 90.120, 419.000],
-  ["M9", 90.120, 425.000],
-  ["M9", 90.120, 431.000],
-  ["M9", 80.120, 419.000],
-  ["M9", 80.120, 425.000],
-  ["M9", 80.120, 431.000],
-  ["M9", 90.120, 469.000],
-  ["M9", 90.120, 475.000],
-  ["M9", 90.120, 481.000],
-  ["M9", 80.120, 469.000],
-  ["M9", 80.120, 475.000],
-  ["M9", 80.120, 481.000],
-  ["M9", 90.120, 519.000],
-  ["M9", 90.120, 525.000],
-  ["M9", 90.120, 531.000],
-  ["M9", 80.120, 519.000],
-  ["M9", 80.120, 525.000],
-  ["M9", 80.120, 531.000],
-  ["M9", 90.120, 569.000],
-  ["M9", 90.120, 575.000],
-  ["M9", 90.120, 581.000],
-  ["M9", 80.120, 569.000],
-  ["M9", 80.120, 575.000],
-  ["M9", 80.120, 581.000],
-  ["M9", 90.120, 619.000],
-  ["M9", 90.120, 625.000],
-  ["M9", 90.120, 631.000],
-  ["M9", 80.120, 619.000],
-  ["M9", 80.120, 625.000],
-  ["M9", 80.120, 631.000],
-  ["M9", 90.120, 669.000],
-  ["M9", 90.120, 675.000],
-  ["M9", 90.120, 681.000],
-  ["M9", 80.120, 669.000],
-  ["M9", 80.120, 675.000],
-  ["M9", 80.120, 681.000],
-  ["M9", 90.120, 719.000],
-  ["M9", 90.120, 725.000],
-  ["M9", 90.120, 731.000],
-  ["M9", 80.120, 719.000],
-  ["M9", 80.120, 725.000],
-  ["M9", 80.120, 731.000],
-  ["M9", 90.120, 769.000],
-  ["M9", 90.120, 775.000],
-  ["M9", 90.120, 781.000],
-  ["M9", 80.120, 769.000],
-  ["M9", 80.120, 775.000],
-  ["M9", 80.120, 781.000],
-  ["M9", 90.120, 819.000],
-  ["M9", 90.120, 825.000],
-  ["M9", 90.120, 831.000],
-  ["M9", 80.120, 819.000],
-  ["M9", 80.120, 825.000],
-  ["M9", 80.120, 831.000],
-  ["M9", 90.120, 869.000],
-  ["M9", 90.120, 875.000],
-  ["M9", 90.120, 881.000],
-  ["M9", 80.120, 869.000],
-  ["M9", 80.120, 875.000],
-  ["M9", 80.120, 881.000],
-  ["M9", 90.120, 919.000],
-  ["M9", 90.120, 925.000],
-  ["M9", 90.120, 931.000],
-  ["M9", 80.120, 919.000],
-  ["M9", 80.120, 925.000],
-  ["M9", 80.120, 931.000],
-  ["M9", 90.120, 969.000],
-  ["M9", 90.120, 975.000],
-  ["M9", 90.120, 981.000],
-  ["M9", 80.120, 969.000],
-  ["M9", 80.120, 975.000],
-  ["M9", 80.120, 981.000],
-  ["M9", 90.120, 1019.000],
-  ["M9", 90.120, 1025.000],
-  ["M9", 90.120, 1031.000],
-  ["M9", 80.120, 1019.000],
-  ["M9", 80.120, 1025.000],
-  ["M9", 80.120, 1031.000],
-  ["M9", 90.120, 1069.000],
-  ["M9", 90.120, 1075.000],
-  ["M9", 90.120, 1081.000],
-  ["M9", 80.120, 1069.000],
-  ["M9", 80.120, 1075.000],
-  ["M9", 80.120, 1081.000],
+  ["M9", 50.920, 19.000],
+  ["M9", 50.920, 25.000],
+  ["M9", 50.920, 31.000],
+  ["M9", 40.920, 19.000],
+  ["M9", 40.920, 25.000],
+  ["M9", 40.920, 31.000],
+  ["M9", 50.920, 69.000],
+  ["M9", 50.920, 75.000],
+  ["M9", 50.920, 81.000],
+  ["M9", 40.920, 69.000],
+  ["M9", 40.920, 75.000],
+  ["M9", 40.920, 81.000],
+  ["M9", 50.920, 119.000],
+  ["M9", 50.920, 125.000],
+  ["M9", 50.920, 131.000],
+  ["M9", 40.920, 119.000],
+  ["M9", 40.920, 125.000],
+  ["M9", 40.920, 131.000],
+  ["M9", 50.920, 169.000],
+  ["M9", 50.920, 175.000],
+  ["M9", 50.920, 181.000],
+  ["M9", 40.920, 169.000],
+  ["M9", 40.920, 175.000],
+  ["M9", 40.920, 181.000],
+  ["M9", 50.920, 219.000],
+  ["M9", 50.920, 225.000],
+  ["M9", 50.920, 231.000],
+  ["M9", 40.920, 219.000],
+  ["M9", 40.920, 225.000],
+  ["M9", 40.920, 231.000],
+  ["M9", 50.920, 269.000],
+  ["M9", 50.920, 275.000],
+  ["M9", 50.920, 281.000],
+  ["M9", 40.920, 269.000],
+  ["M9", 40.920, 275.000],
+  ["M9", 40.920, 281.000],
+  ["M9", 50.920, 319.000],
+  ["M9", 50.920, 325.000],
+  ["M9", 50.920, 331.000],
+  ["M9", 40.920, 319.000],
+  ["M9", 40.920, 325.000],
+  ["M9", 40.920, 331.000],
+  ["M9", 50.920, 369.000],
+  ["M9", 50.920, 375.000],
+  ["M9", 50.920, 381.000],
+  ["M9", 40.920, 369.000],
+  ["M9", 40.920, 375.000],
+  ["M9", 40.920, 381.000],
+  ["M9", 50.920, 419.000],
+  ["M9", 50.920, 425.000],
+  ["M9", 50.920, 431.000],
+  ["M9", 40.920, 419.000],
+  ["M9", 40.920, 425.000],
+  ["M9", 40.920, 431.000],
+  ["M9", 50.920, 469.000],
+  ["M9", 50.920, 475.000],
+  ["M9", 50.920, 481.000],
+  ["M9", 40.920, 469.000],
+  ["M9", 40.920, 475.000],
+  ["M9", 40.920, 481.000],
+  ["M9", 50.920, 519.000],
+  ["M9", 50.920, 525.000],
+  ["M9", 50.920, 531.000],
+  ["M9", 40.920, 519.000],
+  ["M9", 40.920, 525.000],
+  ["M9", 40.920, 531.000],
+  ["M9", 50.920, 569.000],
+  ["M9", 50.920, 575.000],
+  ["M9", 50.920, 581.000],
+  ["M9", 40.920, 569.000],
+  ["M9", 40.920, 575.000],
+  ["M9", 40.920, 581.000],
+  ["M9", 50.920, 619.000],
+  ["M9", 50.920, 625.000],
+  ["M9", 50.920, 631.000],
+  ["M9", 40.920, 619.000],
+  ["M9", 40.920, 625.000],
+  ["M9", 40.920, 631.000],
+  ["M9", 50.920, 669.000],
+  ["M9", 50.920, 675.000],
+  ["M9", 50.920, 681.000],
+  ["M9", 40.920, 669.000],
+  ["M9", 40.920, 675.000],
+  ["M9", 40.920, 681.000],
+  ["M9", 50.920, 719.000],
+  ["M9", 50.920, 725.000],
+  ["M9", 50.920, 731.000],
+  ["M9", 40.920, 719.000],
+  ["M9", 40.920, 725.000],
+  ["M9", 40.920, 731.000],
+  ["M9", 50.920, 769.000],
+  ["M9", 50.920, 775.000],
+  ["M9", 50.920, 781.000],
+  ["M9", 40.920, 769.000],
+  ["M9", 40.920, 775.000],
+  ["M9", 40.920, 781.000],
+  ["M9", 50.920, 819.000],
+  ["M9", 50.920, 825.000],
+  ["M9", 50.920, 831.000],
+  ["M9", 40.920, 819.000],
+  ["M9", 40.920, 825.000],
+  ["M9", 40.920, 831.000],
+  ["M9", 50.920, 869.000],
+  ["M9", 50.920, 875.000],
+  ["M9", 50.920, 881.000],
+  ["M9", 40.920, 869.000],
+  ["M9", 40.920, 875.000],
+  ["M9", 40.920, 881.000],
+  ["M9", 50.920, 919.000],
+  ["M9", 50.920, 925.000],
+  ["M9", 50.920, 931.000],
+  ["M9", 40.920, 919.000],
+  ["M9", 40.920, 925.000],
+  ["M9", 40.920, 931.000],
+  ["M9", 50.920, 969.000],
+  ["M9", 50.920, 975.000],
+  ["M9", 50.920, 981.000],
+  ["M9", 40.920, 969.000],
+  ["M9", 40.920, 975.000],
+  ["M9", 40.920, 981.000],
+  ["M9", 50.920, 1019.000],
+  ["M9", 50.920, 1025.000],
+  ["M9", 50.920, 1031.000],
+  ["M9", 40.920, 1019.000],
+  ["M9", 40.920, 1025.000],
+  ["M9", 40.920, 1031.000],
+  ["M9", 50.920, 1069.000],
+  ["M9", 50.920, 1075.000],
+  ["M9", 50.920, 1081.000],
+  ["M9", 40.920, 1069.000],
+  ["M9", 40.920, 1075.000],
+  ["M9", 40.920, 1081.000],
+  ["M9", 100.920, 19.000],
+  ["M9", 100.920, 25.000],
+  ["M9", 100.920, 31.000],
+  ["M9", 90.920, 19.000],
+  ["M9", 90.920, 25.000],
+  ["M9", 90.920, 31.000],
+  ["M9", 100.920, 69.000],
+  ["M9", 100.920, 75.000],
+  ["M9", 100.920, 81.000],
+  ["M9", 90.920, 69.000],
+  ["M9", 90.920, 75.000],
+  ["M9", 90.920, 81.000],
+  ["M9", 100.920, 119.000],
+  ["M9", 100.920, 125.000],
+  ["M9", 100.920, 131.000],
+  ["M9", 90.920, 119.000],
+  ["M9", 90.920, 125.000],
+  ["M9", 90.920, 131.000],
+  ["M9", 100.920, 169.000],
+  ["M9", 100.920, 175.000],
+  ["M9", 100.920, 181.000],
+  ["M9", 90.920, 169.000],
+  ["M9", 90.920, 175.000],
+  ["M9", 90.920, 181.000],
+  ["M9", 100.920, 219.000],
+  ["M9", 100.920, 225.000],
+  ["M9", 100.920, 231.000],
+  ["M9", 90.920, 219.000],
+  ["M9", 90.920, 225.000],
+  ["M9", 90.920, 231.000],
+  ["M9", 100.920, 269.000],
+  ["M9", 100.920, 275.000],
+  ["M9", 100.920, 281.000],
+  ["M9", 90.920, 269.000],
+  ["M9", 90.920, 275.000],
+  ["M9", 90.920, 281.000],
+  ["M9", 100.920, 319.000],
+  ["M9", 100.920, 325.000],
+  ["M9", 100.920, 331.000],
+  ["M9", 90.920, 319.000],
+  ["M9", 90.920, 325.000],
+  ["M9", 90.920, 331.000],
+  ["M9", 100.920, 369.000],
+  ["M9", 100.920, 375.000],
+  ["M9", 100.920, 381.000],
+  ["M9", 90.920, 369.000],
+  ["M9", 90.920, 375.000],
+  ["M9", 90.920, 381.000],
+  ["M9", 100.920, 419.000],
+  ["M9", 100.920, 425.000],
+  ["M9", 100.920, 431.000],
+  ["M9", 90.920, 419.000],
+  ["M9", 90.920, 425.000],
+  ["M9", 90.920, 431.000],
+  ["M9", 100.920, 469.000],
+  ["M9", 100.920, 475.000],
+  ["M9", 100.920, 481.000],
+  ["M9", 90.920, 469.000],
+  ["M9", 90.920, 475.000],
+  ["M9", 90.920, 481.000],
+  ["M9", 100.920, 519.000],
+  ["M9", 100.920, 525.000],
+  ["M9", 100.920, 531.000],
+  ["M9", 90.920, 519.000],
+  ["M9", 90.920, 525.000],
+  ["M9", 90.920, 531.000],
+  ["M9", 100.920, 569.000],
+  ["M9", 100.920, 575.000],
+  ["M9", 100.920, 581.000],
+  ["M9", 90.920, 569.000],
+  ["M9", 90.920, 575.000],
+  ["M9", 90.920, 581.000],
+  ["M9", 100.920, 619.000],
+  ["M9", 100.920, 625.000],
+  ["M9", 100.920, 631.000],
+  ["M9", 90.920, 619.000],
+  ["M9", 90.920, 625.000],
+  ["M9", 90.920, 631.000],
+  ["M9", 100.920, 669.000],
+  ["M9", 100.920, 675.000],
+  ["M9", 100.920, 681.000],
+  ["M9", 90.920, 669.000],
+  ["M9", 90.920, 675.000],
+  ["M9", 90.920, 681.000],
+  ["M9", 100.920, 719.000],
+  ["M9", 100.920, 725.000],
+  ["M9", 100.920, 731.000],
+  ["M9", 90.920, 719.000],
+  ["M9", 90.920, 725.000],
+  ["M9", 90.920, 731.000],
+  ["M9", 100.920, 769.000],
+  ["M9", 100.920, 775.000],
+  ["M9", 100.920, 781.000],
+  ["M9", 90.920, 769.000],
+  ["M9", 90.920, 775.000],
+  ["M9", 90.920, 781.000],
+  ["M9", 100.920, 819.000],
+  ["M9", 100.920, 825.000],
+  ["M9", 100.920, 831.000],
+  ["M9", 90.920, 819.000],
+  ["M9", 90.920, 825.000],
+  ["M9", 90.920, 831.000],
+  ["M9", 100.920, 869.000],
+  ["M9", 100.920, 875.000],
+  ["M9", 100.920, 881.000],
+  ["M9", 90.920, 869.000],
+  ["M9", 90.920, 875.000],
+  ["M9", 90.920, 881.000],
+  ["M9", 100.920, 919.000],
+  ["M9", 100.920, 925.000],
+  ["M9", 100.920, 931.000],
+  ["M9", 90.920, 919.000],
+  ["M9", 90.920, 925.000],
+  ["M9", 90.920, 931.000],
+  ["M9", 100.920, 969.000],
+  ["M9", 100.920, 975.000],
+  ["M9", 100.920, 981.000],
+  ["M9", 90.920, 969.000],
+  ["M9", 90.920, 975.000],
+  ["M9", 90.920, 981.000],
+  ["M9", 100.920, 1019.000],
+  ["M9", 100.920, 1025.000],
+  ["M9", 100.920, 1031.000],
+  ["M9", 90.920, 1019.000],
+  ["M9", 90.920, 1025.000],
+  ["M9", 90.920, 1031.000],
+  ["M9", 100.920, 1069.000],
+  ["M9", 100.920, 1075.000],
+  ["M9", 100.920, 1081.000],
+  ["M9", 90.920, 1069.000],
+  ["M9", 90.920, 1075.000],
+  ["M9", 90.920, 1081.000],
 ]
 sources.VSS = [
-  ["M9", 15.120, 6.000],
-  ["M9", 5.120, 6.000],
-  ["M9", 15.120, 44.000],
-  ["M9", 15.120, 50.000],
-  ["M9", 15.120, 56.000],
-  ["M9", 5.120, 44.000],
-  ["M9", 5.120, 50.000],
-  ["M9", 5.120, 56.000],
-  ["M9", 15.120, 94.000],
-  ["M9", 15.120, 100.000],
-  ["M9", 15.120, 106.000],
-  ["M9", 5.120, 94.000],
-  ["M9", 5.120, 100.000],
-  ["M9", 5.120, 106.000],
-  ["M9", 15.120, 144.000],
-  ["M9", 15.120, 150.000],
-  ["M9", 15.120, 156.000],
-  ["M9", 5.120, 144.000],
-  ["M9", 5.120, 150.000],
-  ["M9", 5.120, 156.000],
-  ["M9", 15.120, 194.000],
-  ["M9", 15.120, 200.000],
-  ["M9", 15.120, 206.000],
-  ["M9", 5.120, 194.000],
-  ["M9", 5.120, 200.000],
-  ["M9", 5.120, 206.000],
-  ["M9", 15.120, 244.000],
-  ["M9", 15.120, 250.000],
-  ["M9", 15.120, 256.000],
-  ["M9", 5.120, 244.000],
-  ["M9", 5.120, 250.000],
-  ["M9", 5.120, 256.000],
-  ["M9", 15.120, 294.000],
-  ["M9", 15.120, 300.000],
-  ["M9", 15.120, 306.000],
-  ["M9", 5.120, 294.000],
-  ["M9", 5.120, 300.000],
-  ["M9", 5.120, 306.000],
-  ["M9", 15.120, 344.000],
-  ["M9", 15.120, 350.000],
-  ["M9", 15.120, 356.000],
-  ["M9", 5.120, 344.000],
-  ["M9", 5.120, 350.000],
-  ["M9", 5.120, 356.000],
-  ["M9", 15.120, 394.000],
-  ["M9", 15.120, 400.000],
-  ["M9", 15.120, 406.000],
-  ["M9", 5.120, 394.000],
-  ["M9", 5.120, 400.000],
-  ["M9", 5.120, 406.000],
-  ["M9", 15.120, 444.000],
-  ["M9", 15.120, 450.000],
-  ["M9", 15.120, 456.000],
-  ["M9", 5.120, 444.000],
-  ["M9", 5.120, 450.000],
-  ["M9", 5.120, 456.000],
-  ["M9", 15.120, 494.000],
-  ["M9", 15.120, 500.000],
-  ["M9", 15.120, 506.000],
-  ["M9", 5.120, 494.000],
-  ["M9", 5.120, 500.000],
-  ["M9", 5.120, 506.000],
-  ["M9", 15.120, 544.000],
-  ["M9", 15.120, 550.000],
-  ["M9", 15.120, 556.000],
-  ["M9", 5.120, 544.000],
-  ["M9", 5.120, 550.000],
-  ["M9", 5.120, 556.000],
-  ["M9", 15.120, 594.000],
-  ["M9", 15.120, 600.000],
-  ["M9", 15.120, 606.000],
-  ["M9", 5.120, 594.000],
-  ["M9", 5.120, 600.000],
-  ["M9", 5.120, 606.000],
-  ["M9", 15.120, 644.000],
-  ["M9", 15.120, 650.000],
-  ["M9", 15.120, 656.000],
-  ["M9", 5.120, 644.000],
-  ["M9", 5.120, 650.000],
-  ["M9", 5.120, 656.000],
-  ["M9", 15.120, 694.000],
-  ["M9", 15.120, 700.000],
-  ["M9", 15.120, 706.000],
-  ["M9", 5.120, 694.000],
-  ["M9", 5.120, 700.000],
-  ["M9", 5.120, 706.000],
-  ["M9", 15.120, 744.000],
-  ["M9", 15.120, 750.000],
-  ["M9", 15.120, 756.000],
-  ["M9", 5.120, 744.000],
-  ["M9", 5.120, 750.000],
-  ["M9", 5.120, 756.000],
-  ["M9", 15.120, 794.000],
-  ["M9", 15.120, 800.000],
-  ["M9", 15.120, 806.000],
-  ["M9", 5.120, 794.000],
-  ["M9", 5.120, 800.000],
-  ["M9", 5.120, 806.000],
-  ["M9", 15.120, 844.000],
-  ["M9", 15.120, 850.000],
-  ["M9", 15.120, 856.000],
-  ["M9", 5.120, 844.000],
-  ["M9", 5.120, 850.000],
-  ["M9", 5.120, 856.000],
-  ["M9", 15.120, 894.000],
-  ["M9", 15.120, 900.000],
-  ["M9", 15.120, 906.000],
-  ["M9", 5.120, 894.000],
-  ["M9", 5.120, 900.000],
-  ["M9", 5.120, 906.000],
-  ["M9", 15.120, 944.000],
-  ["M9", 15.120, 950.000],
-  ["M9", 15.120, 956.000],
-  ["M9", 5.120, 944.000],
-  ["M9", 5.120, 950.000],
-  ["M9", 5.120, 956.000],
-  ["M9", 15.120, 994.000],
-  ["M9", 15.120, 1000.000],
-  ["M9", 15.120, 1006.000],
-  ["M9", 5.120, 994.000],
-  ["M9", 5.120, 1000.000],
-  ["M9", 5.120, 1006.000],
-  ["M9", 15.120, 1044.000],
-  ["M9", 15.120, 1050.000],
-  ["M9", 15.120, 1056.000],
-  ["M9", 5.120, 1044.000],
-  ["M9", 5.120, 1050.000],
-  ["M9", 5.120, 1056.000],
-  ["M9", 15.120, 1106.000],
-  ["M9", 15.120, 1094.000],
-  ["M9", 15.120, 1100.000],
-  ["M9", 5.120, 1094.000],
-  ["M9", 5.120, 1100.000],
-  ["M9", 15.120, 1144.000],
-  ["M9", 15.120, 1150.000],
-  ["M9", 65.120, 6.000],
-  ["M9", 55.120, 6.000],
-  ["M9", 65.120, 44.000],
-  ["M9", 65.120, 50.000],
-  ["M9", 65.120, 56.000],
-  ["M9", 55.120, 44.000],
-  ["M9", 55.120, 50.000],
-  ["M9", 55.120, 56.000],
-  ["M9", 65.120, 94.000],
-  ["M9", 65.120, 100.000],
-  ["M9", 65.120, 106.000],
-  ["M9", 55.120, 94.000],
-  ["M9", 55.120, 100.000],
-  ["M9", 55.120, 106.000],
-  ["M9", 65.120, 144.000],
-  ["M9", 65.120, 150.000],
-  ["M9", 65.120, 156.000],
-  ["M9", 55.120, 144.000],
-  ["M9", 55.120, 150.000],
-  ["M9", 55.120, 156.000],
-  ["M9", 65.120, 194.000],
-  ["M9", 65.120, 200.000],
-  ["M9", 65.120, 206.000],
-  ["M9", 55.120, 194.000],
-  ["M9", 55.120, 200.000],
-  ["M9", 55.120, 206.000],
-  ["M9", 65.120, 244.000],
-  ["M9", 65.120, 250.000],
-  ["M9", 65.120, 256.000],
-  ["M9", 55.120, 244.000],
-  ["M9", 55.120, 250.000],
-  ["M9", 55.120, 256.000],
-  ["M9", 65.120, 294.000],
-  ["M9", 65.120, 300.000],
-  ["M9", 65.120, 306.000],
-  ["M9", 55.120, 294.000],
-  ["M9", 55.120, 300.000],
-  ["M9", 55.120, 306.000],
-  ["M9", 65.120, 344.000],
-  ["M9", 65.120, 350.000],
-  ["M9", 65.120, 356.000],
-  ["M9", 55.120, 344.000],
-  ["M9", 55.120, 350.000],
-  ["M9", 55.120, 356.000],
-  ["M9", 65.120, 394.000],
-  ["M9", 65.120, 400.000],
-  ["M9", 65.120, 406.000],
-  ["M9", 55.120, 394.000],
-  ["M9", 55.120, 400.000],
-  ["M9", 55.120, 406.000],
-  ["M9", 65.120, 444.000],
-  ["M9", 65.120, 450.000],
-  ["M9", 65.120, 456.000],
-  ["M9", 55.120, 444.000],
-  ["M9", 55.120, 450.000],
-  ["M9", 55.120, 456.000],
-  ["M9", 65.120, 494.000],
-  ["M9", 65.120, 500.000],
-  ["M9", 65.120, 506.000],
-  ["M9", 55.120, 494.000],
-  ["M9", 55.120, 500.000],
-  ["M9", 55.120, 506.000],
-  ["M9", 65.120, 544.000],
-  ["M9", 65.120, 550.000],
-  ["M9", 65.120, 556.000],
-  ["M9", 55.120, 544.000],
-  ["M9", 55.120, 550.000],
-  ["M9", 55.120, 556.000],
-  ["M9", 65.120, 594.000],
-  ["M9", 65.120, 600.000],
-  ["M9", 65.120, 606.000],
-  ["M9", 55.120, 594.000],
-  ["M9", 55.120, 600.000],
-  ["M9", 55.120, 606.000],
-  ["M9", 65.120, 644.000],
-  ["M9", 65.120, 650.000],
-  ["M9", 65.120, 656.000],
-  ["M9", 55.120, 644.000],
-  ["M9", 55.120, 650.000],
-  ["M9", 55.120, 656.000],
-  ["M9", 65.120, 694.000],
-  ["M9", 65.120, 700.000],
-  ["M9", 65.120, 706.000],
-  ["M9", 55.120, 694.000],
-  ["M9", 55.120, 700.000],
-  ["M9", 55.120, 706.000],
-  ["M9", 65.120, 744.000],
-  ["M9", 65.120, 750.000],
-  ["M9", 65.120, 756.000],
-  ["M9", 55.120, 744.000],
-  ["M9", 55.120, 750.000],
-  ["M9", 55.120, 756.000],
-  ["M9", 65.120, 794.000],
-  ["M9", 65.120, 800.000],
-  ["M9", 65.120, 806.000],
-  ["M9", 55.120, 794.000],
-  ["M9", 55.120, 800.000],
-  ["M9", 55.120, 806.000],
-  ["M9", 65.120, 844.000],
-  ["M9", 65.120, 850.000],
-  ["M9", 65.120, 856.000],
-  ["M9", 55.120, 844.000],
-  ["M9", 55.120, 850.000],
-  ["M9", 55.120, 856.000],
-  ["M9", 65.120, 894.000],
-  ["M9", 65.120, 900.000],
-  ["M9", 65.120, 906.000],
-  ["M9", 55.120, 894.000],
-  ["M9", 55.120, 900.000],
-  ["M9", 55.120, 906.000],
-  ["M9", 65.120, 944.000],
-  ["M9", 65.120, 950.000],
-  ["M9", 65.120, 956.000],
-  ["M9", 55.120, 944.000],
-  ["M9", 55.120, 950.000],
-  ["M9", 55.120, 956.000],
-  ["M9", 65.120, 994.000],
-  ["M9", 65.120, 1000.000],
-  ["M9", 65.120, 1006.000],
-  ["M9", 55.120, 994.000],
-  ["M9", 55.120, 1000.000],
-  ["M9", 55.120, 1006.000],
-  ["M9", 65.120, 1044.000],
-  ["M9", 65.120, 1050.000],
-  ["M9", 65.120, 1056.000],
-  ["M9", 55.120, 1044.000],
-  ["M9", 55.120, 1050.000],
-  ["M9", 55.120, 1056.000],
-  ["M9", 55.120, 1106.000],
-  ["M9", 65.120, 1106.000],
-  ["M9", 65.120, 1094.000],
-  ["M9", 65.120, 1100.000],
-  ["M9", 55.120, 1094.000],
-  ["M9", 55.120, 1100.000],
-  ["M9", 65.120, 1144.000],
-  ["M9", 65.120, 1150.000],
-  ["M9", 55.120, 1144.000],
-  ["M9", 55.120, 1150.000],
-  ["M9", 115.120, 6.000],
-  ["M9", 105.120, 6.000],
-  ["M9", 115.120, 44.000],
-  ["M9", 115.120, 50.000],
-  ["M9", 115.120, 56.000],
-  ["M9", 105.120, 44.000],
-  ["M9", 105.120, 50.000],
-  ["M9", 105.120, 56.000],
-  ["M9", 115.120, 94.000],
-  ["M9", 115.120, 100.000],
-  ["M9", 115.120, 106.000],
-  ["M9", 105.120, 94.000],
-  ["M9", 105.120, 100.000],
-  ["M9", 105.120, 106.000],
-  ["M9", 115.120, 144.000],
-  ["M9", 115.120, 150.000],
-  ["M9", 115.120, 156.000],
-  ["M9", 105.120, 144.000],
-  ["M9", 105.120, 150.000],
-  ["M9", 105.120, 156.000],
-  ["M9", 115.120, 194.000],
-  ["M9", 115.120, 200.000],
-  ["M9", 115.120, 206.000],
-  ["M9", 105.120, 194.000],
-  ["M9", 105.120, 200.000],
-  ["M9", 105.120, 206.000],
-  ["M9", 115.120, 244.000],
-  ["M9", 115.120, 250.000],
-  ["M9", 115.120, 256.000],
-  ["M9", 105.120, 244.000],
-  ["M9", 105.120, 250.000],
-  ["M9", 105.120, 256.000],
-  ["M9", 115.120, 294.000],
-  ["M9", 115.120, 300.000],
-  ["M9", 115.120, 306.000],
-  ["M9", 105.120, 294.000],
-  ["M9", 105.120, 300.000],
-  ["M9", 105.120, 306.000],
-  ["M9", 115.120, 344.000],
-  ["M9", 115.120, 350.000],
-  ["M9", 115.120, 356.000],
-  ["M9", 105.120, 344.000],
-  ["M9", 105.120, 350.000],
-  ["M9", 105.120, 356.000],
-  ["M9", 115.120, 394.000],
-  ["M9", 115.120, 400.000],
-  ["M9", 115.120, 406.000],
-  ["M9", 105.120, 394.000],
-  ["M9", 105.120, 400.000],
-  ["M9", 105.120, 406.000],
-  ["M9", 115.120, 444.000],
-  ["M9", 115.120, 450.000],
-  ["M9", 115.120, 456.000],
-  ["M9", 105.120, 444.000],
-  ["M9", 105.120, 450.000],
-  ["M9", 105.120, 456.000],
-  ["M9", 115.120, 494.000],
-  ["M9", 115.120, 500.000],
-  ["M9", 115.120, 506.000],
-  ["M9", 105.120, 494.000],
-  ["M9", 105.120, 500.000],
-  ["M9", 105.120, 506.000],
-  ["M9", 115.120, 544.000],
-  ["M9", 115.120, 550.000],
-  ["M9", 115.120, 556.000],
-  ["M9", 105.120, 544.000],
-  ["M9", 105.120, 550.000],
-  ["M9", 105.120, 556.000],
-  ["M9", 115.120, 594.000],
-  ["M9", 115.120, 600.000],
-  ["M9", 115.120, 606.000],
-  ["M9", 105.120, 594.000],
-  ["M9", 105.120, 600.000],
-  ["M9", 105.120, 606.000],
-  ["M9", 115.120, 644.000],
-  ["M9", 115.120, 650.000],
-  ["M9", 115.120, 656.000],
-  ["M9", 105.120, 644.000],
-  ["M9", 105.120, 650.000],
-  ["M9", 105.120, 656.000],
-  ["M9", 115.120, 694.000],
-  ["M9", 115.120, 700.000],
-  ["M9", 115.120, 706.000],
-  ["M9", 105.120, 694.000],
-  ["M9", 105.120, 700.000],
-  ["M9", 105.120, 706.000],
-  ["M9", 115.120, 744.000],
-  ["M9", 115.120, 750.000],
-  ["M9", 115.120, 756.000],
-  ["M9", 105.120, 744.000],
-  ["M9", 105.120, 750.000],
-  ["M9", 105.120, 756.000],
-  ["M9", 115.120, 794.000],
-  ["M9", 115.120, 800.000],
-  ["M9", 115.120, 806.000],
-  ["M9", 105.120, 794.000],
-  ["M9", 105.120, 800.000],
-  ["M9", 105.120, 806.000],
-  ["M9", 115.120, 844.000],
-  ["M9", 115.120, 850.000],
-  ["M9", 115.120, 856.000],
-  ["M9", 105.120, 844.000],
-  ["M9", 105.120, 850.000],
-  ["M9", 105.120, 856.000],
-  ["M9", 115.120, 894.000],
-  ["M9", 115.120, 900.000],
-  ["M9", 115.120, 906.000],
-  ["M9", 105.120, 894.000],
-  ["M9", 105.120, 900.000],
-  ["M9", 105.120, 906.000],
-  ["M9", 115.120, 944.000],
-  ["M9", 115.120, 950.000],
-  ["M9", 115.120, 956.000],
-  ["M9", 105.120, 944.000],
-  ["M9", 105.120, 950.000],
-  ["M9", 105.120, 956.000],
-  ["M9", 115.120, 994.000],
-  ["M9", 115.120, 1000.000],
-  ["M9", 115.120, 1006.000],
-  ["M9", 105.120, 994.000],
-  ["M9", 105.120, 1000.000],
-  ["M9", 105.120, 1006.000],
-  ["M9", 115.120, 1044.000],
-  ["M9", 115.120, 1050.000],
-  ["M9", 115.120, 1056.000],
-  ["M9", 105.120, 1044.000],
-  ["M9", 105.120, 1050.000],
-  ["M9", 105.120, 1056.000],
-  ["M9", 105.120, 1106.000],
-  ["M9", 115.120, 1094.000],
-  ["M9", 115.120, 1100.000],
-  ["M9", 105.120, 1094.000],
-  ["M9", 105.120, 1100.000],
-  ["M9", 105.120, 1144.000],
-  ["M9", 105.120, 1150.000],
+  ["M9", 25.920, 6.000],
+  ["M9", 15.920, 6.000],
+  ["M9", 25.920, 44.000],
+  ["M9", 25.920, 50.000],
+  ["M9", 25.920, 56.000],
+  ["M9", 15.920, 44.000],
+  ["M9", 15.920, 50.000],
+  ["M9", 15.920, 56.000],
+  ["M9", 25.920, 94.000],
+  ["M9", 25.920, 100.000],
+  ["M9", 25.920, 106.000],
+  ["M9", 15.920, 94.000],
+  ["M9", 15.920, 100.000],
+  ["M9", 15.920, 106.000],
+  ["M9", 25.920, 144.000],
+  ["M9", 25.920, 150.000],
+  ["M9", 25.920, 156.000],
+  ["M9", 15.920, 144.000],
+  ["M9", 15.920, 150.000],
+  ["M9", 15.920, 156.000],
+  ["M9", 25.920, 194.000],
+  ["M9", 25.920, 200.000],
+  ["M9", 25.920, 206.000],
+  ["M9", 15.920, 194.000],
+  ["M9", 15.920, 200.000],
+  ["M9", 15.920, 206.000],
+  ["M9", 25.920, 244.000],
+  ["M9", 25.920, 250.000],
+  ["M9", 25.920, 256.000],
+  ["M9", 15.920, 244.000],
+  ["M9", 15.920, 250.000],
+  ["M9", 15.920, 256.000],
+  ["M9", 25.920, 294.000],
+  ["M9", 25.920, 300.000],
+  ["M9", 25.920, 306.000],
+  ["M9", 15.920, 294.000],
+  ["M9", 15.920, 300.000],
+  ["M9", 15.920, 306.000],
+  ["M9", 25.920, 344.000],
+  ["M9", 25.920, 350.000],
+  ["M9", 25.920, 356.000],
+  ["M9", 15.920, 344.000],
+  ["M9", 15.920, 350.000],
+  ["M9", 15.920, 356.000],
+  ["M9", 25.920, 394.000],
+  ["M9", 25.920, 400.000],
+  ["M9", 25.920, 406.000],
+  ["M9", 15.920, 394.000],
+  ["M9", 15.920, 400.000],
+  ["M9", 15.920, 406.000],
+  ["M9", 25.920, 444.000],
+  ["M9", 25.920, 450.000],
+  ["M9", 25.920, 456.000],
+  ["M9", 15.920, 444.000],
+  ["M9", 15.920, 450.000],
+  ["M9", 15.920, 456.000],
+  ["M9", 25.920, 494.000],
+  ["M9", 25.920, 500.000],
+  ["M9", 25.920, 506.000],
+  ["M9", 15.920, 494.000],
+  ["M9", 15.920, 500.000],
+  ["M9", 15.920, 506.000],
+  ["M9", 25.920, 544.000],
+  ["M9", 25.920, 550.000],
+  ["M9", 25.920, 556.000],
+  ["M9", 15.920, 544.000],
+  ["M9", 15.920, 550.000],
+  ["M9", 15.920, 556.000],
+  ["M9", 25.920, 594.000],
+  ["M9", 25.920, 600.000],
+  ["M9", 25.920, 606.000],
+  ["M9", 15.920, 594.000],
+  ["M9", 15.920, 600.000],
+  ["M9", 15.920, 606.000],
+  ["M9", 25.920, 644.000],
+  ["M9", 25.920, 650.000],
+  ["M9", 25.920, 656.000],
+  ["M9", 15.920, 644.000],
+  ["M9", 15.920, 650.000],
+  ["M9", 15.920, 656.000],
+  ["M9", 25.920, 694.000],
+  ["M9", 25.920, 700.000],
+  ["M9", 25.920, 706.000],
+  ["M9", 15.920, 694.000],
+  ["M9", 15.920, 700.000],
+  ["M9", 15.920, 706.000],
+  ["M9", 25.920, 744.000],
+  ["M9", 25.920, 750.000],
+  ["M9", 25.920, 756.000],
+  ["M9", 15.920, 744.000],
+  ["M9", 15.920, 750.000],
+  ["M9", 15.920, 756.000],
+  ["M9", 25.920, 794.000],
+  ["M9", 25.920, 800.000],
+  ["M9", 25.920, 806.000],
+  ["M9", 15.920, 794.000],
+  ["M9", 15.920, 800.000],
+  ["M9", 15.920, 806.000],
+  ["M9", 25.920, 844.000],
+  ["M9", 25.920, 850.000],
+  ["M9", 25.920, 856.000],
+  ["M9", 15.920, 844.000],
+  ["M9", 15.920, 850.000],
+  ["M9", 15.920, 856.000],
+  ["M9", 25.920, 894.000],
+  ["M9", 25.920, 900.000],
+  ["M9", 25.920, 906.000],
+  ["M9", 15.920, 894.000],
+  ["M9", 15.920, 900.000],
+  ["M9", 15.920, 906.000],
+  ["M9", 25.920, 944.000],
+  ["M9", 25.920, 950.000],
+  ["M9", 25.920, 956.000],
+  ["M9", 15.920, 944.000],
+  ["M9", 15.920, 950.000],
+  ["M9", 15.920, 956.000],
+  ["M9", 25.920, 994.000],
+  ["M9", 25.920, 1000.000],
+  ["M9", 25.920, 1006.000],
+  ["M9", 15.920, 994.000],
+  ["M9", 15.920, 1000.000],
+  ["M9", 15.920, 1006.000],
+  ["M9", 25.920, 1044.000],
+  ["M9", 25.920, 1050.000],
+  ["M9", 25.920, 1056.000],
+  ["M9", 15.920, 1044.000],
+  ["M9", 15.920, 1050.000],
+  ["M9", 15.920, 1056.000],
+  ["M9", 25.920, 1106.000],
+  ["M9", 25.920, 1094.000],
+  ["M9", 25.920, 1100.000],
+  ["M9", 15.920, 1094.000],
+  ["M9", 15.920, 1100.000],
+  ["M9", 25.920, 1144.000],
+  ["M9", 25.920, 1150.000],
+  ["M9", 75.920, 6.000],
+  ["M9", 65.920, 6.000],
+  ["M9", 75.920, 44.000],
+  ["M9", 75.920, 50.000],
+  ["M9", 75.920, 56.000],
+  ["M9", 65.920, 44.000],
+  ["M9", 65.920, 50.000],
+  ["M9", 65.920, 56.000],
+  ["M9", 75.920, 94.000],
+  ["M9", 75.920, 100.000],
+  ["M9", 75.920, 106.000],
+  ["M9", 65.920, 94.000],
+  ["M9", 65.920, 100.000],
+  ["M9", 65.920, 106.000],
+  ["M9", 75.920, 144.000],
+  ["M9", 75.920, 150.000],
+  ["M9", 75.920, 156.000],
+  ["M9", 65.920, 144.000],
+  ["M9", 65.920, 150.000],
+  ["M9", 65.920, 156.000],
+  ["M9", 75.920, 194.000],
+  ["M9", 75.920, 200.000],
+  ["M9", 75.920, 206.000],
+  ["M9", 65.920, 194.000],
+  ["M9", 65.920, 200.000],
+  ["M9", 65.920, 206.000],
+  ["M9", 75.920, 244.000],
+  ["M9", 75.920, 250.000],
+  ["M9", 75.920, 256.000],
+  ["M9", 65.920, 244.000],
+  ["M9", 65.920, 250.000],
+  ["M9", 65.920, 256.000],
+  ["M9", 75.920, 294.000],
+  ["M9", 75.920, 300.000],
+  ["M9", 75.920, 306.000],
+  ["M9", 65.920, 294.000],
+  ["M9", 65.920, 300.000],
+  ["M9", 65.920, 306.000],
+  ["M9", 75.920, 344.000],
+  ["M9", 75.920, 350.000],
+  ["M9", 75.920, 356.000],
+  ["M9", 65.920, 344.000],
+  ["M9", 65.920, 350.000],
+  ["M9", 65.920, 356.000],
+  ["M9", 75.920, 394.000],
+  ["M9", 75.920, 400.000],
+  ["M9", 75.920, 406.000],
+  ["M9", 65.920, 394.000],
+  ["M9", 65.920, 400.000],
+  ["M9", 65.920, 406.000],
+  ["M9", 75.920, 444.000],
+  ["M9", 75.920, 450.000],
+  ["M9", 75.920, 456.000],
+  ["M9", 65.920, 444.000],
+  ["M9", 65.920, 450.000],
+  ["M9", 65.920, 456.000],
+  ["M9", 75.920, 494.000],
+  ["M9", 75.920, 500.000],
+  ["M9", 75.920, 506.000],
+  ["M9", 65.920, 494.000],
+  ["M9", 65.920, 500.000],
+  ["M9", 65.920, 506.000],
+  ["M9", 75.920, 544.000],
+  ["M9", 75.920, 550.000],
+  ["M9", 75.920, 556.000],
+  ["M9", 65.920, 544.000],
+  ["M9", 65.920, 550.000],
+  ["M9", 65.920, 556.000],
+  ["M9", 75.920, 594.000],
+  ["M9", 75.920, 600.000],
+  ["M9", 75.920, 606.000],
+  ["M9", 65.920, 594.000],
+  ["M9", 65.920, 600.000],
+  ["M9", 65.920, 606.000],
+  ["M9", 75.920, 644.000],
+  ["M9", 75.920, 650.000],
+  ["M9", 75.920, 656.000],
+  ["M9", 65.920, 644.000],
+  ["M9", 65.920, 650.000],
+  ["M9", 65.920, 656.000],
+  ["M9", 75.920, 694.000],
+  ["M9", 75.920, 700.000],
+  ["M9", 75.920, 706.000],
+  ["M9", 65.920, 694.000],
+  ["M9", 65.920, 700.000],
+  ["M9", 65.920, 706.000],
+  ["M9", 75.920, 744.000],
+  ["M9", 75.920, 750.000],
+  ["M9", 75.920, 756.000],
+  ["M9", 65.920, 744.000],
+  ["M9", 65.920, 750.000],
+  ["M9", 65.920, 756.000],
+  ["M9", 75.920, 794.000],
+  ["M9", 75.920, 800.000],
+  ["M9", 75.920, 806.000],
+  ["M9", 65.920, 794.000],
+  ["M9", 65.920, 800.000],
+  ["M9", 65.920, 806.000],
+  ["M9", 75.920, 844.000],
+  ["M9", 75.920, 850.000],
+  ["M9", 75.920, 856.000],
+  ["M9", 65.920, 844.000],
+  ["M9", 65.920, 850.000],
+  ["M9", 65.920, 856.000],
+  ["M9", 75.920, 894.000],
+  ["M9", 75.920, 900.000],
+  ["M9", 75.920, 906.000],
+  ["M9", 65.920, 894.000],
+  ["M9", 65.920, 900.000],
+  ["M9", 65.920, 906.000],
+  ["M9", 75.920, 944.000],
+  ["M9", 75.920, 950.000],
+  ["M9", 75.920, 956.000],
+  ["M9", 65.920, 944.000],
+  ["M9", 65.920, 950.000],
+  ["M9", 65.920, 956.000],
+  ["M9", 75.920, 994.000],
+  ["M9", 75.920, 1000.000],
+  ["M9", 75.920, 1006.000],
+  ["M9", 65.920, 994.000],
+  ["M9", 65.920, 1000.000],
+  ["M9", 65.920, 1006.000],
+  ["M9", 75.920, 1044.000],
+  ["M9", 75.920, 1050.000],
+  ["M9", 75.920, 1056.000],
+  ["M9", 65.920, 1044.000],
+  ["M9", 65.920, 1050.000],
+  ["M9", 65.920, 1056.000],
+  ["M9", 65.920, 1106.000],
+  ["M9", 75.920, 1106.000],
+  ["M9", 75.920, 1094.000],
+  ["M9", 75.920, 1100.000],
+  ["M9", 65.920, 1094.000],
+  ["M9", 65.920, 1100.000],
+  ["M9", 75.920, 1144.000],
+  ["M9", 75.920, 1150.000],
+  ["M9", 65.920, 1144.000],
+  ["M9", 65.920, 1150.000],
+  ["M9", 125.920, 6.000],
+  ["M9", 115.920, 6.000],
+  ["M9", 125.920, 44.000],
+  ["M9", 125.920, 50.000],
+  ["M9", 125.920, 56.000],
+  ["M9", 115.920, 44.000],
+  ["M9", 115.920, 50.000],
+  ["M9", 115.920, 56.000],
+  ["M9", 125.920, 94.000],
+  ["M9", 125.920, 100.000],
+  ["M9", 125.920, 106.000],
+  ["M9", 115.920, 94.000],
+  ["M9", 115.920, 100.000],
+  ["M9", 115.920, 106.000],
+  ["M9", 125.920, 144.000],
+  ["M9", 125.920, 150.000],
+  ["M9", 125.920, 156.000],
+  ["M9", 115.920, 144.000],
+  ["M9", 115.920, 150.000],
+  ["M9", 115.920, 156.000],
+  ["M9", 125.920, 194.000],
+  ["M9", 125.920, 200.000],
+  ["M9", 125.920, 206.000],
+  ["M9", 115.920, 194.000],
+  ["M9", 115.920, 200.000],
+  ["M9", 115.920, 206.000],
+  ["M9", 125.920, 244.000],
+  ["M9", 125.920, 250.000],
+  ["M9", 125.920, 256.000],
+  ["M9", 115.920, 244.000],
+  ["M9", 115.920, 250.000],
+  ["M9", 115.920, 256.000],
+  ["M9", 125.920, 294.000],
+  ["M9", 125.920, 300.000],
+  ["M9", 125.920, 306.000],
+  ["M9", 115.920, 294.000],
+  ["M9", 115.920, 300.000],
+  ["M9", 115.920, 306.000],
+  ["M9", 125.920, 344.000],
+  ["M9", 125.920, 350.000],
+  ["M9", 125.920, 356.000],
+  ["M9", 115.920, 344.000],
+  ["M9", 115.920, 350.000],
+  ["M9", 115.920, 356.000],
+  ["M9", 125.920, 394.000],
+  ["M9", 125.920, 400.000],
+  ["M9", 125.920, 406.000],
+  ["M9", 115.920, 394.000],
+  ["M9", 115.920, 400.000],
+  ["M9", 115.920, 406.000],
+  ["M9", 125.920, 444.000],
+  ["M9", 125.920, 450.000],
+  ["M9", 125.920, 456.000],
+  ["M9", 115.920, 444.000],
+  ["M9", 115.920, 450.000],
+  ["M9", 115.920, 456.000],
+  ["M9", 125.920, 494.000],
+  ["M9", 125.920, 500.000],
+  ["M9", 125.920, 506.000],
+  ["M9", 115.920, 494.000],
+  ["M9", 115.920, 500.000],
+  ["M9", 115.920, 506.000],
+  ["M9", 125.920, 544.000],
+  ["M9", 125.920, 550.000],
+  ["M9", 125.920, 556.000],
+  ["M9", 115.920, 544.000],
+  ["M9", 115.920, 550.000],
+  ["M9", 115.920, 556.000],
+  ["M9", 125.920, 594.000],
+  ["M9", 125.920, 600.000],
+  ["M9", 125.920, 606.000],
+  ["M9", 115.920, 594.000],
+  ["M9", 115.920, 600.000],
+  ["M9", 115.920, 606.000],
+  ["M9", 125.920, 644.000],
+  ["M9", 125.920, 650.000],
+  ["M9", 125.920, 656.000],
+  ["M9", 115.920, 644.000],
+  ["M9", 115.920, 650.000],
+  ["M9", 115.920, 656.000],
+  ["M9", 125.920, 694.000],
+  ["M9", 125.920, 700.000],
+  ["M9", 125.920, 706.000],
+  ["M9", 115.920, 694.000],
+  ["M9", 115.920, 700.000],
+  ["M9", 115.920, 706.000],
+  ["M9", 125.920, 744.000],
+  ["M9", 125.920, 750.000],
+  ["M9", 125.920, 756.000],
+  ["M9", 115.920, 744.000],
+  ["M9", 115.920, 750.000],
+  ["M9", 115.920, 756.000],
+  ["M9", 125.920, 794.000],
+  ["M9", 125.920, 800.000],
+  ["M9", 125.920, 806.000],
+  ["M9", 115.920, 794.000],
+  ["M9", 115.920, 800.000],
+  ["M9", 115.920, 806.000],
+  ["M9", 125.920, 844.000],
+  ["M9", 125.920, 850.000],
+  ["M9", 125.920, 856.000],
+  ["M9", 115.920, 844.000],
+  ["M9", 115.920, 850.000],
+  ["M9", 115.920, 856.000],
+  ["M9", 125.920, 894.000],
+  ["M9", 125.920, 900.000],
+  ["M9", 125.920, 906.000],
+  ["M9", 115.920, 894.000],
+  ["M9", 115.920, 900.000],
+  ["M9", 115.920, 906.000],
+  ["M9", 125.920, 944.000],
+  ["M9", 125.920, 950.000],
+  ["M9", 125.920, 956.000],
+  ["M9", 115.920, 944.000],
+  ["M9", 115.920, 950.000],
+  ["M9", 115.920, 956.000],
+  ["M9", 125.920, 994.000],
+  ["M9", 125.920, 1000.000],
+  ["M9", 125.920, 1006.000],
+  ["M9", 115.920, 994.000],
+  ["M9", 115.920, 1000.000],
+  ["M9", 115.920, 1006.000],
+  ["M9", 125.920, 1044.000],
+  ["M9", 125.920, 1050.000],
+  ["M9", 125.920, 1056.000],
+  ["M9", 115.920, 1044.000],
+  ["M9", 115.920, 1050.000],
+  ["M9", 115.920, 1056.000],
+  ["M9", 115.920, 1106.000],
+  ["M9", 125.920, 1094.000],
+  ["M9", 125.920, 1100.000],
+  ["M9", 115.920, 1094.000],
+  ["M9", 115.920, 1100.000],
+  ["M9", 115.920, 1144.000],
+  ["M9", 115.920, 1150.000],
 ]
 sources.VDDQ = [
-  ["M9", 40.120, 1119.000],
-  ["M9", 40.120, 1125.000],
-  ["M9", 40.120, 1131.000],
-  ["M9", 30.120, 1119.000],
-  ["M9", 30.120, 1125.000],
-  ["M9", 30.120, 1131.000],
-  ["M9", 90.120, 1119.000],
-  ["M9", 90.120, 1125.000],
-  ["M9", 90.120, 1131.000],
-  ["M9", 80.120, 1119.000],
-  ["M9", 80.120, 1125.000],
-  ["M9", 80.120, 1131.000],
+  ["M9", 50.920, 1119.000],
+  ["M9", 50.920, 1125.000],
+  ["M9", 50.920, 1131.000],
+  ["M9", 40.920, 1119.000],
+  ["M9", 40.920, 1125.000],
+  ["M9", 40.920, 1131.000],
+  ["M9", 100.920, 1119.000],
+  ["M9", 100.920, 1125.000],
+  ["M9", 100.920, 1131.000],
+  ["M9", 90.920, 1119.000],
+  ["M9", 90.920, 1125.000],
+  ["M9", 90.920, 1131.000],
 ]
 
 [[mode]]

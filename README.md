@@ -11,91 +11,90 @@ inner end and the PHY at the die edge. Each compute die has four of them.
 
 ![Routed ordering slice, 142.02 x 121.77 um](runs/pictures/comoe_slice_routed.png)
 
-The routed ordering slice (run slice-10): the RX SRAM and the scoreboard SRAM on
+The routed ordering slice (run slice-11): the RX SRAM and the scoreboard SRAM on
 the west edge, the TX SRAM on the east edge, the logic between them, and the bus
-pins on the north and south edges. The routed strip of run top-06, with the PHY at the north
-end and the eight slices as black boxes, is in `runs/pictures/comoe_d2d_routed.png`.
+pins on the north and south edges. The routed strip of run top-09, with the PHY
+at the north end and the eight slices as black boxes, is in
+`runs/pictures/comoe_d2d_routed.png`.
 
-The design is **not signed off**. The table gives the targets of the
-specification against what has been measured, the run that gave each figure
-and the commit of the flow and RTL that the run built. Figures that rest on the
-SRAMs' typical-only views are estimates.
+The ordering slice is signed off: its whole `signoff run` (slice_12 of
+slice-11) ends in SIGNOFF PASS. The top is **not signed off**: its run top_09
+ends OPEN, with every miss in `signoff/pending`. The table gives the targets of
+the specification against what has been measured, the run that gave each
+figure and the commit of the flow and RTL that the run built. Figures that rest
+on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off on the routed slice: -26.7 ps on one output at SS (rxb_out_flit[213]), met at TT and FF; +36.7 ps before the placement ECO | slice-10, sign-off slice_11 (cbb8a8e) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off on the routed top: -111.7 ps at SS on `link_active` across the strip (15 endpoints), met at TT and FF | top-06 on the slice's tree-stage views, sign-off top_06 (ca23eb6) |
-| Hold | 8 ps uncertainty, SS and FF | slice: met at every corner (+2.7 ps at FF); top: met in mode func (+15.1 ps at FF), removal -60.9 ps at SS in mode shift on the reset synchronizer | slice-10, top-06 |
-| Port budgets | mesh 470 ps, AHB 640 ps | in the func SDC; port skew 96.7 ps at SS against 58.8 ps on the PHY end's receive registers | top-06 |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off on the routed slice: +42.3 ps at SS, met at every corner and mode | slice-11, sign-off slice_12 (8280b5e) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off on the routed top: +9.3 ps at SS, met at every corner and mode | top-09, sign-off top_09 (0ee4e05) |
+| Hold | 8 ps uncertainty, SS and FF | slice: met at every corner (+2.8 ps at FF); top: -0.7 ps at FF on one scan path into the PHY end, -9.1 ps at SS in mode shift from `rst_n` through the synchronizer's bypass; removal met | slice-11, top-09 |
+| Port budgets | mesh 470 ps, AHB 640 ps | in the func SDC; port skew at the top's port registers within sign-off's limit at every corner | top-09 |
 | Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` (b3987e3) |
 | Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` (b3987e3) |
 | Sustained workload | 1.0 flit per cycle each way | 0.9985 out, 0.992 in at PHY latency 4 (seed 1), at least 0.9915 each way over seeds 1 to 4; data stream at 4: 0.991 (seed 1), 0.990 to 0.9915 over seeds 1 to 4 | bench `workload`, `data_stream` (85c7cd8; both pass against the bench's 0.99) |
-| Cells | about 174,000 placed over all levels | 363,983 (41,239 top + 8 x 40,343 slice), 2.09 times the plan | slice-10, top-06 (open) |
-| Utilization in partitions | 52% | 53.8% of the routed slice's core less its SRAMs (`make targets`); 64.3% with them by sign-off's count | slice-10 (open) |
-| Channels | at most 10 um | 5.94 um | top-06 |
-| Aspect ratio | about 8:1 | 8.13:1 (142.02 x 1,155.14 um) | top-06 |
-| Clock balance along the strip | slices and ends within 30 ps | on the tree stage's wire estimate: 21.5 ps at SS and 23.2 ps at FF (top-07); on extracted wires of the routed top: 143.8 ps at SS and 175.3 ps at FF, built before the two-corner balance (top-06) | top-06, top-07 (open) |
-| SLVT share | at most 25% of cells | 1.9% over all levels (1.9% slice, 1.7% top) | slice-10, top-06 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | slice 0.39% at 28.6 mW with ideal supplies at its pins; top not measured, since its power check needs the workload on its final netlist, which fails | slice-10, top-06 (open) |
+| Cells | about 174,000 placed over all levels | 365,592 (42,792 top + 8 x 40,350 slice, flow reports), 2.10 times the plan | slice-11, top-09 (open) |
+| Utilization in partitions | 52% | 53.8% of the routed slice's core less its SRAMs (7,216 of 13,403 um2) | slice-11 (open) |
+| Channels | at most 10 um | 5.94 um | top-09 |
+| Aspect ratio | about 8:1 | 8.13:1 (142.02 x 1,155.14 um) | top-09 |
+| Clock balance along the strip | slices and ends within 30 ps | on the routed wires after the clock ECO: group means 98.6 ps apart at SS and 87.0 ps at FF (162.2 and 151.3 ps before it) | top-09 (open) |
+| SLVT share | at most 25% of cells | under 2% on both levels (flow reports: slice 1.8%, top 1.2%) | slice-11, top-09 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | slice 0.39% at 28.5 mW; top VDD 2.35%, VSS 4.20%, VDDQ 14.4% at 344.6 mW for the whole strip | slice_12, top_09 (open) |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
-| Flat timing across levels, LVS with VDDQ separate | met, clean | flat timing on the routed levels: setup -143.9 ps at SS, hold -25.8 ps at FF, with 6,957 drivers lacking parasitics, so incomplete; LVS of the top not traced, since the top was built on the slice's tree-stage abstract | top-06 (open) |
+| Flat timing across levels | met | top-09 with slice-11, every loaded driver annotated: setup +11.5 ps at SS; hold -13.7 ps at SS and -0.7 ps at FF in func, -15.3 ps at SS in shift | top-09 (open) |
+| LVS with VDDQ separate | clean | the slice passes; the top's connections are not traced, since the slice's LEF leaves its pins' own wire stubs in the edge band uncovered | slice_12, top_09 (open) |
 
 Every figure above was measured on the RTL of the commit that its run names or
 earlier, as each run record says.
 
+## RTL freeze
+
+The RTL is frozen at commit 6fc71df, the last that changed `rtl/`. Coverage
+joined CI at freeze (99.6% of lines and 98.7% of branches on the slice, 99.9%
+and 99.7% on the top). From here on an RTL change needs a reason from a
+report, a review or a failing test. Two are open:
+
+- The slices' assertions must wait for the first reset: in the top's
+  gate-level run, which simulates the slices as RTL, they sample each slice's
+  reset register at the first clock edge from its random start (sign-off
+  gatesim, run top_09). The change alters the slice's synthesized netlist, so
+  it comes with the next slice build.
+- Synthesis recodes the egress scheduler's slice pointer to one-hot, so the
+  comparison of the top's registers with the RTL finds 707 without a partner
+  (sign-off rtl, run top_09). Synthesis without FSM recoding is the proposed
+  change, for both levels.
+
+At 52% utilization of the partitions, the routed cell area of slice-11 (7,216
+um2 less the SRAMs' 3,814 um2 of core) gives a slice of 142.02 x 125.28 um (462
+rows of 0.27 um, core 17,690 um2), and a strip of 142.02 x 1,183.2 um (47.52 +
+8 x 125.28 + 7 x 5.94 + 38.88 + 8 + 45 um), 8.33:1.
+
 ## What is closed and what is open
 
-Closed so far:
+Closed:
 
 - the specification, the interface page, the review table and the integration
-  notes, with the link's budgets derived and the PHY latency limit set at 4
-  cycles for any mix of messages and 8 for single-flit traffic,
-- the Murphi models of the protocol and of the slice pipeline (18 runs, each
-  giving its expected outcome), and the Python reference model with its tests,
-- the whole RTL of both levels at full size, with the hazard-queue depth set to
-  32 from the measured cell counts,
-- the testbench, with all twelve of its runs passing on the RTL at seeds 1 to 4,
-  the sustained workload and the data stream at a PHY latency of 4 among them,
-  and its coverage (99.6% of lines, 98.7% of branches) and mutant checks
-  passing on both levels,
-- the slice routed without a violation, repaired by a scripted ECO (threshold
-  voltage, delay cells for hold, stronger drivers for slew, with an
-  incremental reroute) and finished with fill, GDS and views; its whole
-  `signoff run` (slice_11 of slice-10) passes 25 checks, among them rtl,
-  equivalence, bench, coverage, mutants, gate-level simulation, clocks,
-  crossings, routing, DRC, LVS, power and IR,
-- the top routed without a violation on the slice's tree-stage abstract
-  (top-06), with GDS, and its first whole `signoff run` (top_06), which
-  passes 14 checks and lists every miss,
-- the top's clock tree balanced within 30 ps at SS and FF on its own wire
-  estimate (top-07),
-- the scan-shift simulation of both routed levels (`make scan-sim`: 8 chains
-  through the top and every slice) and the four-state reset simulation of the
-  top (`make xsim`).
+  notes, the Murphi models and the Python reference model with its tests,
+- the whole RTL of both levels at full size, frozen as above, and the
+  testbench with all twelve of its runs passing on the RTL, its coverage and
+  mutant checks passing on both levels, and both in CI,
+- the slice from RTL to GDS and views, signed off (slice_12: 27 checks pass),
+- the top routed without a violation on the slice's final abstract (top-09),
+  with the clock balanced again on its routed wires, and its whole sign-off run
+  (top_09): 21 checks pass, among them setup, clocks, electrical, macros,
+  structure, crossings, routing, power and the levels check,
+- the scan-shift simulation and the four-state reset simulation (run on
+  top-06 and slice-10; not yet repeated on top-09 and slice-11),
+- flat timing across the routed levels with complete parasitics.
 
-Open, and listed in `signoff/pending` with figures and causes:
-
-- the slice: one output path at -26.7 ps at SS, and 24 pins over the slew
-  limit at SS on the scan and hold nets of its south-edge output registers,
-- the top on the slice's final abstract (top-07): detailed routing stops at
-  458 end-of-line keep-out violations between the top's wires and the routed
-  slice's shapes near its north-edge pins; the fix lies in the slice's edge
-  band and needs a new slice route,
-- the top's sign-off (top_06): setup -111.7 ps on `link_active` across the
-  strip, the clock balance on routed wires (143.8 ps at SS), port skew,
-  removal in mode shift, 1,120 slew pins on scan enables, the grid's via
-  spacing at the PHY end, unlisted constant and unread ports and the reset
-  crossing, and gate-level simulation of the top netlist, which fails from
-  random starts in an assertion of the slices' RTL and so leaves power and IR
-  unmeasured; rtl and equivalence of the egress scheduler's registers,
-- flat timing across the routed levels, which misses and lacks parasitics
-  on 6,957 drivers,
-- the cell count, about twice the plan's 174,000.
-
-The RTL is not frozen: the top's gate-level simulation and its rtl check are
-not understood yet, the flush unit's link assertion in the slice fires before
-reset from random starts, and the hazard queue's release read can index past
-its 28 entries in the RTL, which gives an unknown there.
+Open, and listed in `signoff/pending` with figures and causes: the top's LVS
+and the slice cell's check in DRC (the slice's LEF must give its pins' own
+wire stubs to their ports), the slices' scan inputs in equivalence (which
+sign-off's `[[inserted]]` cannot name), the rtl comparison and gate-level
+simulation (the two RTL changes above), static IR at the top (the grid over the
+PHY end), two hold misses at the top and in flat timing, the clock balance on
+routed wires, the sustained workload's last fraction of a flit, and the cell
+count.
 
 ## Using the repository
 
