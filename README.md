@@ -64,6 +64,10 @@ report, a review or a failing test. Two are open:
   (sign-off rtl, run top_09). Synthesis without FSM recoding is the proposed
   change, for both levels.
 
+A weakness found by reading is also open: the hazard queue's release read can
+index past its 28 entries in the RTL, which gives an unknown in simulation
+there.
+
 At 52% utilization of the partitions, the routed cell area of slice-11 (7,216
 um2 less the SRAMs' 3,814 um2 of core) gives a slice of 142.02 x 125.28 um (462
 rows of 0.27 um, core 17,690 um2), and a strip of 142.02 x 1,183.2 um (47.52 +
