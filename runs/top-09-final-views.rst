@@ -108,3 +108,10 @@ slices' edges); hold -13.7 ps at SS and -0.7 ps at FF in func, -15.3 ps at SS
 and +5.7 ps at FF in shift.
 
 The open items are in ``signoff/pending`` with their causes.
+
+Project checks on this top and the slice of slice-11: ``make scan-sim`` with
+both routed databases passes (8 chains of the slice, 1,189 to 1,190 flops, and
+8 of the top through every slice, 10,444 to 10,454 flops), ``make xsim``
+passes, and ``make targets`` passes 12 and fails 6: the cell count (365,592),
+the slice's utilization (53.8%), the balance of the slices and ends (94.5 ps at
+SS, 83.4 ps at FF) and the IR sums of VSS (4.59%) and VDDQ (14.36%).

@@ -37,9 +37,9 @@ on the SRAMs' typical-only views are estimates.
 | Utilization in partitions | 52% | 53.8% of the routed slice's core less its SRAMs (7,216 of 13,403 um2) | slice-11 (open) |
 | Channels | at most 10 um | 5.94 um | top-09 |
 | Aspect ratio | about 8:1 | 8.13:1 (142.02 x 1,155.14 um) | top-09 |
-| Clock balance along the strip | slices and ends within 30 ps | on the routed wires after the clock ECO: group means 98.6 ps apart at SS and 87.0 ps at FF (162.2 and 151.3 ps before it) | top-09 (open) |
+| Clock balance along the strip | slices and ends within 30 ps | on the routed wires after the clock ECO: group means 98.6 ps apart at SS and 87.0 ps at FF (162.2 and 151.3 ps before it); slices and ends 94.5 and 83.4 ps apart (`make targets`) | top-09 (open) |
 | SLVT share | at most 25% of cells | under 2% on both levels (flow reports: slice 1.8%, top 1.2%) | slice-11, top-09 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | slice 0.39% at 28.5 mW; top VDD 2.35%, VSS 4.20%, VDDQ 14.4% at 344.6 mW for the whole strip | slice_12, top_09 (open) |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | slice 0.39% at 28.5 mW; top VDD 2.35%, VSS 4.20%, VDDQ 14.4% at 344.6 mW for the whole strip; sums 2.75%, 4.59% and 14.36% (`make targets`) | slice_12, top_09 (open) |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
 | Flat timing across levels | met | top-09 with slice-11, every loaded driver annotated: setup +11.5 ps at SS; hold -13.7 ps at SS and -0.7 ps at FF in func, -15.3 ps at SS in shift | top-09 (open) |
 | LVS with VDDQ separate | clean | the slice passes; the top's connections are not traced, since the slice's LEF leaves its pins' own wire stubs in the edge band uncovered | slice_12, top_09 (open) |
@@ -87,8 +87,12 @@ Closed:
   with the clock balanced again on its routed wires, and its whole sign-off run
   (top_09): 21 checks pass, among them setup, clocks, electrical, macros,
   structure, crossings, routing, power and the levels check,
-- the scan-shift simulation and the four-state reset simulation (run on
-  top-06 and slice-10; not yet repeated on top-09 and slice-11),
+- the scan-shift simulation of both routed levels (`make scan-sim` on top-09
+  and slice-11: 8 chains through the top and every slice) and the four-state
+  reset simulation of the top (`make xsim`), both passing,
+- the project's own target checks (`make targets` on top-09 and slice-11): 12
+  pass, 6 fail (cells, slice utilization, clock balance at SS and FF, IR sum
+  of VSS and VDDQ),
 - flat timing across the routed levels with complete parasitics.
 
 Open, and listed in `signoff/pending` with figures and causes: the top's LVS
