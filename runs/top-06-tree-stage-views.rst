@@ -126,7 +126,7 @@ corners, sdc, constrained and exceptions passed. Every miss is listed in
   queue). The same runs on a synthesis without the array mapping of commit
   e0fe72a (``--only gatesim`` with that netlist) fail in the flush unit's
   link assertion instead, so the cause is not that commit alone; what the top
-  netlist drives into the slices before or at reset is the lead, not yet
+  netlist drives into the slices before or at reset is the likely cause, not yet
   followed;
 - power and ir: not measured, since they run the workload on the final
   netlist, which fails as above;
