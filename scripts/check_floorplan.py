@@ -109,6 +109,31 @@ ROUTED_GROWTH = {
 }
 
 
+def rail_gaps(block):
+    """Longest stretch of each M2 rail segment from its nearest M2-M3 strap via, in database units."""
+    gaps = []
+    for name in ("VDD", "VSS"):
+        rails = {}
+        vias = {}
+        for swire in block.findNet(name).getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    via = wire.getBlockVia() or wire.getTechVia()
+                    if via.getName().upper().startswith("VIA23"):
+                        vias.setdefault((wire.yMin() + wire.yMax()) // 2, []).append((wire.xMin() + wire.xMax()) // 2)
+                elif wire.getTechLayer().getName() == "M2" and wire.getWireShapeType() == "FOLLOWPIN":
+                    rails.setdefault((wire.yMin() + wire.yMax()) // 2, []).append((wire.xMin(), wire.xMax()))
+        for y, spans in rails.items():
+            for low, high in spans:
+                inside = sorted(x for x in vias.get(y, []) if low <= x <= high)
+                if not inside:
+                    gaps.append((high - low, name, y, low, high))
+                    continue
+                middle = max([(b - a) // 2 for a, b in zip(inside, inside[1:])] + [0])
+                gaps.append((max(inside[0] - low, high - inside[-1], middle), name, y, low, high))
+    return gaps
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: openroad -exit -python scripts/check_floorplan.py DATABASE SETUP_TCL")
@@ -232,6 +257,14 @@ def main():
         print("note: cells are not legalized yet, so the SRAM keep-outs are not judged")
     elif check.expect(intruders == 0, f"{intruders} cells overlap an SRAM or its {settings['macro_halo']} um keep-out"):
         check.passed(f"no cell in the SRAMs or their keep-outs of {settings['macro_halo']} um")
+
+    # Every rail reaches a strap via within one strap pitch, since a rail fed from one end drops too far.
+    reach = float(settings["strap_pitch"])
+    gaps = rail_gaps(block)
+    if check.expect(gaps, "no M2 rails found"):
+        gap, name, y, low, high = max(gaps)
+        if check.expect(gap <= reach * dbu, f"{name} rail at y {y / dbu:.3f} um ({low / dbu:.2f} to {high / dbu:.2f} um) runs {gap / dbu:.2f} um from a strap via, more than {reach} um"):
+            check.passed(f"{len(gaps)} rail segments, each within {gap / dbu:.2f} um of a strap via")
 
     # Utilization of the core less the SRAMs. The target holds for the routed
     # slice, so an earlier stage is projected by the growth measured from it to the route.

@@ -20,6 +20,26 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
+# Move an SRAM in pin-track steps until neither halo edge lies on a row rail, because pdngen drops the rail's strap vias along a halo edge that touches it.
+proc clear_of_rails {y height step} {
+  global macro_halo
+  set row 0.27
+  for {set tries 0} {$tries < 20} {incr tries} {
+    set clear 1
+    foreach edge [list [expr {$y - $macro_halo}] [expr {$y + $height + $macro_halo}]] {
+      set offset [expr {$edge - $row * round($edge / $row)}]
+      if {abs($offset) < 0.08} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $y
+    }
+    set y [expr {$y + $step}]
+  }
+  stop_flow "no SRAM position clear of the rails near $y"
+}
+
 # find the SRAMs by master
 set rx_ram [find_macro $rx_ram_master $rx_ram_pattern]
 set tx_ram [find_macro $tx_ram_master $tx_ram_pattern]
@@ -28,13 +48,17 @@ set scoreboard_ram [find_macro $scoreboard_ram_master $scoreboard_ram_pattern]
 # RX and scoreboard SRAMs on the west edge, pins facing east
 # Keep a strip of rows between each SRAM and the north or south edge, so that port buffers and bus registers sit under their pins.
 set rx_height [expr {[[$rx_ram getMaster] getHeight] / double($dbu)}]
-place_macro -macro_name [$rx_ram getName] -location [list 0 [snap_down [expr {$die_height - $core_margin - $edge_strip - $rx_height}] 0.048]] -orientation MY
-place_macro -macro_name [$scoreboard_ram getName] -location [list 0 [expr {ceil(($core_margin + $edge_strip) / 0.048) * 0.048}]] -orientation MY
+set rx_y [clear_of_rails [snap_down [expr {$die_height - $core_margin - $edge_strip - $rx_height}] 0.048] $rx_height -0.048]
+place_macro -macro_name [$rx_ram getName] -location [list 0 $rx_y] -orientation MY
+set scoreboard_height [expr {[[$scoreboard_ram getMaster] getHeight] / double($dbu)}]
+set scoreboard_y [clear_of_rails [expr {ceil(($core_margin + $edge_strip) / 0.048) * 0.048}] $scoreboard_height 0.048]
+place_macro -macro_name [$scoreboard_ram getName] -location [list 0 $scoreboard_y] -orientation MY
 
 # TX SRAM on the east edge, centred, pins facing west
 set tx_width [expr {[[$tx_ram getMaster] getWidth] / double($dbu)}]
 set tx_height [expr {[[$tx_ram getMaster] getHeight] / double($dbu)}]
-place_macro -macro_name [$tx_ram getName] -location [list [expr {$die_width - $tx_width}] [snap_down [expr {($die_height - $tx_height) / 2}] 0.048]] -orientation R0
+set tx_y [clear_of_rails [snap_down [expr {($die_height - $tx_height) / 2}] 0.048] $tx_height -0.048]
+place_macro -macro_name [$tx_ram getName] -location [list [expr {$die_width - $tx_width}] $tx_y] -orientation R0
 
 # keep cells out of the SRAM halos, in global placement too
 set halo [expr {round($macro_halo * $dbu)}]
