@@ -271,8 +271,15 @@ foreach edge [list [expr {$inner_end_height - $slice_row_halo}] $core_top] {
       stop_flow "no $net_name channel strap reaches the edge at $edge um"
     }
     set vias {}
+    set fills {}
     foreach box $boxes {
       if {![$box isVia]} {
+        # copy pdngen's patches too, which square the stacked vias' landings (M6.AUX.3 forbids their jogs)
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box getWireShapeType] eq "DRCFILL" && $center_x > [$channel xMin] && $center_x < [$channel xMax] && $center_y > [$strap yMin] && $center_y < [$channel yMax]} {
+          lappend fills [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
         continue
       }
       lassign [$box getViaXY] via_x via_y
@@ -298,6 +305,10 @@ foreach edge [list [expr {$inner_end_height - $slice_row_halo}] $core_top] {
         foreach via $vias {
           lassign $via block_via via_x via_y
           odb::dbSBox_create $swire $block_via [expr {$via_x + $shift}] $via_y STRIPE
+        }
+        foreach fill $fills {
+          lassign $fill layer x_low y_low x_high y_high
+          odb::dbSBox_create $swire $layer [expr {$x_low + $shift}] $y_low [expr {$x_high + $shift}] $y_high DRCFILL
         }
         lappend taken $x
         incr stubs
