@@ -25,3 +25,8 @@ set_max_fanout 24 [current_design]
 # estimate, so the flow repairs to 0.26 ns; sign-off keeps the limit of the
 # specification.
 set_max_transition 260 [current_design]
+
+# The top wires some outputs over the next slice to a channel repeater, up to
+# 43 fF on top-12, where a BUFx2 port buffer gave 0.3395 ns at sign-off. The
+# flow sizes the output buffers for that load; the timing views stay tables of load.
+set_load 45 [all_outputs]
