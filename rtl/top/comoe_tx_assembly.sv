@@ -32,8 +32,8 @@ module comoe_tx_assembly (
   logic       request_due;
   logic [9:0] walk_position;
 
-  logic [9:0] second_position;
-  logic [9:0] third_position;
+  logic [9:0] walk_second;
+  logic [9:0] walk_third;
   logic       first_valid;
   logic       second_valid;
   logic [6:0] field0;
@@ -62,10 +62,10 @@ module comoe_tx_assembly (
     return {round, chan, slice};
   endfunction
 
-  assign second_position = step(walk_position, walk_mode);
-  assign third_position = step(second_position, walk_mode);
+  assign walk_second = step(walk_position, walk_mode);
+  assign walk_third = step(walk_second, walk_mode);
   assign first_valid = walking && !walk_position[9];
-  assign second_valid = walking && !second_position[9];
+  assign second_valid = walking && !walk_second[9];
 
   // The released credit goes out in the next flit. The walk fills the other
   // field, and both fields while nothing is released.
@@ -75,7 +75,7 @@ module comoe_tx_assembly (
     if (ret_valid && link_active) begin
       field0 = {1'b1, ret_slice, ret_chan};
     end else if (second_valid) begin
-      field0 = {1'b1, second_position[2:0], second_position[5:3]};
+      field0 = {1'b1, walk_second[2:0], walk_second[5:3]};
     end else begin
       field0 = 7'd0;
     end
@@ -103,9 +103,9 @@ module comoe_tx_assembly (
       walk_position <= far_clear ? 10'd0 : 10'b0000_010_000;
     end else if (first_valid) begin
       if (ret_valid || !second_valid) begin
-        walk_position <= second_position;
+        walk_position <= walk_second;
       end else begin
-        walk_position <= third_position;
+        walk_position <= walk_third;
       end
     end else if (request_due && far_clear) begin
       walk_mode <= WALK_REQUESTS;
