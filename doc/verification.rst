@@ -1007,6 +1007,21 @@ The copy without a fault passed with ``ok: 9519 scan flops on 8 chains`` and
 because the check counts them as logic, and the routed slice with its fill
 reads 93.6% against the 52% target.
 
+Rail feed
+~~~~~~~~~
+
+The floorplan check also measures, along every M2 rail segment, the distance
+from any point to the nearest via down from an M5 strap, and fails where it
+exceeds one strap pitch (5.4 um). A rail fed from one end only drops far more
+than the grid around it. On the routed slice of slice-12, whose TX SRAM halo
+ended 4 nm below a VDD rail so that pdngen left that rail without strap vias
+along the SRAM, the check gave::
+
+    FAIL: VDD rail at y 88.020 um (35.26 to 142.02 um) runs 38.93 um from a strap via, more than 5.4 um
+
+The floorplan with the SRAMs kept 80 nm or more from every rail passed with
+``ok: 459 rail segments, each within 3.86 um of a strap via``.
+
 Four-state reset
 ~~~~~~~~~~~~~~~~
 
