@@ -263,6 +263,9 @@ Not checked
   ``scan_en`` only in the two cycles of the ``ahb`` run above, where it checks
   the PHY's inputs and nothing else. A netlist with scan flops shifts its
   state in those cycles, which is why the block is reset from the same cycle.
+  The reset reaches the port registers two edges after ``scan_en`` falls, so
+  the mesh stop judges neither the mesh port nor its credits while ``scan_en``
+  is high and for two edges after.
 
 Throughput runs
 ---------------

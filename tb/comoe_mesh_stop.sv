@@ -38,6 +38,7 @@ module comoe_mesh_stop (
   int       snoop_count = 0;
   int       slice_turn = 0;
   bit       was_ready = 1'b0;
+  int       shift_left = 0;
   bit       was_up = 1'b0;
   bit       credit_driven = 1'b0;
   int       credit_chan = 0;
@@ -500,7 +501,10 @@ module comoe_mesh_stop (
 
   always @(posedge clk) begin
     // For the first edges after power-up the block's ports are not yet reset, so the block counts as in reset.
-    automatic bit ready = mesh_ready === 1'b1 && cycle >= POWER_UP_EDGES;
+    // A netlist with scan flops shifts its port registers while scan_en is high, and the reset asserted with it
+    // reaches them two edges after scan_en falls, so the port is not judged until then either.
+    automatic bit shifted = scan_shift || shift_left > 0;
+    automatic bit ready = mesh_ready === 1'b1 && cycle >= POWER_UP_EDGES && !shifted;
     automatic send_state_t state = send_state();
     automatic bit valid;
     automatic flit_t f;
@@ -510,12 +514,13 @@ module comoe_mesh_stop (
       if (was_ready)
         note("mesh stop: mesh_ready low, counters cleared");
       block_reset();
-      if (mesh_out_valid === 1'b1 && cycle >= POWER_UP_EDGES)
+      if (mesh_out_valid === 1'b1 && cycle >= POWER_UP_EDGES && !shifted)
         fail("mesh stop: mesh_out_valid while mesh_ready is low");
-      if (mesh_in_crd_valid === 1'b1 && cycle >= POWER_UP_EDGES)
+      if (mesh_in_crd_valid === 1'b1 && cycle >= POWER_UP_EDGES && !shifted)
         fail("mesh stop: ingress credit while mesh_ready is low");
     end
     was_ready = ready;
+    shift_left = scan_shift ? 2 : (shift_left > 0 ? shift_left - 1 : 0);
 
     // link restart
     if (was_up && !link_up)
