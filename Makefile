@@ -171,11 +171,16 @@ $(TOP_VIEWS_OUT) &: build/comoe_d2d/views.stamp
 
 # Every level from its RTL to GDS, then the sign-off command and the project's own checks.
 # A sign-off run ends OPEN or FAIL while misses stand; the log of each is the next work.
+# Each part runs whatever the one before it gave, and the target fails at the
+# end if any of them failed, so that one run shows every miss.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 10
 signoff: handoff
-	$(SIGNOFF) run signoff/comoe_slice.toml --out $(SIGNOFF_OUT)/comoe_slice 2>&1 | tee build/signoff_comoe_slice.log
-	$(SIGNOFF) run signoff/comoe_d2d.toml --out $(SIGNOFF_OUT)/comoe_d2d 2>&1 | tee build/signoff_comoe_d2d.log
-	$(MAKE) -k scan-sim xsim targets flat-timing
+	status=0; \
+	$(SIGNOFF) run signoff/comoe_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/comoe_slice $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_comoe_slice.log || status=1; \
+	$(SIGNOFF) run signoff/comoe_d2d.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/comoe_d2d $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_comoe_d2d.log || status=1; \
+	$(MAKE) -k scan-sim xsim targets flat-timing 2>&1 | tee build/signoff_checks.log || status=1; \
+	exit $$status
 
 FORCE:
 

@@ -1,8 +1,9 @@
 # Scan shift and four-state simulations
 
 SIM_THREADS ?= 2
-SCAN_SLICE ?= build/comoe_slice/3_place.odb
-SCAN_TOP ?= build/comoe_d2d/3_place.odb
+# the routed databases, as sign-off reads them
+SCAN_SLICE ?= build/comoe_slice/6_final.odb
+SCAN_TOP ?= build/comoe_d2d/6_final.odb
 
 .PHONY: scan-sim scan-sim-slice scan-sim-top xsim
 
