@@ -43,7 +43,10 @@ for path in names["block_gds"].split():
             print(f"merge_gds: cell {cell.name} differs between {names['parent_gds']} and {path}")
             faults += 1
 
-    # fill the empty block cell and skip the cells that the parent already has
+    # Fill the empty block cell and skip the cells that the parent already has.
+    # Only a ghost cell takes the content of a skipped conflict, and the
+    # parent's GDS defines the block as an empty cell, so mark it as one.
+    target.ghost_cell = True
     options = pya.LoadLayoutOptions()
     options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
     layout.read(path, options)
