@@ -944,6 +944,58 @@ SRAMs and comes to about 50% once the tree and the repairs are in. With ends of
 142.02 x 1,155.14 um, an aspect ratio of 8.1 (runs slice-07 and top-04 in the
 runs table). The flow guide derives the slice outline step by step.
 
+Cell count as built
+~~~~~~~~~~~~~~~~~~~
+
+The planned size of about 174,000 placed cells does not hold. The routed
+levels of runs slice-13 and top-13 hold 365,128 cells (42,944 at the top and
+40,273 in each slice), 2.10 times the plan, and the function alone, scan flops
+with their logic, is 230,158 cells. The table sorts the cells of each routed
+database by class (``scripts/cell_classes.py``); macros, taps and fill are left
+out.
+
+.. list-table:: Routed cells by class
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Top
+     - Block (top + 8 slices)
+   * - Scan and functional flops
+     - 9,519
+     - 7,461
+     - 83,613
+   * - Functional logic
+     - 15,713
+     - 20,841
+     - 146,545
+   * - Clock tree
+     - 2,885
+     - 1,894
+     - 24,974
+   * - Hold cells
+     - 2,829
+     - 7,873
+     - 30,505
+   * - Repair buffers
+     - 9,306
+     - 4,296
+     - 78,744
+   * - Tie cells
+     - 21
+     - 579
+     - 747
+   * - Total
+     - 40,273
+     - 42,944
+     - 365,128
+
+The hazard queue is at its smallest allowed depth, so the function cannot
+shrink without a change of the specification. The hold cells of the top are out
+of line: 5,132 of its 6,012 scan hops between flops on one leaf clock net carry
+a hold cell, against 1 of 7,268 in the slice. The top's tree stage repairs hold
+with a margin of 25 ps, which is the suspected cause and has not been tried.
+
 Static IR budget
 ~~~~~~~~~~~~~~~~
 

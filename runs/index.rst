@@ -282,3 +282,33 @@ figure rests on the SRAMs' typical-only views, so it is an estimate.
      - 
      - 
      - 
+   * - `slice-13 <slice-13-rail-clearance.rst>`_
+     - slice, 142.02 x 125.28 um, SRAMs clear of the rails
+     - finish; release run
+     - +48.8 (-47.9 at global route)
+     - 0
+     - +5.6 (SS), +1.2 (FF)
+     - 
+     - 0
+     - 40,273
+     - 7,222.6
+   * - `top-13 <top-13-final-slice-views.rst>`_
+     - top, 142.02 x 1,183.2 um, on slice-13's final views
+     - finish; release run
+     - +18.1 (-3.0 at global route)
+     - 0
+     - +29.4 (SS), +20.3 (FF)
+     - 17
+     - 0
+     - 42,944
+     - 6,600.9
+   * - `throughput trials <throughput-write-deferral-trials.rst>`_
+     - bench, three changes of the TX buffer and arbiter
+     - simulation only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

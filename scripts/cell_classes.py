@@ -25,7 +25,7 @@ HOLD_NAMES = [
 REPAIR_NAMES = [
     (r"(input|output)\d+$", "port buffer (buffer_ports)"),
     (r"(wire|fanout|load_slew|max_length|max_cap|max_fanout)\d+$", "{} prefix (repair_design)"),
-    (r"(rebuffer|split)\d+$", "{} prefix (repair_timing -setup)"),
+    (r"(rebuffer|split)\d*$", "{} prefix (repair_timing -setup)"),
     (r"clone\d+$", "gate clone (repair_timing -setup)"),
     (r"repeater_\d+$", "channel repeater (global placement)"),
     (r"slew_split_\w+$", "slew split (timing ECO)"),
