@@ -33,8 +33,15 @@ build/comoe_d2d/6_finish.stamp: private FLOW_LIB += flow/comoe_d2d/clock_groups.
 top-route: build/comoe_d2d/5_route.odb
 top-gds: build/comoe_d2d/6_final.gds
 
-# The slices and the PHY stay black boxes in the top's GDS; sign-off merges the slice's own GDS.
+# The slices and the PHY stay black boxes in the top's own GDS.
 build/comoe_d2d/6_final.gds: build/comoe_d2d/6_final.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$(@D)/6_final.def -rd top_cell=comoe_d2d -rd gds_out=$@ \
 	  -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(ASAP7_LEFS) $(SLICE_VIEWS)/comoe_slice.lef views/phy/comoe_phy.lef" \
 	  -rd gds_files="$(ASAP7_GDS)" -rd black_boxes="comoe_slice comoe_phy" 2>&1 | tee $(@D)/logs/6_finish_gds.log
+
+# Sign-off holds each slice instance's layout to the slice's own GDS, so it
+# reads the top with the slice's layout merged in.
+top-gds: build/comoe_d2d/6_final_merged.gds
+build/comoe_d2d/6_final_merged.gds: build/comoe_d2d/6_final.gds $(comoe_slice_BUILD)/6_final.gds scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd parent_gds=$< -rd block_gds=$(comoe_slice_BUILD)/6_final.gds -rd gds_out=$@ \
+	  -rd black_boxes="comoe_phy $(comoe_slice_MACROS)" 2>&1 | tee $(@D)/logs/6_finish_merge.log

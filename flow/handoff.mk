@@ -78,10 +78,9 @@ $(HANDOFF)/comoe_slice/comoe_slice.gds: $(comoe_slice_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/comoe_d2d/comoe_d2d.gds: $(comoe_d2d_BUILD)/6_final.gds $(comoe_slice_BUILD)/6_final.gds scripts/merge_gds.py
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	klayout -zz -r scripts/merge_gds.py -rd parent_gds=$< -rd block_gds=$(comoe_slice_BUILD)/6_final.gds -rd gds_out=$@ \
-	  -rd black_boxes="comoe_phy $(comoe_slice_MACROS)" 2>&1 | tee $(HANDOFF_WORK)/merge_gds.log
+$(HANDOFF)/comoe_d2d/comoe_d2d.gds: $(comoe_d2d_BUILD)/6_final_merged.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The PHY's views and simulation model, with the figures they were written from
 $(HANDOFF)/comoe_phy/%: views/phy/%

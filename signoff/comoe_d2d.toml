@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [files]
 synth = "$top_build/1_synth.v"
 odb = "$top_build/6_final.odb"
-gds = "$top_build/6_final.gds"
+gds = "$top_build/6_final_merged.gds"
 
 [power]
 # Written by flow/comoe_d2d/bump_sources.tcl: bumps on a 50 um grid per rail, 25 um apart over both ends and the PHY, pads 16 um wide
