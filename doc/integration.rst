@@ -499,32 +499,28 @@ downward, shared as 1.0% inside each slice and 2.0% for the top's grid, because
 the drops of the two levels add. VDDQ has only the top's 2.0%. Drop above the
 bumps is outside this budget and is yours.
 
-.. list-table:: Static IR drop per level, from the sign-off runs
+.. list-table:: Static IR drop per level, from the release run's sign-off
    :header-rows: 1
 
    * - Rail
-     - Slice, share 1.0% (slice_12)
-     - Top, share 2.0% (top_09)
+     - Slice, share 1.0% (slice-13)
+     - Top, share 2.0% (top-13)
      - Sum, budget 3.0%
    * - ``VDD``
-     - 0.39%
-     - 2.35%
-     - 2.74%
+     - 0.41%
+     - 1.21%
+     - 1.62%
    * - ``VSS``
-     - 0.39%
-     - 4.20%
-     - 4.59%
+     - 0.38%
+     - 1.60%
+     - 1.99%
    * - ``VDDQ``
      - 
-     - 14.36%
-     - 14.36%
+     - 0.39%
+     - 0.39%
 
-The top's figures of top_09 come from the first bump arrangement, with two
-VDDQ bumps over the PHY. On the routed database of top-09 with the present
-grid over both ends and bumps, sign-off's IR check gave 1.32% on VDD, 1.02% on
-VSS and 0.24% on VDDQ (trial run so_3 of top-11). Both sets load the PHY at
-100 mW (see "Power") and are estimates. They will change with the next top
-build.
+The top's figures load the PHY at 100 mW (see "Power") and rest on the SRAMs'
+typical-only views, so they are estimates.
 
 Power
 -----
@@ -549,34 +545,35 @@ at the 50 mW of its generated Liberty view, drawn from VDDQ. Currents are at
      - VDD current (mA)
      - VDDQ current (mA)
    * - One slice
-     - slice-11, sign-off slice_12 (8280b5e)
-     - 12.75
+     - slice-13, release run (2b04ce0)
+     - 12.67
      - 8.50
      - 
-     - 21.25
-     - 30.4
+     - 21.17
+     - 30.2
      - 
    * - Top's own logic
-     - top-09, sign-off top_09 (0ee4e05)
-     - 16.14
+     - top-13, release run (2b04ce0)
+     - 15.72
      - 
      - 50.05
-     - 66.19
-     - 23.1
+     - 65.77
+     - 22.5
      - 71.5
    * - Strip, top and eight slices
-     - top_09 with 8 x slice_12
-     - 118.10
+     - top-13 with 8 x slice-13
+     - 117.09
      - 68.00
      - 50.05
-     - 236.15
-     - 265.9
+     - 235.15
+     - 264.4
      - 71.5
 
-VSS carries the return of both rails, 337.4 mA. Sign-off's own totals differ
-from the table in two ways. The slice's 28.55 mW (slice_12) counts each SRAM at
-its Liberty power as well as at the specification's figure, which adds 7.30 mW.
-The top's 344.56 mW (top_09) already holds the eight slices at 28.55 mW each,
+VSS carries the return of both rails, 335.9 mA. Sign-off's own totals differ
+from the table in two ways. The slice's 28.46 mW (release run) counts each SRAM
+at its Liberty power as well as at the specification's figure, which adds 7.29
+mW. The top's 343.48 mW (release run) already holds the eight slices at 28.46
+mW each,
 so they are not added again, and it counts the PHY at 100.05 mW, the view's
 50.05 mW plus the 50 mW that the specification's limits add to ``comoe_phy``.
 Sign-off's IR check uses these totals, so its drops are on the safe side. Every
@@ -587,7 +584,7 @@ sign-off run of each level:
 
 .. code-block:: bash
 
-   python3 scripts/power_report.py slice_12=build/signoff/comoe_slice top_09=build/signoff/comoe_d2d
+   python3 scripts/power_report.py slice_13=build/signoff/comoe_slice top_13=build/signoff/comoe_d2d
 
 The name before ``=`` is the run's name in the printout. The script reads each
 run's ``report.json`` and ``power/`` folder and the SRAM and PHY figures of
@@ -662,17 +659,19 @@ the block therefore rest on them and are estimates:
 Status
 ------
 
-The slice is signed off (slice-11, sign-off slice_12: SIGNOFF PASS). The top is
-routed (top-09) but not signed off, and its sign-off run top_09 ends OPEN. The
-README's table of targets and the runs table give every figure with its run.
-The misses that concern you are these:
+The slice is signed off (slice-13: SIGNOFF PASS in the release run, also with
+``--release``). The top (top-13) is routed on the slice's final views but not
+signed off. The README's table of targets and the runs table give every figure
+with its run. The misses that concern you are these:
 
-- static IR at the top on all three rails, above its 2.0% share with the first
-  bumps (see "Supplies and bumps"),
-- the spread of the clock group means, 98.6 ps at SS against 30 ps,
-- the top's LVS, which is not traced yet because the slice's abstract leaves its
-  pins' wire stubs out,
-- the cell count of 365,592 against about 174,000 (top-09 and slice-11).
+- one slew pin on a slice output at the top, 0.327 ns against 0.32,
+- 8 registers of the PHY end whose next states sign-off finds different from
+  the RTL, cause not found,
+- the sustained workload at 0.9905 flit per cycle out against 1.0,
+- the cell count of 365,128 against about 174,000.
+
+Sections above that name top-09 or slice-11 give the figures of those runs and
+were not measured again on top-13.
 
 The PHY's latency and the mesh stop's egress credit count are open requirements
 on the PHY and mesh teams.

@@ -651,6 +651,9 @@ Known weaknesses of the bench
   sustained window the workload at L = 4 reads 0.9885 out at seed 2 and
   0.9905 at seed 1, within 1.15% of the floor's margin. The data stream at L = 4 passes at every seed,
   but with no margin at seed 3 (0.9900) and at most 0.0015 at the others.
+  Over 28 seeds, in scratch runs of the design of release 1.0, the data
+  stream at L = 4 reads below the floor of 0.99 at 6 seeds, so a reseeded
+  bench can fail on the design as built.
 - The idle-cycle accounting replays ingress steering from the plan's rule, and
   its offsets were checked against the block once, on the RTL of this
   revision. A change of the steering's order or of a path's length makes it

@@ -92,8 +92,13 @@ arrivals (``u_phy`` is the PHY macro's own pin)::
      - 736.4
      - 478.1
 
-Over the slices and both ends the means lie 30.9 ps apart at SS and 11.5 ps
-at FF (top-12: 58.4 and 36.3 ps over all groups). The inner end's gated
+Over the slices and both ends these means lie 30.9 ps apart at SS and 11.5 ps
+at FF (top-12: 58.4 and 36.3 ps over all groups). This report takes each slice
+as its pin's arrival plus one fixed latency inside the slice. ``make
+targets``, which averages the arrivals of the registers themselves through
+both levels on the final databases, puts the slices and ends within 23.2 ps at
+SS (753.7 to 776.9 ps) and 24.3 ps at FF (491.1 to 515.3 ps), and passes the
+specification's 30 ps. The inner end's gated
 registers are the latest group at SS, 15.6 ps behind its free ones, and slices
 4, 6 and 7 the earliest. The routed branch wires were not compared with their
 estimates.

@@ -9,48 +9,47 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![The routed strip of run top-12 with the slices of run slice-12 merged in, inner end on the left](runs/pictures/comoe_d2d_strip.png)
+![The routed strip of run top-13 with the slices of run slice-13 merged in, inner end on the left](runs/pictures/comoe_d2d_strip.png)
 
-The routed strip (run top-12 with slice-12 merged in, fill and the upper grid
-hidden): the inner end on the left, the eight slices with their SRAMs (white),
+The routed strip (run top-13 with slice-13 merged in, fill and the upper
+layers hidden): the inner end on the left, the eight slices with their SRAMs,
 the PHY end and the PHY on the right. The routed slice alone is in
 `runs/pictures/comoe_slice_routed.png`.
 
-**Neither level is signed off in its latest build.** The slice at its new
-outline (slice-12) passes every sign-off check but static IR: its run slice_13
-ends in SIGNOFF FAIL on VDD, 1.96% against the slice's 1.0%, in one row by the
-TX SRAM. The slice of slice-11 (121.77 um tall) was signed off in run slice_12.
-The top (top-12) was routed on the slice's views from before its last ECO, so
-sign-off finds the slice "not drawn as in its library" and LVS is not traced.
-Its run top_12 ends in SIGNOFF FAIL with 21 checks passing, equivalence, setup
-and hold in both modes and corners, and static IR at 2% on every rail among
-them. Every miss stands in `signoff/pending` with
-its figure and cause. The table gives the targets of the specification against
-what has been measured, the run that gave each figure and the commit that the
-run built. Figures that rest on the SRAMs' typical-only views are estimates.
+**The slice is signed off; the top is not.** Release 1.0 (below) built both
+levels from a clean checkout. The slice (slice-13) gives SIGNOFF PASS, in the
+release run and again with `--record` and `--release`. The top (top-13) is
+not signed off: its whole run after the release run ends in TOP_VERDICT, with
+three misses listed in `signoff/pending`: one slew pin, 8 registers of the PHY
+end whose next states sign-off finds different from the RTL, and the
+sustained workload at 0.9905 flit per cycle out against 1.0. Flat timing
+across both levels is met, and the project's target checks pass but the cell
+count. The table gives the targets of the specification against what has been
+measured, the run that gave each figure and the commit that the run built.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off on the routed slice: met at every corner and mode; flow +48.0 ps at SS | slice-12, sign-off slice_13 (d6f7c1d) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off slack check passes in both modes and corners (39 items); flow +6.7 ps at SS | top-12, sign-off top_12 (see runs/signoff.csv) |
-| Hold | 8 ps uncertainty, SS and FF | slice: met (flow +3.8 ps at FF); top: met in sign-off (flow +8.6 ps at FF) | slice_13, top_12 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met; the hand-off check on top-09's views gave +119.3 ps (mesh) and +47.5 ps (AHB) | top_12, hand-off test on top-09 |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +50.9 ps; flow +48.8 ps at SS | slice-13, release run (2b04ce0) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners (39 items), setup +17.1 ps; flow +18.1 ps at SS | top-13, release run (2b04ce0) |
+| Hold | 8 ps uncertainty, SS and FF | slice +1.2 ps, top +20.3 ps at sign-off | release run |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-13's views, mesh +127.4 ps setup and +130.6 ps hold, AHB +65.6 and +173.6 ps | release run |
 | Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` |
 | Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` |
-| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4, 146 of 163 idle words held back by TX-buffer writes (open) | bench `workload` (6534e62) |
-| Cells | about 174,000 placed over all levels | 365,532 (42,620 top + 8 x 40,364 slice), 2.10 times the plan | slice-12, top-12 (open) |
-| Utilization in partitions | 52% | 51.8% of the routed slice's core less its SRAMs (7,198 of 13,901 um2, `make targets`) | slice-12 |
-| Channels | at most 10 um | 5.94 um | top-12 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | top-12 |
-| Clock balance along the strip | slices and ends within 30 ps | routed: group means 58.4 ps apart at SS and 36.3 ps at FF (route stage); slices and ends 50.3 and 41.6 ps (`make targets`); tree stage 27.0 and 12.8 ps | top-12 (open) |
-| SLVT share | at most 25% of cells | 2.3% over all levels (slice 2.4%, top 1.6%) | slice-12, top-12 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | top: VDD 1.26%, VSS 1.31%, VDDQ 0.39%, each within its 2.0%; slice: VDD 1.96% against 1.0% in one row by the TX SRAM (open); sums VDD 3.22%, VSS 1.70%, VDDQ 0.39% | top_12, slice_13 (open) |
+| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4; three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the release run; runs/throughput-write-deferral-trials.rst |
+| Cells | about 174,000 placed over all levels | 365,128 (42,944 top + 8 x 40,273 slice), 2.10 times the plan (open) | `make targets`, release run |
+| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,223 of 13,901 um2) | `make targets`, release run |
+| Channels | at most 10 um | 5.94 um | `make targets`, release run |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, release run |
+| Clock balance along the strip | slices and ends within 30 ps | mean register arrivals of the slices and ends within 23.2 ps at SS and 24.3 ps at FF; the route stage's group report, which adds a fixed slice latency to each slice pin, reads 30.9 and 11.5 ps | `make targets`, release run; top-13 |
+| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.7%, top 1.5%) | `make targets`, release run |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.62% (0.41 slice + 1.21 top), VSS 1.99% (0.38 + 1.60), VDDQ 0.39% (top) | `make targets` and sign-off, release run |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
-| Flat timing across levels | met | not run on top-12; on top-09 with slice-11 the disagreement with sign-off was traced to the reference register of the port delays (runs/flat-timing-hold-disagreement.rst) | (open) |
-| LVS with VDDQ separate | clean | slice passes; top not traced (see above) | slice_13, top_12 (open) |
+| Flat timing across levels | met | met: func SS setup +17.1 ps and hold +17.9 ps, func FF hold +1.2 ps, shift SS hold +29.4 ps, shift FF hold +9.6 ps, every loaded driver annotated | `make flat-timing`, release run |
+| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (TOP_LVS) | TOP_LVS_RUN |
 
-Every figure above was measured on the RTL of the commit that its run names or
-earlier, as each run record says.
+Every figure above was measured on commit 2b04ce0's RTL and flow, which the
+release run built; the sign-off runs after it judged the same databases.
 
 ## RTL freeze
 
@@ -65,7 +64,7 @@ each with its reason:
 | The slices' assertions wait for a flag set by the first reset | In the top's gate-level run, which simulates the slices as RTL, the assertions sampled each slice's reset register at the first clock edge from its random start (sign-off gatesim, run top_09). Synthesis removes the assertions and with them the flag: the elaborated slice before and after the change was proven equivalent with Yosys (39,662 cells each, every one of 14,153 `$equiv` cells proven). The mapped netlists differ in a few gates only because ABC maps a differently numbered design (25,651 and 25,645 cells, the same 9,519 registers by name). | 0045d3d, e287c1c |
 | The hazard queue reads its release order by a compare per entry | The read pointer of the adaptive order is 5 bits wide for 28 entries, so an indexed read past the last entry was undriven: synthesis reported 24 undriven bits (`check`), an unknown in simulation. Synthesis now stops on any undriven net (`check -assert`), which fails on the old RTL and passes on the new. | 0045d3d |
 | Synthesis without FSM recoding on both levels (`synth -nofsm`) | Synthesis recoded the egress scheduler's slice pointer to one-hot, so sign-off's comparison of the top's registers with the RTL found 707 without a partner (sign-off rtl, run top_09). | 0045d3d |
-| The TX assembly's next walk positions are named `walk_second` and `walk_third` | Bit 0 of both equals `walk_position[0]`, and Yosys keeps the alphabetically first of equal public names, so the flop of `walk_position[0]` was named `third_position[0]` and sign-off's comparison of the top with the RTL could not pair it (8 registers, rehearsal of top-12's flow). A synthesis of the top with the new names (scratch run on the final slice-12 views) names the flop `walk_position[0]`. The change renames wires only. | dd18762 |
+| The TX assembly's next walk positions are named `walk_second` and `walk_third` | Bit 0 of both equals `walk_position[0]`, and Yosys keeps the alphabetically first of equal public names, so the flop of `walk_position[0]` was named `third_position[0]` and sign-off's comparison of the top with the RTL could not pair it (8 registers, rehearsal of top-12's flow). A synthesis of the top with the new names (scratch run on the final slice-12 views) names the flop `walk_position[0]`. The change renames wires only. The release run's comparison still finds the same 8 registers, so the name was not their cause (`comoe_d2d:rtl`). | dd18762 |
 
 At 52% utilization of the partitions, the routed cell area of slice-11 (7,216
 um2 less the SRAMs' 3,814 um2 of core) gives a slice of 142.02 x 125.28 um (462
@@ -78,33 +77,48 @@ Closed:
 
 - the specification, the interface page, the review table and the integration
   notes, the Murphi models and the Python reference model with its tests,
-- the whole RTL of both levels at full size, frozen as above with three
-  post-freeze changes, and the testbench with all twelve of its runs passing,
-  its throughput now measured over a sustained window with idle cycles counted
-  by cause; coverage and mutants pass on both levels (CI),
-- the slice at its outline from RTL to GDS and views (slice-12), with every
-  sign-off check but static IR passing (slice_13), its utilization at 51.8%,
-- the top at the strip's outline, routed without a violation with the tree of
-  equal branches, the new grid and the chains that enter the top's flops after
-  slice 7 (top-12); in its sign-off, equivalence, setup and hold in both modes
-  and corners, structure, crossings, grid and placement pass,
+- the whole RTL of both levels at full size, frozen as above with four
+  post-freeze changes, and the testbench with all twelve of its runs passing;
+  coverage and mutants pass on both levels (CI),
+- the slice from RTL to GDS and views (slice-13), signed off: SIGNOFF PASS in
+  the release run and with `--record` and `--release`,
+- the top at the strip's outline on the slice's final views (top-13), routed
+  without a violation; setup and hold in both modes and corners, equivalence,
+  gate-level simulation, static IR, macros and grid pass in sign-off,
+- flat timing across both levels, the scan-shift simulation through every
+  chain of both routed levels, the four-state reset simulation, and the
+  targets of `make targets` but the cell count (release run),
 - the hand-off views of both levels by `make handoff`, with stand-alone SDC
-  per mode, a manifest and a port-budget check (tested on top-09 and
-  slice-11).
+  per mode, a manifest and a port-budget check (release run).
 
 Open, and listed in `signoff/pending` with figures and causes:
 
-- static IR of the new slice (1.96% on VDD by the TX SRAM),
-- the top's LVS and cell check, since it was routed on the slice's views from
-  before the ECO, one slew pin, and what else run top_12 reports,
-- the top's rtl comparison (8 registers named after an alias net) and one
-  gate-level run (test=ahb on the final netlist, not diagnosed),
-- the clock balance on routed wires (58.4 and 36.3 ps against 30),
-- the sustained workload (0.9905 out against 1.0, grants held back by
-  TX-buffer writes), flat timing on the new build, and the cell count.
+- the top's rtl comparison: 8 registers of the PHY end, cause not found,
+- one slew pin at the top (0.327 ns against 0.32), a slice output whose wire
+  runs 135 um to its repeater,
+- the sustained workload (0.9905 out against 1.0); three changes of the TX
+  buffer were simulated and none reached 1.0,
+- the cell count (365,128 against about 174,000), with hold cells at the top
+  out of line.
 
-Not done: the release run of `make signoff` from a clean checkout, and
-`signoff run --release`.
+## Release 1.0
+
+Release 1.0 is commit 2b04ce0, built by `make signoff THREADS=10
+RUN=release-1.0` from a clean checkout on an empty build folder
+(`runs/release-1.0.rst`). The slice is signed off at it. The top is not: its
+sign-off in the release run failed on lvs and drc, since sign-off then read
+the top's GDS without the slice's layout, and on rtl. From commit aa61d46
+sign-off reads the merged GDS, and the whole run of the top on the release
+run's databases ends in TOP_VERDICT. `signoff run --release` gave SIGNOFF
+PASS on the slice and TOP_RELEASE_VERDICT on the top. The listed misses, each
+in `signoff/pending`:
+
+| Miss | Figure | Cause |
+|---|---|---|
+| Top rtl comparison | 8 of 7,616 registers of the PHY end | not found; not the flop names |
+| Top slew | 0.327 ns against 0.32 at `repeater_554/A` | a slice output's wire runs 135 um to its repeater, which the top's ECO does not move |
+| Sustained workload | 0.9905 flit per cycle out against 1.0 | grants held back by TX-buffer writes, the path from ingress pick to grant, and data flits interleaved at ingress |
+| Cell count | 365,128 against about 174,000 | the function alone is 230,158 cells; hold cells at the top are out of line |
 
 ## Using the repository
 
