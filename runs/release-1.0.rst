@@ -77,6 +77,6 @@ aa61d46 and the project rows after it), each level was signed off again with
    * - slice, ``--release``
      - SIGNOFF PASS, 29 passed
    * - top, ``--record``
-     - TOP_RECORD
+     - SIGNOFF OPEN, 26 passed; open: rtl, electrical, goals; lvs 7 of 7 and drc 3 of 3 passed
    * - top, ``--release``
-     - TOP_RELEASE
+     - SIGNOFF FAIL: electrical, rtl and goals fail under the release bars, which allow no open item

@@ -102,3 +102,25 @@ specification's 30 ps. The inner end's gated
 registers are the latest group at SS, 15.6 ps behind its free ones, and slices
 4, 6 and 7 the earliest. The routed branch wires were not compared with their
 estimates.
+
+Sign-off
+--------
+
+The release run's sign-off of the top read the top's own GDS, whose slice
+cell is empty, and failed lvs and drc on ``comoe_slice is not drawn as in its
+library``, and rtl on the 8 registers of the PHY end (see release-1.0). On the
+same databases with the merged GDS (commit aa61d46), the whole run with
+``--record`` gave::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  electrical   11 of 13 items passed
+    OPEN  rtl          5 of 6 items passed
+    OPEN  goals        3 of 4 items passed
+    SIGNOFF OPEN comoe_d2d (not signed off): 26 passed; open: rtl, electrical, goals
+
+Setup slack was +17.1 ps and hold +20.3 ps over 46,762 timed endpoints,
+static IR VDD 1.21%, VSS 1.60% and VDDQ 0.39%, and the power of the sustained
+workload 343.5 mW with the slices and the PHY in it. The lvs items name no net
+one by one: they give 0 shorts and 0 opens over 51,398 nets, of which VDDQ is
+one with its own port.

@@ -19,7 +19,7 @@ the PHY end and the PHY on the right. The routed slice alone is in
 **The slice is signed off; the top is not.** Release 1.0 (below) built both
 levels from a clean checkout. The slice (slice-13) gives SIGNOFF PASS, in the
 release run and again with `--record` and `--release`. The top (top-13) is
-not signed off: its whole run after the release run ends in TOP_VERDICT, with
+not signed off: its whole run after the release run ends in SIGNOFF OPEN (26 passed; open: rtl, electrical, goals), with
 three misses listed in `signoff/pending`: one slew pin, 8 registers of the PHY
 end whose next states sign-off finds different from the RTL, and the
 sustained workload at 0.9905 flit per cycle out against 1.0. Flat timing
@@ -46,7 +46,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.62% (0.41 slice + 1.21 top), VSS 1.99% (0.38 + 1.60), VDDQ 0.39% (top) | `make targets` and sign-off, release run |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
 | Flat timing across levels | met | met: func SS setup +17.1 ps and hold +17.9 ps, func FF hold +1.2 ps, shift SS hold +29.4 ps, shift FF hold +9.6 ps, every loaded driver annotated | `make flat-timing`, release run |
-| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (TOP_LVS) | TOP_LVS_RUN |
+| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (7 of 7 items, no short over 51,398 nets, VDDQ among them) | release run (slice); top-13 whole run after it (aa61d46) |
 
 Every figure above was measured on commit 2b04ce0's RTL and flow, which the
 release run built; the sign-off runs after it judged the same databases.
@@ -109,8 +109,8 @@ RUN=release-1.0` from a clean checkout on an empty build folder
 sign-off in the release run failed on lvs and drc, since sign-off then read
 the top's GDS without the slice's layout, and on rtl. From commit aa61d46
 sign-off reads the merged GDS, and the whole run of the top on the release
-run's databases ends in TOP_VERDICT. `signoff run --release` gave SIGNOFF
-PASS on the slice and TOP_RELEASE_VERDICT on the top. The listed misses, each
+run's databases ends in SIGNOFF OPEN, with lvs and drc passing. `signoff run --release` gave SIGNOFF
+PASS on the slice and SIGNOFF FAIL on the top, where the release bars allow no open item (electrical, rtl and goals). The listed misses, each
 in `signoff/pending`:
 
 | Miss | Figure | Cause |
