@@ -19,12 +19,12 @@ the PHY end and the PHY on the right. The routed slice alone is in
 **The slice is signed off; the top is not.** Release 1.0 (below) built both
 levels from a clean checkout. The slice (slice-13) gives SIGNOFF PASS, in the
 release run and again with `--record` and `--release`. The top (top-13) is
-not signed off: its whole run after the release run ends in SIGNOFF OPEN (26 passed; open: rtl, electrical, goals), with
-three misses listed in `signoff/pending`: one slew pin, 8 registers of the PHY
-end whose next states sign-off finds different from the RTL, and the
-sustained workload at 0.9905 flit per cycle out against 1.0. Flat timing
-across both levels is met, and the project's target checks pass but the cell
-count. The table gives the targets of the specification against what has been
+not signed off. Its whole run after the release run ends in SIGNOFF OPEN
+(26 passed; open: rtl, electrical, goals), with three misses listed in
+`signoff/pending`: one slew pin, 8 registers of the PHY end whose next states
+sign-off finds different from the RTL, and the sustained workload at 0.9905
+flit per cycle out against 1.0. Flat timing across both levels is met, and the
+project's target checks pass but the cell count, which is listed too. The table gives the targets of the specification against what has been
 measured, the run that gave each figure and the commit that the run built.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
