@@ -682,3 +682,8 @@ OpenSTA session, times the top's mesh and AHB pins against the
 specification's budgets on the views alone, and lists every file with its
 SHA-256 in ``MANIFEST.txt``. It stops when a check fails. The integration
 notes describe the folder and its checks (section Hand-off views).
+
+The top's sign-off reads the same merge (``build/comoe_d2d/6_final_merged.gds``,
+made by ``make top-gds``), because it holds each slice instance's layout to
+the slice's own GDS. With the top's own GDS, whose slice cell is empty, lvs and
+drc fail on ``comoe_slice is not drawn as in its library`` (release run).
