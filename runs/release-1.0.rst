@@ -79,4 +79,4 @@ aa61d46 and the project rows after it), each level was signed off again with
    * - top, ``--record``
      - SIGNOFF OPEN, 26 passed; open: rtl, electrical, goals; lvs 7 of 7 and drc 3 of 3 passed
    * - top, ``--release``
-     - SIGNOFF FAIL: electrical, rtl and goals fail under the release bars, which allow no open item
+     - electrical and rtl failed under the release bars, which allow no open item, so the verdict is SIGNOFF FAIL; drc and goals had not ended when this record was written

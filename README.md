@@ -110,7 +110,7 @@ sign-off in the release run failed on lvs and drc, since sign-off then read
 the top's GDS without the slice's layout, and on rtl. From commit aa61d46
 sign-off reads the merged GDS, and the whole run of the top on the release
 run's databases ends in SIGNOFF OPEN, with lvs and drc passing. `signoff run --release` gave SIGNOFF
-PASS on the slice and SIGNOFF FAIL on the top, where the release bars allow no open item (electrical, rtl and goals). The listed misses, each
+PASS on the slice. On the top, electrical and rtl failed under the release bars, which allow no open item, so its verdict is SIGNOFF FAIL; its drc and goals had not ended when this note was written. The listed misses, each
 in `signoff/pending`:
 
 | Miss | Figure | Cause |
