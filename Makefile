@@ -69,10 +69,12 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(@D)/logs/2_floorplan.log
 
 build/%/3_1_global.stamp: build/%/2_floorplan.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/scan.tcl flow/lib/global_place.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:$(BACK_END_SETTINGS)"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/scan.tcl flow/lib/global_place.tcl $(wildcard flow/$*/global_place.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:$(BACK_END_SETTINGS)"
 
+# A level may add a step of its own after global placement (the top: repeaters beside the slices' far-reaching outputs).
 build/%/3_1_global.odb: build/%/3_1_global.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(@D)/logs/3_1_global.log
+	if [ -f flow/$*/global_place.tcl ]; then DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/$*/global_place.tcl 2>&1 | tee $(@D)/logs/3_1_global_level.log; fi
 
 build/%/3_place.stamp: build/%/3_1_global.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/place.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:$(BACK_END_SETTINGS)"
@@ -81,13 +83,13 @@ build/%/3_place.odb: build/%/3_place.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
 
 build/%/4_cts.stamp: build/%/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:global route,fill"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/$*/clock.tcl $(wildcard flow/$*/cts_report.tcl flow/$*/clock_groups.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:global route,fill"
 
 build/%/4_cts.odb: build/%/4_cts.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
 build/%/5_route.stamp: build/%/4_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/route.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/route.tcl $(wildcard flow/$*/global_route_report.tcl flow/$*/route_report.tcl flow/$*/clock_groups.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
 # Detailed routing is most of the run, so it takes more threads than the other stages.
 build/%/5_route.odb: private THREADS = $(ROUTE_THREADS)
@@ -114,7 +116,7 @@ build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	DESIGN=$* BUILD_DIR=$(@D) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_3_eco.log
 
 build/%/6_finish.stamp: build/%/5_3_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc)
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/finish.tcl $(wildcard flow/$*/finish_report.tcl flow/$*/clock_groups.tcl) flow/$*/setup.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc)
 
 build/%/6_final.odb: build/%/6_finish.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_finish.log

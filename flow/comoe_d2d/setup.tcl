@@ -108,6 +108,9 @@ for {set index 0} {$index < $slice_count - 1} {incr index} {
   lappend repeater_rows [expr {$inner_end_height + ($index + 1) * ($slice_height + $channel_height) - $channel_height / 2}]
 }
 set repeater_driver_gap 20.0
+# A slice output whose nearest load lies further than this takes a repeater of
+# its own beside the slice (flow/comoe_d2d/global_place.tcl); half a slice's height.
+set driver_repeater_reach 60.0
 
 # scan
 set scan_chains 8

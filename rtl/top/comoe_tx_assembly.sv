@@ -29,7 +29,7 @@ module comoe_tx_assembly (
   logic       link_was_active;
   logic       walking;
   logic [1:0] walk_mode;
-  logic       request_due;
+  logic       request_due;  // the request channels' credits are still due
   logic [9:0] walk_position;
 
   logic [9:0] walk_second;
@@ -61,6 +61,12 @@ module comoe_tx_assembly (
     end
     return {round, chan, slice};
   endfunction
+
+  // The request channels are due exactly while the walk leaves them out. A
+  // register of its own would hold the same value from reset in every cycle,
+  // and synthesis merged the two, which left the netlist's registers one short
+  // of the RTL's.
+  assign request_due = (walk_mode == WALK_OTHERS);
 
   assign walk_second = step(walk_position, walk_mode);
   assign walk_third = step(walk_second, walk_mode);
@@ -94,12 +100,10 @@ module comoe_tx_assembly (
     if (rst || !link_active) begin
       walking <= 1'b0;
       walk_mode <= WALK_ALL;
-      request_due <= 1'b0;
       walk_position <= '0;
     end else if (!link_was_active) begin
       walking <= 1'b1;
       walk_mode <= far_clear ? WALK_ALL : WALK_OTHERS;
-      request_due <= !far_clear;
       walk_position <= far_clear ? 10'd0 : 10'b0000_010_000;
     end else if (first_valid) begin
       if (ret_valid || !second_valid) begin
@@ -109,7 +113,6 @@ module comoe_tx_assembly (
       end
     end else if (request_due && far_clear) begin
       walk_mode <= WALK_REQUESTS;
-      request_due <= 1'b0;
       walk_position <= '0;
     end
   end
