@@ -83,13 +83,13 @@ build/%/3_place.odb: build/%/3_place.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
 
 build/%/4_cts.stamp: build/%/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/$*/clock.tcl $(wildcard flow/$*/cts_report.tcl flow/$*/clock_groups.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:global route,fill"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/restitch.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:global route,fill"
 
 build/%/4_cts.odb: build/%/4_cts.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
 build/%/5_route.stamp: build/%/4_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/route.tcl $(wildcard flow/$*/global_route_report.tcl flow/$*/route_report.tcl flow/$*/clock_groups.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/route.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
 # Detailed routing is most of the run, so it takes more threads than the other stages.
 build/%/5_route.odb: private THREADS = $(ROUTE_THREADS)
@@ -116,7 +116,7 @@ build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	DESIGN=$* BUILD_DIR=$(@D) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_3_eco.log
 
 build/%/6_finish.stamp: build/%/5_3_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/finish.tcl $(wildcard flow/$*/finish_report.tcl flow/$*/clock_groups.tcl) flow/$*/setup.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc)
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc)
 
 build/%/6_final.odb: build/%/6_finish.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(@D)/logs/6_finish.log

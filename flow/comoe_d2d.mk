@@ -1,5 +1,6 @@
 # Comoe-D2D top level
 
+comoe_slice_BUILD ?= build/comoe_slice
 SLICE_VIEWS ?= build/comoe_slice/views
 export SLICE_VIEWS
 

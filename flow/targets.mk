@@ -3,11 +3,16 @@
 STA ?= sta -no_splash -exit
 SLICE_TARGET_DB ?= build/comoe_slice/6_final.odb
 TOP_TARGET_DB ?= build/comoe_d2d/6_final.odb
+# The static IR of each level comes from a sign-off report of the same databases
+# (by default those of `make signoff`); name another run's report when the
+# levels were signed off elsewhere.
+SLICE_IR_REPORT ?= build/signoff/comoe_slice/report.json
+TOP_IR_REPORT ?= build/signoff/comoe_d2d/report.json
 
 .PHONY: targets flat-timing slice-index
 
 targets: slice-index
-	$(PYTHON) scripts/targets.py --slice-db $(SLICE_TARGET_DB) --top-db $(TOP_TARGET_DB) --out build/targets
+	$(PYTHON) scripts/targets.py --slice-db $(SLICE_TARGET_DB) --top-db $(TOP_TARGET_DB) --slice-ir $(SLICE_IR_REPORT) --top-ir $(TOP_IR_REPORT) --out build/targets
 
 # The proof behind the slice SDC's exception on slice_index: every bit is tied
 # to the slice's number in the top's database. The self-test then rewires one

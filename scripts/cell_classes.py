@@ -28,6 +28,7 @@ REPAIR_NAMES = [
     (r"(rebuffer|split)\d*$", "{} prefix (repair_timing -setup)"),
     (r"clone\d+$", "gate clone (repair_timing -setup)"),
     (r"repeater_\d+$", "channel repeater (global placement)"),
+    (r"driver_repeater_\d+$", "repeater beside a slice output (the top's global placement step)"),
     (r"slew_split_\w+$", "slew split (timing ECO)"),
 ]
 CLOCK_NAMES = [

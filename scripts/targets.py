@@ -2,6 +2,7 @@
 # Targets across the levels
 
 import argparse
+import hashlib
 import json
 import re
 import subprocess
@@ -217,12 +218,23 @@ def pins_latest(top, slice_arrivals):
     return max(pin["arrival_ps"] for name, pin in top["macro_clock_pins"].items() if name.startswith("u_slice")) + max(slice_arrivals)
 
 
-def ir_drops(path):
-    """Drop per rail in percent from a sign-off report, or the reason that there is none."""
+def ir_drops(path, database):
+    """Drop per rail in percent from a sign-off report of this database, or the reason that there is none."""
     if not Path(path).exists():
         return None, f"no report {path}"
     with open(path) as stream:
         report = json.load(stream)
+    # The report must judge the database that the other targets read: sign-off
+    # lists each input with its SHA-256.
+    recorded = report.get("inputs", {}).get(str(database))
+    if recorded is None:
+        return None, f"{path} does not list {database} among its inputs"
+    hasher = hashlib.sha256()
+    with open(database, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    if hasher.hexdigest() != recorded:
+        return None, f"{path} judged another {database} than the one here"
     check = report.get("checks", {}).get("ir")
     if check is None:
         return None, f"{path} has no ir check"
@@ -241,10 +253,10 @@ def ir_drops(path):
     return drops, ""
 
 
-def check_ir(verdicts, slice_path, top_path):
+def check_ir(verdicts, slice_path, top_path, slice_db, top_db):
     limit = f"at most {IR_MAX_PCT:.0f}% per rail"
-    slice_drops, slice_reason = ir_drops(slice_path)
-    top_drops, top_reason = ir_drops(top_path)
+    slice_drops, slice_reason = ir_drops(slice_path, slice_db)
+    top_drops, top_reason = ir_drops(top_path, top_db)
     if slice_drops is None or top_drops is None:
         verdicts.missing("static IR drop, both levels", slice_reason or top_reason, limit)
         return
@@ -298,7 +310,7 @@ def main():
         check_clock(verdicts, corner, slice_level, top, slice_reason, top_reason)
 
     # add the static IR drop of both levels
-    check_ir(verdicts, args.slice_ir, args.top_ir)
+    check_ir(verdicts, args.slice_ir, args.top_ir, args.slice_db, args.top_db)
 
     print(f"\ntargets: {verdicts.passed} passed, {verdicts.failed} failed")
     return 1 if verdicts.failed else 0
