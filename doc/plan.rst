@@ -948,9 +948,9 @@ Cell count as built
 ~~~~~~~~~~~~~~~~~~~
 
 The planned size of about 174,000 placed cells does not hold. The routed
-levels of runs slice-13 and top-13 hold 365,128 cells (42,944 at the top and
+levels of runs slice-13 and top-14 hold 365,282 cells (43,098 at the top and
 40,273 in each slice), 2.10 times the plan, and the function alone, scan flops
-with their logic, is 230,158 cells. The table sorts the cells of each routed
+with their logic, is 230,164 cells. The table sorts the cells of each routed
 database by class (``scripts/cell_classes.py``); macros, taps and fill are left
 out.
 
@@ -967,34 +967,35 @@ out.
      - 83,613
    * - Functional logic
      - 15,713
-     - 20,841
-     - 146,545
+     - 20,847
+     - 146,551
    * - Clock tree
      - 2,885
-     - 1,894
-     - 24,974
+     - 1,875
+     - 24,955
    * - Hold cells
      - 2,829
-     - 7,873
-     - 30,505
-   * - Repair buffers
+     - 7,894
+     - 30,526
+   * - Repair buffers and repeaters
      - 9,306
-     - 4,296
-     - 78,744
+     - 4,442
+     - 78,890
    * - Tie cells
      - 21
      - 579
      - 747
    * - Total
      - 40,273
-     - 42,944
-     - 365,128
+     - 43,098
+     - 365,282
 
 The hazard queue is at its smallest allowed depth, so the function cannot
 shrink without a change of the specification. The hold cells of the top are out
-of line: 5,132 of its 6,012 scan hops between flops on one leaf clock net carry
-a hold cell, against 1 of 7,268 in the slice. The top's tree stage repairs hold
-with a margin of 25 ps, which is the suspected cause and has not been tried.
+of line: 5,122 of its 6,008 scan hops between flops on one leaf clock net carry
+a hold cell (top-14), against 1 of 7,268 in the slice. The top's tree stage
+repairs hold with a margin of 25 ps, which is the suspected cause and has not
+been tried.
 
 Static IR budget
 ~~~~~~~~~~~~~~~~
