@@ -20,8 +20,8 @@ Outline
 The outline below is fixed from the routed cell area of slice-11 at 52%
 utilization of the slice's core less its SRAMs. The flow guide's "Slice size"
 derives it, and the top floorplan's "Regions" section gives every region's
-rows. The last routed top, top-09, was built on the earlier slice of 142.02 x
-121.77 um and measures 142.02 x 1,155.14 um.
+rows. The routed top of top-14, on the slice of slice-13, measures 142.02 x
+1,183.22 um.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Pins and keep-outs
 
 Every signal pin of the block is on the south edge, on M5, 0.48 um deep and
 one per 0.144 um. The east and west sides and the north edge carry no signal
-pin. The groups run west to east as follows (positions of top-09).
+pin. The groups run west to east as follows (positions of top-14).
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +165,16 @@ Clock reference of the port budgets
 Every port delay in the SDC counts from the clock at one register of the level
 (``-reference_pin``), the one whose arrival is the mean over the level's
 registers. The second line of each SDC names that register and gives its late
-and early arrival after ``clk`` at SS. For the top of run top-09 in mode
-``func`` these are 949.2 ps and 837.7 ps. The budgets of 470 ps on the mesh
+and early arrival after ``clk`` at SS. For the top of run top-14 in mode
+``func`` the register is ``u_inner.u_mesh_ingress.older[0][1]$_DFF_P_`` and the
+arrivals are 815.3 ps and 719.4 ps. The budgets of 470 ps on the mesh
 ports and 640 ps on AHB hold only if the mesh stop's and the AHB master's
 registers are clocked at that arrival.
 
-Note that the clock tree path in the top's Liberty (524.7 to 626.1 ps at SS in
-top-09) follows the arrival at the slices' ``clk`` pins, not at the top's own
-registers, which the clock reaches 805 to 991 ps after ``clk`` (late arrival).
+Note that the clock tree path in the top's Liberty (460.9 to 525.3 ps at SS in
+top-14) follows the arrival at the slices' ``clk`` pins, not at the top's own
+registers, which the clock reaches 750.9 to 787.6 ps after ``clk`` at SS
+(midway between early and late arrival, route stage's report of top-14).
 Do not balance the block's ``clk`` pin on it.
 
 Checking the hand-off
@@ -192,7 +194,7 @@ Checking the hand-off
   registers. It prints one PASS or FAIL line per interface.
 
 Pins without a path to or from a register have no timing arc in the views and
-are counted but not timed. In top-09 these are ``mesh_in_flit[250:232]``,
+are counted but not timed. In top-14 these are ``mesh_in_flit[250:232]``,
 ``mesh_out_flit[247:232]`` and ``ahb_htrans[0]``.
 
 To check a copy of the folder, run this in it:
@@ -201,8 +203,8 @@ To check a copy of the folder, run this in it:
 
    grep -v '^#' MANIFEST.txt | awk '{print $5 "  " $6}' | sha256sum -c
 
-The table gives the results on the routed top of run top-09 with the slice of
-run slice-11. Each check was also seen to fail on a bad input: the read-back on
+The table gives the results on the routed top of run top-14 with the slice of
+run slice-13. Each check was also seen to fail on a bad input: the read-back on
 the top's unresolved ``func`` SDC and on one with a reference pin that the
 netlist lacks, and the port check on a Liberty in which ``ahb_hrdata[5]``
 switches 300 ps later (AHB setup slack -252.5 ps).
@@ -217,9 +219,9 @@ switches 300 ps later (AHB setup slack -252.5 ps).
    * - SDC read-back, ``comoe_d2d``
      - ``func`` and ``shift`` read without warnings
    * - Mesh budget, 470 ps in and out
-     - PASS, setup slack 119.3 ps, hold slack 118.1 ps (524 pins)
+     - PASS, setup slack 117.9 ps, hold slack 121.5 ps (524 pins)
    * - AHB budget, 640 ps in and out
-     - PASS, setup slack 47.5 ps, hold slack 152.7 ps (90 pins)
+     - PASS, setup slack 44.8 ps, hold slack 175.7 ps (90 pins)
 
 Connections
 -----------
@@ -288,8 +290,8 @@ the port budgets" above.
      - 4,000
 
 Keep the mesh stop's and the AHB master's registers close to the south edge and
-on a clock balanced with the block's reference register. In top-09 the mesh
-budget passes with 119.3 ps of setup slack and the AHB budget with 47.5 ps, by
+on a clock balanced with the block's reference register. In top-14 the mesh
+budget passes with 117.9 ps of setup slack and the AHB budget with 44.8 ps, by
 the hand-off check above.
 
 The slices are timed against budgets of their own, which the top meets between
@@ -321,38 +323,42 @@ SDC, with minimum delays of 20 ps on inputs and -20 ps on outputs.
 Clock
 -----
 
-``clk`` enters at the middle of the south edge and climbs the strip on a trunk
-with a buffer in every channel, as the top floorplan's "Clock tree" section
-describes. The slices and both ends are balanced against each other, so the
+``clk`` enters at the middle of the south edge and reaches every slice and
+both ends through a tree of equal branches, the same nine buffers and the same
+wire from the pin, as the top floorplan's "Clock tree" section describes. The slices and both ends are balanced against each other, so the
 block's registers are clocked late after its pin. The table gives the figures of
-top-09 on its routed wires. They will change with the next top build.
+top-14 on its routed wires: the route stage's report, midway between early and
+late arrival, which takes each slice as its ``clk`` pin plus one fixed latency
+inside the slice, and ``make targets``, which averages the registers' own
+arrivals through both levels.
 
-.. list-table:: Clock arrival after the ``clk`` pin, top-09
+.. list-table:: Clock arrival after the ``clk`` pin, top-14
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
-   * - Registers of the top and the slices, earliest to latest
-     - 823.4 to 934.6
-     - 513.4 to 615.1
-   * - Spread over all registers
-     - 111.2
-     - 101.7
-   * - Spread of the group means (slices and ends)
-     - 98.6
-     - 87.0
+   * - Registers of the top, the slices and the PHY pin, earliest to latest
+       (route stage)
+     - 746.3 to 787.6
+     - 486.5 to 511.3
+   * - Spread over them (route stage)
+     - 41.3
+     - 24.8
+   * - Spread of the group means, slices and ends (``make targets``)
+     - 25.4 (761.9 to 787.3)
+     - 25.7 (498.1 to 523.8)
    * - Reference register of the port budgets, late and early (``func``)
-     - 949.2, 837.7
+     - 815.3, 719.4
      - 
    * - Clock tree path in the top's Liberty view
-     - 524.7 to 626.1
+     - 460.9 to 525.3
      - 
 
-The specification asks for the slices and ends within 30 ps, which top-09
-misses (see "Status"). Balance the mesh stop's and the AHB master's clock on the
-reference register's arrival, not on the Liberty view's clock tree path, which
-follows the slices' ``clk`` pins.
+The specification asks for the slices and ends within 30 ps, which top-14
+meets at both corners. Balance the mesh stop's and the AHB master's clock on
+the reference register's arrival, not on the Liberty view's clock tree path,
+which follows the slices' ``clk`` pins.
 
 Mesh stop
 ---------
@@ -422,14 +428,14 @@ and while ``scan_en`` is high its inputs are held: the idle flit on
 
    * - Segment
      - Flops per chain
-   * - One slice (slice-11)
+   * - One slice (slice-13, 9,519 flops over eight chains)
      - 1,189 or 1,190
    * - Eight slices
      - 9,512 to 9,520
-   * - The top's own flops, after slice 7
-     - 933 or 934
-   * - Whole chain
-     - about 10,450
+   * - The top's own flops, after slice 7 (top-14, 7,461 flops over eight chains)
+     - about 933
+   * - Whole chain (scan-shift simulation of top-14)
+     - 10,444 to 10,453
 
 One load of a chain thus takes about 105 us at 100 MHz. The top's share will
 change with the next top build, and the slice's with the next slice build.
@@ -499,21 +505,21 @@ downward, shared as 1.0% inside each slice and 2.0% for the top's grid, because
 the drops of the two levels add. VDDQ has only the top's 2.0%. Drop above the
 bumps is outside this budget and is yours.
 
-.. list-table:: Static IR drop per level, from the release run's sign-off
+.. list-table:: Static IR drop per level, from the sign-off of slice-13 and top-14
    :header-rows: 1
 
    * - Rail
      - Slice, share 1.0% (slice-13)
-     - Top, share 2.0% (top-13)
+     - Top, share 2.0% (top-14)
      - Sum, budget 3.0%
    * - ``VDD``
      - 0.41%
-     - 1.21%
-     - 1.62%
+     - 1.09%
+     - 1.50%
    * - ``VSS``
      - 0.38%
-     - 1.60%
-     - 1.99%
+     - 1.28%
+     - 1.66%
    * - ``VDDQ``
      - 
      - 0.39%
@@ -553,26 +559,26 @@ at the 50 mW of its generated Liberty view, drawn from VDDQ. Currents are at
      - 30.2
      - 
    * - Top's own logic
-     - top-13, release run (2b04ce0)
-     - 15.72
+     - top-14 (sign-off at 0700db1)
+     - 15.86
      - 
      - 50.05
-     - 65.77
-     - 22.5
+     - 65.91
+     - 22.7
      - 71.5
    * - Strip, top and eight slices
-     - top-13 with 8 x slice-13
-     - 117.09
+     - top-14 with 8 x slice-13
+     - 117.23
      - 68.00
      - 50.05
-     - 235.15
-     - 264.4
+     - 235.28
+     - 264.6
      - 71.5
 
-VSS carries the return of both rails, 335.9 mA. Sign-off's own totals differ
+VSS carries the return of both rails, 336.1 mA. Sign-off's own totals differ
 from the table in two ways. The slice's 28.46 mW (release run) counts each SRAM
 at its Liberty power as well as at the specification's figure, which adds 7.29
-mW. The top's 343.48 mW (release run) already holds the eight slices at 28.46
+mW. The top's 343.62 mW (top-14) already holds the eight slices at 28.46
 mW each,
 so they are not added again, and it counts the PHY at 100.05 mW, the view's
 50.05 mW plus the 50 mW that the specification's limits add to ``comoe_phy``.
@@ -584,7 +590,7 @@ sign-off run of each level:
 
 .. code-block:: bash
 
-   python3 scripts/power_report.py slice_13=build/signoff/comoe_slice top_13=build/signoff/comoe_d2d
+   python3 scripts/power_report.py slice_13=build/signoff/comoe_slice top_14=build/signoff/comoe_d2d
 
 The name before ``=`` is the run's name in the printout. The script reads each
 run's ``report.json`` and ``power/`` folder and the SRAM and PHY figures of
@@ -660,18 +666,17 @@ Status
 ------
 
 The slice is signed off (slice-13: SIGNOFF PASS in the release run, also with
-``--release``). The top (top-13) is routed on the slice's final views but not
-signed off. The README's table of targets and the runs table give every figure
-with its run. The misses that concern you are these:
+``--release``, and again after the top's last RTL change). The top (top-14) is
+routed on the slice's final views and passes every check of its sign-off but
+one, so it is not signed off: its whole run ends in SIGNOFF OPEN with the
+sustained workload open. The README's table of targets and the runs table give
+every figure with its run. The misses that concern you are these:
 
-- one slew pin on a slice output at the top, 0.327 ns against 0.32,
-- 8 registers of the PHY end whose next states sign-off finds different from
-  the RTL, cause not found,
 - the sustained workload at 0.9905 flit per cycle out against 1.0,
-- the cell count of 365,128 against about 174,000.
+- the cell count of 365,282 against about 174,000.
 
-Sections above that name top-09 or slice-11 give the figures of those runs and
-were not measured again on top-13.
+The outline's derivation names slice-11, whose cell area fixed it; every other
+section gives the figures of top-14 and slice-13.
 
 The PHY's latency and the mesh stop's egress credit count are open requirements
 on the PHY and mesh teams.
