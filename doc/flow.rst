@@ -85,9 +85,12 @@ Stages and databases
      - ``2_floorplan.odb``
      - die, rows, tracks, SRAMs, taps, power grid, pins
    * - global placement
-     - ``flow/lib/global_place.tcl``
+     - ``flow/lib/global_place.tcl``, then ``flow/<level>/global_place.tcl``
+       where the level has one (the top)
      - ``3_1_global.odb``
-     - scan flop swap, tie cells, timing-driven global placement, chain stitching
+     - scan flop swap, tie cells, timing-driven global placement, chain
+       stitching, channel repeaters; at the top, a repeater beside each slice
+       output whose nearest load lies more than 60 um away
    * - place
      - ``flow/lib/place.tcl``
      - ``3_place.odb``
