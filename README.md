@@ -106,7 +106,10 @@ Open, and listed in `signoff/pending` with figures and causes:
 - the sustained workload (0.9905 out against 1.0); three changes of the TX
   buffer were simulated and none reached 1.0, so the top is not signed off,
 - the cell count (365,282 against about 174,000), with hold cells at the top
-  out of line.
+  out of line: a trial of the top's tree stage with a hold margin of 10 ps in
+  place of 25 left no hold cell on the 6,008 scan hops within one leaf clock
+  net and 5,952 fewer cells (`runs/top-14-trial-hold-margin.rst`); it was not
+  built through sign-off, and the count would still be 2.07 times the plan.
 
 ## Release 1.0
 
