@@ -994,8 +994,10 @@ The hazard queue is at its smallest allowed depth, so the function cannot
 shrink without a change of the specification. The hold cells of the top are out
 of line: 5,122 of its 6,008 scan hops between flops on one leaf clock net carry
 a hold cell (top-14), against 1 of 7,268 in the slice. The top's tree stage
-repairs hold with a margin of 25 ps, which is the suspected cause and has not
-been tried.
+repairs hold with a margin of 25 ps, which is their cause: a trial of the
+tree stage at 10 ps left no hold cell on those hops and 1,942 hold cells in all,
+with +2.0 ps of hold at FF on the extracted wires
+(runs/top-14-trial-hold-margin.rst); it was not built through sign-off.
 
 Static IR budget
 ~~~~~~~~~~~~~~~~

@@ -51,7 +51,7 @@ loses some 6.5 ps at FF from the tree stage to global route (top-14: 5.9 ps),
 and on the extracted wires the trial keeps +2.0 ps at FF, where top-14 keeps
 +16.5. The top's ECO has no placement part to mend a hold miss after routing
 (CUGR), and sign-off, flat timing and the hold inside the slice at the top (the
-specification's FF hold across levels is +1.2 ps) were not run on the trial, so
+flat timing's FF hold across levels was +1.2 ps on top-14) were not run on the trial, so
 2 ps is too thin to adopt unseen: a margin between 10 and 25 ps that leaves the
 extracted hold clear of zero at both corners is the change to build and sign
 off next. It was not built here.
