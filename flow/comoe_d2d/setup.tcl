@@ -150,9 +150,12 @@ set clock_group_tolerance 6.0
 set clock_group_limit 30.0
 set macro_clock_pin clk
 # Global route read 59 ps of setup and 12 ps of hold at FF below the tree stage's
-# figures, and the top cannot repair there, so the tree stage repairs with that margin.
+# figures, and the top cannot repair there, so the tree stage repairs with a margin.
+# Hold: at 25 ps, 5,122 of the 6,008 scan hops between flops on one leaf clock
+# net got a hold cell (top-14); at 10 ps none did, and hold kept +2.0 ps at FF
+# once extracted (runs/top-14-trial-hold-margin.rst). 15 ps lies between them.
 set setup_margin 60
-set hold_margin 25
+set hold_margin 15
 set hold_buffer_percent 25
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

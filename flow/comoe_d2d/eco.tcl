@@ -1,3 +1,0 @@
-# Top ECO
-
-# No change is open against the frozen top.

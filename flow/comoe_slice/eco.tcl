@@ -1,3 +1,0 @@
-# Slice ECO
-
-# No change is open against the frozen slice.
