@@ -46,3 +46,9 @@ top-gds: build/comoe_d2d/6_final_merged.gds
 build/comoe_d2d/6_final_merged.gds: build/comoe_d2d/6_final.gds $(comoe_slice_BUILD)/6_final.gds scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd parent_gds=$< -rd block_gds=$(comoe_slice_BUILD)/6_final.gds -rd gds_out=$@ \
 	  -rd black_boxes="comoe_phy $(comoe_slice_MACROS)" 2>&1 | tee $(@D)/logs/6_finish_merge.log
+
+# Where the global route overflows, by layer, gcell, region and net
+# (not a stage: it reads the routed database and the route log).
+.PHONY: top-overflow
+top-overflow:
+	DESIGN=comoe_d2d BUILD_DIR=build/comoe_d2d $(OPENROAD) flow/comoe_d2d/gcell_overflow.tcl 2>&1 | tee build/comoe_d2d/logs/5_route_gcell_overflow.log; exit $${PIPESTATUS[0]}
