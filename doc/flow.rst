@@ -113,7 +113,10 @@ Stages and databases
      - global route (stopping on overflow over the block's limit), repair at
        global-route parasitics with a wire-length cap, up to three more setup
        repairs while setup misses, a stop below the block's setup floor,
-       detailed route, extraction
+       detailed route, extraction; for the top, ``make top-overflow``
+       (``flow/comoe_d2d/gcell_overflow.tcl``, not a stage) lists afterwards
+       the gcells over capacity that the global route left, from the routed
+       database's gcell grid
    * - timing ECO
      - ``flow/lib/timing_eco.tcl``
      - ``5_2_eco.odb``

@@ -20,8 +20,8 @@ Outline
 The outline below is fixed from the routed cell area of slice-11 at 52%
 utilization of the slice's core less its SRAMs. The flow guide's "Slice size"
 derives it, and the top floorplan's "Regions" section gives every region's
-rows. The routed top of top-14, on the slice of slice-13, measures 142.02 x
-1,183.22 um.
+rows. The routed top of top-15, on the slice of slice-14 (both from the
+release-1.1 run), measures 142.02 x 1,183.22 um.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,8 @@ Pins and keep-outs
 
 Every signal pin of the block is on the south edge, on M5, 0.48 um deep and
 one per 0.144 um. The east and west sides and the north edge carry no signal
-pin. The groups run west to east as follows (positions of top-14).
+pin. The groups run west to east as follows (positions of top-14; top-15's
+floorplan stage has the same inputs).
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +166,16 @@ Clock reference of the port budgets
 Every port delay in the SDC counts from the clock at one register of the level
 (``-reference_pin``), the one whose arrival is the mean over the level's
 registers. The second line of each SDC names that register and gives its late
-and early arrival after ``clk`` at SS. For the top of run top-14 in mode
-``func`` the register is ``u_inner.u_mesh_ingress.older[0][1]$_DFF_P_`` and the
-arrivals are 815.3 ps and 719.4 ps. The budgets of 470 ps on the mesh
+and early arrival after ``clk`` at SS. For the top of run top-15 in mode
+``func`` the register is ``u_inner.u_mesh_ingress.entry_first[8]$_DFF_P_`` and
+the arrivals are 810.1 ps and 715.1 ps. The budgets of 470 ps on the mesh
 ports and 640 ps on AHB hold only if the mesh stop's and the AHB master's
 registers are clocked at that arrival.
 
-Note that the clock tree path in the top's Liberty (460.9 to 525.3 ps at SS in
-top-14) follows the arrival at the slices' ``clk`` pins, not at the top's own
-registers, which the clock reaches 750.9 to 787.6 ps after ``clk`` at SS
-(midway between early and late arrival, route stage's report of top-14).
+Note that the clock tree path in the top's Liberty (452.1 to 518.7 ps at SS in
+top-15) follows the arrival at the slices' ``clk`` pins, not at the top's own
+registers, which the clock reaches 742.5 to 783.6 ps after ``clk`` at SS
+(midway between early and late arrival, route stage's report of top-15).
 Do not balance the block's ``clk`` pin on it.
 
 Checking the hand-off
@@ -194,8 +195,10 @@ Checking the hand-off
   registers. It prints one PASS or FAIL line per interface.
 
 Pins without a path to or from a register have no timing arc in the views and
-are counted but not timed. In top-14 these are ``mesh_in_flit[250:232]``,
-``mesh_out_flit[247:232]`` and ``ahb_htrans[0]``.
+are counted but not timed. In top-14 these were ``mesh_in_flit[250:232]``,
+``mesh_out_flit[247:232]`` and ``ahb_htrans[0]``; in top-15 they are 35 mesh
+pins, of which the check prints the first twelve (``mesh_in_flit[250:239]``),
+and ``ahb_htrans[0]``.
 
 To check a copy of the folder, run this in it:
 
@@ -203,8 +206,8 @@ To check a copy of the folder, run this in it:
 
    grep -v '^#' MANIFEST.txt | awk '{print $5 "  " $6}' | sha256sum -c
 
-The table gives the results on the routed top of run top-14 with the slice of
-run slice-13. Each check was also seen to fail on a bad input: the read-back on
+The table gives the results on the routed top of run top-15 with the slice of
+run slice-14 (release-1.1 run). Each check was also seen to fail on a bad input: the read-back on
 the top's unresolved ``func`` SDC and on one with a reference pin that the
 netlist lacks, and the port check on a Liberty in which ``ahb_hrdata[5]``
 switches 300 ps later (AHB setup slack -252.5 ps).
@@ -219,9 +222,9 @@ switches 300 ps later (AHB setup slack -252.5 ps).
    * - SDC read-back, ``comoe_d2d``
      - ``func`` and ``shift`` read without warnings
    * - Mesh budget, 470 ps in and out
-     - PASS, setup slack 117.9 ps, hold slack 121.5 ps (524 pins)
+     - PASS, setup slack 129.7 ps, hold slack 127.5 ps (524 pins)
    * - AHB budget, 640 ps in and out
-     - PASS, setup slack 44.8 ps, hold slack 175.7 ps (90 pins)
+     - PASS, setup slack 80.1 ps, hold slack 163.7 ps (90 pins)
 
 Connections
 -----------
@@ -290,8 +293,8 @@ the port budgets" above.
      - 4,000
 
 Keep the mesh stop's and the AHB master's registers close to the south edge and
-on a clock balanced with the block's reference register. In top-14 the mesh
-budget passes with 117.9 ps of setup slack and the AHB budget with 44.8 ps, by
+on a clock balanced with the block's reference register. In top-15 the mesh
+budget passes with 129.7 ps of setup slack and the AHB budget with 80.1 ps, by
 the hand-off check above.
 
 The slices are timed against budgets of their own, which the top meets between
@@ -327,12 +330,12 @@ Clock
 both ends through a tree of equal branches, the same nine buffers and the same
 wire from the pin, as the top floorplan's "Clock tree" section describes. The slices and both ends are balanced against each other, so the
 block's registers are clocked late after its pin. The table gives the figures of
-top-14 on its routed wires: the route stage's report, midway between early and
+top-15 (release-1.1 run) on its routed wires: the route stage's report, midway between early and
 late arrival, which takes each slice as its ``clk`` pin plus one fixed latency
 inside the slice, and ``make targets``, which averages the registers' own
 arrivals through both levels.
 
-.. list-table:: Clock arrival after the ``clk`` pin, top-14
+.. list-table:: Clock arrival after the ``clk`` pin, top-15
    :header-rows: 1
 
    * - Figure
@@ -340,23 +343,23 @@ arrivals through both levels.
      - FF (ps)
    * - Registers of the top, the slices and the PHY pin, earliest to latest
        (route stage)
-     - 746.3 to 787.6
-     - 486.5 to 511.3
+     - 735.6 to 783.6
+     - 477.9 to 506.7
    * - Spread over them (route stage)
-     - 41.3
-     - 24.8
+     - 48.0
+     - 28.8
    * - Spread of the group means, slices and ends (``make targets``)
-     - 25.4 (761.9 to 787.3)
-     - 25.7 (498.1 to 523.8)
+     - 28.5 (753.5 to 782.0)
+     - 28.0 (490.8 to 518.8)
    * - Reference register of the port budgets, late and early (``func``)
-     - 815.3, 719.4
+     - 810.1, 715.1
      - 
    * - Clock tree path in the top's Liberty view
-     - 460.9 to 525.3
+     - 452.1 to 518.7
      - 
 
-The specification asks for the slices and ends within 30 ps, which top-14
-meets at both corners. Balance the mesh stop's and the AHB master's clock on
+The specification asks for the slices and ends within 30 ps, which top-15
+meets at both corners (top-14: 25.4 ps at SS and 25.7 ps at FF). Balance the mesh stop's and the AHB master's clock on
 the reference register's arrival, not on the Liberty view's clock tree path,
 which follows the slices' ``clk`` pins.
 
@@ -428,13 +431,13 @@ and while ``scan_en`` is high its inputs are held: the idle flit on
 
    * - Segment
      - Flops per chain
-   * - One slice (slice-13, 9,519 flops over eight chains)
+   * - One slice (slice-14, 9,519 flops over eight chains)
      - 1,189 or 1,190
    * - Eight slices
      - 9,512 to 9,520
-   * - The top's own flops, after slice 7 (top-14, 7,461 flops over eight chains)
+   * - The top's own flops, after slice 7 (top-15, 7,461 flops over eight chains)
      - about 933
-   * - Whole chain (scan-shift simulation of top-14)
+   * - Whole chain (scan-shift simulation of top-15)
      - 10,444 to 10,453
 
 One load of a chain thus takes about 105 us at 100 MHz. The top's share will
@@ -505,21 +508,21 @@ downward, shared as 1.0% inside each slice and 2.0% for the top's grid, because
 the drops of the two levels add. VDDQ has only the top's 2.0%. Drop above the
 bumps is outside this budget and is yours.
 
-.. list-table:: Static IR drop per level, from the sign-off of slice-13 and top-14
+.. list-table:: Static IR drop per level, from the sign-off of slice-14 and top-15 (release-1.1 run)
    :header-rows: 1
 
    * - Rail
-     - Slice, share 1.0% (slice-13)
-     - Top, share 2.0% (top-14)
+     - Slice, share 1.0% (slice-14)
+     - Top, share 2.0% (top-15)
      - Sum, budget 3.0%
    * - ``VDD``
      - 0.41%
-     - 1.09%
-     - 1.50%
+     - 1.10%
+     - 1.51%
    * - ``VSS``
      - 0.38%
-     - 1.28%
-     - 1.66%
+     - 1.11%
+     - 1.50%
    * - ``VDDQ``
      - 
      - 0.39%
@@ -551,7 +554,7 @@ at the 50 mW of its generated Liberty view, drawn from VDDQ. Currents are at
      - VDD current (mA)
      - VDDQ current (mA)
    * - One slice
-     - slice-13, release run (2b04ce0)
+     - slice-14, release-1.1 run (6b77a61)
      - 12.67
      - 8.50
      - 
@@ -559,29 +562,29 @@ at the 50 mW of its generated Liberty view, drawn from VDDQ. Currents are at
      - 30.2
      - 
    * - Top's own logic
-     - top-14 (sign-off at 0700db1)
-     - 15.86
+     - top-15, release-1.1 run (6b77a61)
+     - 15.40
      - 
-     - 50.05
-     - 65.91
-     - 22.7
+     - 50.04
+     - 65.45
+     - 22.0
      - 71.5
    * - Strip, top and eight slices
-     - top-14 with 8 x slice-13
-     - 117.23
+     - top-15 with 8 x slice-14
+     - 116.75
      - 68.00
-     - 50.05
-     - 235.28
-     - 264.6
+     - 50.04
+     - 234.80
+     - 263.9
      - 71.5
 
-VSS carries the return of both rails, 336.1 mA. Sign-off's own totals differ
-from the table in two ways. The slice's 28.46 mW (release run) counts each SRAM
+VSS carries the return of both rails, 335.4 mA. Sign-off's own totals differ
+from the table in two ways. The slice's 28.46 mW (slice-14) counts each SRAM
 at its Liberty power as well as at the specification's figure, which adds 7.29
-mW. The top's 343.62 mW (top-14) already holds the eight slices at 28.46
+mW. The top's 343.13 mW (top-15) already holds the eight slices at 28.46
 mW each,
-so they are not added again, and it counts the PHY at 100.05 mW, the view's
-50.05 mW plus the 50 mW that the specification's limits add to ``comoe_phy``.
+so they are not added again, and it counts the PHY at 100.04 mW, the view's
+50.04 mW plus the 50 mW that the specification's limits add to ``comoe_phy``.
 Sign-off's IR check uses these totals, so its drops are on the safe side. Every
 figure of the table will change with the next build of its level.
 
@@ -590,7 +593,7 @@ sign-off run of each level:
 
 .. code-block:: bash
 
-   python3 scripts/power_report.py slice_13=build/signoff/comoe_slice top_14=build/signoff/comoe_d2d
+   python3 scripts/power_report.py slice_14=build/signoff/comoe_slice top_15=build/signoff/comoe_d2d
 
 The name before ``=`` is the run's name in the printout. The script reads each
 run's ``report.json`` and ``power/`` folder and the SRAM and PHY figures of
@@ -665,18 +668,24 @@ the block therefore rest on them and are estimates:
 Status
 ------
 
-The slice is signed off (slice-13: SIGNOFF PASS in the release run, also with
-``--release``, and again after the top's last RTL change). The top (top-14) is
-routed on the slice's final views and passes every check of its sign-off but
-one, so it is not signed off: its whole run ends in SIGNOFF OPEN with the
-sustained workload open. The README's table of targets and the runs table give
-every figure with its run. The misses that concern you are these:
+The slice is signed off (slice-14: SIGNOFF PASS in the release-1.1 run, with
+``--record`` and with ``--release``). The top (top-15) is routed on the slice's
+final views and passes every check of its sign-off but one, so it is not
+signed off: its whole run ends in SIGNOFF OPEN with the sustained workload
+open. The README's table of targets and the runs table give every figure with
+its run. The misses that concern you are these:
 
 - the sustained workload at 0.9905 flit per cycle out against 1.0,
-- the cell count of 365,282 against about 174,000.
+- the cell count of 359,570 against about 174,000,
+- flat timing across both levels, which misses hold at FF in mode ``func`` by
+  2.3 ps on 11 endpoints (three paths from the top's flops into the slices'
+  bus input registers and one scan hop inside each slice), while each level's
+  own sign-off meets hold; setup, and hold at SS and in mode ``shift``, are
+  met. If you time the block flat, expect these.
 
 The outline's derivation names slice-11, whose cell area fixed it; every other
-section gives the figures of top-14 and slice-13.
+section gives the figures of the release-1.1 run (top-15 and slice-14) but the
+pin positions, which are those of top-14.
 
 The PHY's latency and the mesh stop's egress credit count are open requirements
 on the PHY and mesh teams.

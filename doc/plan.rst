@@ -948,13 +948,13 @@ Cell count as built
 ~~~~~~~~~~~~~~~~~~~
 
 The planned size of about 174,000 placed cells does not hold. The routed
-levels of runs slice-13 and top-14 hold 365,282 cells (43,098 at the top and
-40,273 in each slice), 2.10 times the plan, and the function alone, scan flops
-with their logic, is 230,164 cells. The table sorts the cells of each routed
-database by class (``scripts/cell_classes.py``); macros, taps and fill are left
-out.
+levels of the release-1.1 run (slice-14 and top-15) hold 359,570 cells (37,394
+at the top and 40,272 in each slice), 2.07 times the plan, and the function
+alone, scan flops with their logic, is 230,164 cells. The table sorts the
+cells of each routed database by class (``scripts/cell_classes.py``); macros,
+taps and fill are left out.
 
-.. list-table:: Routed cells by class
+.. list-table:: Routed cells by class (release-1.1 run)
    :header-rows: 1
 
    * - Class
@@ -971,33 +971,35 @@ out.
      - 146,551
    * - Clock tree
      - 2,885
-     - 1,875
-     - 24,955
+     - 1,873
+     - 24,953
    * - Hold cells
-     - 2,829
-     - 7,894
-     - 30,526
+     - 2,828
+     - 2,220
+     - 24,844
    * - Repair buffers and repeaters
      - 9,306
-     - 4,442
-     - 78,890
+     - 4,414
+     - 78,862
    * - Tie cells
      - 21
      - 579
      - 747
    * - Total
-     - 40,273
-     - 43,098
-     - 365,282
+     - 40,272
+     - 37,394
+     - 359,570
 
 The hazard queue is at its smallest allowed depth, so the function cannot
-shrink without a change of the specification. The hold cells of the top are out
-of line: 5,122 of its 6,008 scan hops between flops on one leaf clock net carry
-a hold cell (top-14), against 1 of 7,268 in the slice. The top's tree stage
-repairs hold with a margin of 25 ps, which is their cause: a trial of the
-tree stage at 10 ps left no hold cell on those hops and 1,942 hold cells in all,
-with +2.0 ps of hold at FF on the extracted wires
-(runs/top-14-trial-hold-margin.rst); it was not built through sign-off.
+shrink without a change of the specification. The hold cells of the top were
+out of line in top-14: 5,122 of its 6,008 scan hops between flops on one leaf
+clock net carried a hold cell (7,894 hold cells), against 1 of 7,268 in the
+slice, from the top's tree-stage hold margin of 25 ps. A trial at 10 ps left
+none on those hops (runs/top-14-trial-hold-margin.rst), and the top now
+repairs with 15 ps: in top-15 no such hop carries a hold cell (0 of 6,002),
+the top has 2,220 hold cells, and hold at FF on the extracted wires is
++8.1 ps. The other classes were not traced to a cause of their own, and the
+count stays a miss of the plan.
 
 Static IR budget
 ~~~~~~~~~~~~~~~~
