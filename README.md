@@ -9,53 +9,56 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![The routed strip of run top-14 with the slices of run slice-13 merged in, inner end on the left](runs/pictures/comoe_d2d_strip.png)
+![The routed strip of run top-15 with the slices of run slice-14 merged in, inner end on the left](runs/pictures/comoe_d2d_strip.png)
 
-The routed strip (run top-14 with slice-13 merged in, fill and the upper
-layers hidden): the inner end on the left, the eight slices with their SRAMs,
-the PHY end and the PHY on the right. The routed slice alone is in
-`runs/pictures/comoe_slice_routed.png`.
+The routed strip (run top-15 with slice-14 merged in, release 1.1, fill and
+the upper layers hidden): the inner end on the left, the eight slices with
+their SRAMs, the PHY end and the PHY on the right. The routed slice alone is
+in `runs/pictures/comoe_slice_routed.png`.
 
-**The slice is signed off; the top is not, on one open goal.** Release 1.0
-(below) built both levels from a clean checkout, and the slice (slice-13) gives
-SIGNOFF PASS there, with `--record` and `--release`, and again after the top's
-last RTL change. The top was rebuilt after the release as top-14, which closes
-two of top-13's misses: the register comparison with the RTL and the slew pin.
-Its whole sign-off ends in SIGNOFF OPEN (28 passed; open: goals): the
-sustained workload reaches 0.9905 flit per cycle out against the
+**The slice is signed off; the top is not, on one open goal of its sign-off,
+and flat timing across the levels misses hold by 2.3 ps.** Release 1.1
+(below) built both levels from a clean checkout on an empty build folder in
+one `make signoff`. The slice (slice-14) gives SIGNOFF PASS, with `--record`
+and with `--release`. The top (top-15) ends in SIGNOFF OPEN (28 passed; open:
+goals): the sustained workload reaches 0.9905 flit per cycle out against the
 specification's 1.0, which three changes of the design did not reach in
-simulation. Flat timing across both levels is met, and the project's target
-checks pass but the cell count (2.10 times the plan), which is listed too. Both
-misses are in `signoff/pending` with their figures and causes. The table gives
-the targets of the specification against what has been measured, the run that
-gave each figure and the commit that the run built. Figures that rest on the
-SRAMs' typical-only views are estimates.
+simulation. The project's target checks pass but the cell count (2.07 times
+the plan). Flat timing across both levels, met in release 1.0, misses hold at
+FF by 2.3 ps in this run: the top's tree stage now repairs hold with a smaller
+margin, which took out 5,674 hold cells but no longer covers the gap between
+the slice's Liberty view and the flat paths into the slices, and slice-14,
+rebuilt from the same inputs as slice-13, leaves less hold inside the slice
+than flat timing needs. All three misses are in `signoff/pending` with their
+figures and causes. The table
+gives the targets of the specification against what the release-1.1 run
+measured (commit 6b77a61), unless another run is named. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +50.9 ps; flow +48.8 ps at SS | slice-13, release run (2b04ce0) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners (39 items), setup +5.1 ps; flow +12.0 ps at SS | top-14 (d58a08c; sign-off at 0700db1) |
-| Hold | 8 ps uncertainty, SS and FF | slice +1.2 ps (release run), top +19.1 ps (top-14) at sign-off | release run; top-14 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-14's views, mesh +117.9 ps setup and +121.5 ps hold, AHB +44.8 and +175.7 ps | `make handoff`, top-14 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +47.5 ps; flow +47.5 ps at SS | slice-14, release-1.1 (6b77a61) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners (39 items), setup +19.4 ps; flow +19.6 ps at SS | top-15, release-1.1 (6b77a61) |
+| Hold | 8 ps uncertainty, SS and FF | slice +0.3 ps, top +10.2 ps at sign-off (both at FF) | slice-14, top-15 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-15's views, mesh +129.7 ps setup and +127.5 ps hold, AHB +80.1 and +163.7 ps | `make handoff`, release-1.1 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency`, release-1.1 sign-off |
 | Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` |
-| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4; three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the release run and in top-14's sign-off; runs/throughput-write-deferral-trials.rst |
-| Cells | about 174,000 placed over all levels | 365,282 (43,098 top + 8 x 40,273 slice), 2.10 times the plan (open) | `make targets`, top-14 with slice-13 |
-| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,223 of 13,901 um2) | `make targets`, release run |
-| Channels | at most 10 um | 5.94 um | `make targets`, release run |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, release run |
-| Clock balance along the strip | slices and ends within 30 ps | mean register arrivals of the slices and ends within 25.4 ps at SS and 25.7 ps at FF; the route stage's group report, which adds a fixed slice latency to each slice pin, reads 32.5 and 24.8 ps | `make targets`, top-14 with slice-13 |
-| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.2%) | `make targets`, top-14 with slice-13 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.50% (0.41 slice + 1.09 top), VSS 1.66% (0.38 + 1.28), VDDQ 0.39% (top) | `make targets` on the sign-off of slice-13 and top-14 |
+| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4 (earlier runs of the same RTL); three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the release-1.1 sign-off of both levels; seeds and trials: runs/throughput-write-deferral-trials.rst |
+| Cells | about 174,000 placed over all levels | 359,570 (37,394 top + 8 x 40,272 slice), 2.07 times the plan (open) | `make targets`, release-1.1 |
+| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,223 of 13,901 um2) | `make targets`, release-1.1 |
+| Channels | at most 10 um | 5.94 um | `make targets`, release-1.1 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, release-1.1 |
+| Clock balance along the strip | slices and ends within 30 ps | mean register arrivals of the slices and ends within 28.5 ps at SS and 28.0 ps at FF; the route stage's group report, which adds a fixed slice latency to each slice pin and counts the PHY's pin, reads 40.7 and 28.2 ps | `make targets`, release-1.1 |
+| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.1%) | `make targets`, release-1.1 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.10 top), VSS 1.50% (0.38 + 1.11), VDDQ 0.39% (top) | `make targets` on the release-1.1 sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
-| Flat timing across levels | met | met: func SS setup +13.1 ps and hold +17.9 ps, func FF hold +1.2 ps, shift SS hold +21.3 ps, shift FF hold +9.6 ps, every loaded driver annotated | `make flat-timing`, top-14 with slice-13 |
-| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (7 of 7 items, no short and no open over 51,568 nets, VDDQ among them; the items name no net one by one) | release run (slice); top-14 |
+| Flat timing across levels | met | missed: func FF hold -2.3 ps (11 endpoints, TNS -13.5 ps), on three paths from the top's flops into slice input registers and one scan hop inside each slice, where each level's own sign-off meets hold (open); func SS setup +19.4 ps and hold +17.8 ps, shift SS hold +22.3 ps, shift FF hold +9.9 ps; every loaded driver annotated | `make flat-timing`, release-1.1 |
+| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (7 of 7 items, no short and no open over 45,870 nets, VDDQ among them; the items name no net one by one) | release-1.1 sign-off |
 
-The slice's figures were measured on commit 2b04ce0, which the release run
-built; the slice's inputs have not changed since (its stages' stamps are the
-same). The top's figures come from top-14, built at commit d58a08c on the
-slice's final views and signed off at commit 0700db1, whose changes after
-d58a08c touch the pending list, documents and reporting scripts only.
+Every figure of the table comes from one run, release-1.1, on commit 6b77a61,
+unless the row names another. The commits after it change documents, records,
+the pending list and a report step that is not a stage of the flow
+(`make top-overflow`).
 
 ## RTL freeze
 
@@ -87,31 +90,88 @@ Closed:
 - the whole RTL of both levels at full size, frozen as above with five
   post-freeze changes, and the testbench with all twelve of its runs passing;
   coverage and mutants pass on both levels (CI),
-- the slice from RTL to GDS and views (slice-13), signed off: SIGNOFF PASS in
-  the release run, with `--record` and `--release`, and again after the top's
-  last RTL change,
-- the top at the strip's outline on the slice's final views (top-14), routed
+- the slice from RTL to GDS and views (slice-14), signed off: SIGNOFF PASS in
+  the release-1.1 run, with `--record` and with `--release`,
+- the top at the strip's outline on the slice's final views (top-15), routed
   without a violation; every check of its sign-off passes but goals: setup and
   hold in both modes and corners, slew, the register comparison with the RTL,
   equivalence, gate-level simulation, lvs and drc on the merged GDS, static IR,
   macros, grid and levels,
-- flat timing across both levels, the scan-shift simulation through every
-  chain of both routed levels, the four-state reset simulation, and the
-  targets of `make targets` but the cell count (top-14 with slice-13),
+- the scan-shift simulation through every chain of both routed levels, the
+  four-state reset simulation, and the targets of `make targets` but the cell
+  count (release-1.1); flat timing across both levels but hold at FF in mode
+  func,
 - the hand-off views of both levels by `make handoff`, with stand-alone SDC
-  per mode, a manifest and a port-budget check (top-14 with slice-13).
+  per mode, a manifest and a port-budget check (release-1.1),
+- the top's hold cells, out of line in top-14 (7,894, on 5,122 of 6,008 scan
+  hops within one leaf clock net): with the tree stage's hold margin at 15 ps,
+  top-15 has 2,220 and none on those hops; this cost the flat hold margin on
+  the paths into the slices (see the next list).
 
 Open, and listed in `signoff/pending` with figures and causes:
 
 - the sustained workload (0.9905 out against 1.0); three changes of the TX
   buffer were simulated and none reached 1.0, so the top is not signed off,
-- the cell count (365,282 against about 174,000), with hold cells at the top
-  out of line: a trial of the top's tree stage with a hold margin of 10 ps in
-  place of 25 left no hold cell on the 6,008 scan hops within one leaf clock
-  net and 5,952 fewer cells (`runs/top-14-trial-hold-margin.rst`); it was not
-  built through sign-off, and the count would still be 2.07 times the plan.
+- the cell count (359,570 against about 174,000, 2.07 times); the function
+  alone is 230,164 cells,
+- flat timing across both levels: hold at FF in mode func reads -2.3 ps on
+  11 endpoints. Three paths run from the top's flops into the slices' bus
+  input registers, which the top's tree stage repairs against the slice's
+  Liberty view, now with 15 ps of margin (25 ps before); flat timing reads
+  them at least 12.5 ps below the top's own sign-off. The other eight are one
+  scan hop inside each slice, where the slice's sign-off leaves +0.3 ps at FF
+  (slice-13, from the same inputs: +1.2 ps) and flat timing reads 1.2 to
+  1.4 ps less. The fix, a larger margin at the slices' input pins in the top's
+  tree stage and a hold target of some 5 ps in the slice's ECO, needs a
+  rebuild of both levels and was not run.
+
+Open and not in the pending list, since sign-off does not judge them:
+
+- the top's global route leaves 22 units of overflow (limit 30) for the
+  detailed router, which ends clean. `make top-overflow` places them: 8 on M7
+  in the PHY end, where two clock nets of the PHY end's tree run along the M7
+  supply straps; 7 on M5 at the slices' pin rows in the channels; 3 on M4 in
+  the mesh ingress logic of the inner end (`runs/release-1.1.rst`). A global
+  route of top-15's tree stage with the clock nets allowed on M5 and lower
+  adjustments on M4 and M5 left 1 unit; neither change was built, and the
+  first needs the tree judged again.
+- sign-off's lvs items name no net, so no line shows VDDQ on its own; they
+  give no short and no open over all 45,870 nets of the top, and the ir check
+  judges VDDQ as a rail of its own (0.39%). Its IR map is one point, the PHY's
+  one supply terminal in sign-off's voltage file.
+
+## Release 1.1
+
+Release 1.1 is commit 6b77a61, built by `make signoff THREADS=10
+RUN=release-1.1 SIGNOFF_ARGS=--record` from a clean checkout on an empty build
+folder, on a new machine, in 4 hours 18 minutes (01:53 to 06:11 UTC;
+`runs/release-1.1.rst`). It differs from the builds before it in one setting,
+the top's tree-stage hold margin (15 ps in place of 25). Verdicts:
+
+    SIGNOFF PASS comoe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN comoe_d2d (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+`signoff run --release`, in output folders of their own on the same
+databases:
+
+    SIGNOFF PASS comoe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL comoe_d2d (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars nothing may stay open, so the top's open goal fails
+there; every other check of the top passed. The slice is signed off at release
+1.1. The top is not, and these are the listed misses, each in
+`signoff/pending`:
+
+| Miss | Figure | Cause |
+|---|---|---|
+| Sustained workload | 0.9905 flit per cycle out against 1.0 | grants held back by TX-buffer writes, the path from ingress pick to grant, and data flits interleaved at ingress |
+| Cell count | 359,570 against about 174,000 | the function alone is 230,164 cells; the other classes were not traced to a cause of their own |
+| Flat timing, hold at FF | -2.3 ps on 11 endpoints across both levels | the top's hold margin of 15 ps at the slices' input pins against the slice's Liberty view, and the slice's +0.3 ps of own hold margin, each below what flat timing needs |
 
 ## Release 1.0
+
+Release 1.0 is kept below as it was written; release 1.1 supersedes its figures.
+
 
 Release 1.0 is commit 2b04ce0, built by `make signoff THREADS=10
 RUN=release-1.0` from a clean checkout on an empty build folder
@@ -145,8 +205,8 @@ inputs, and the top's whole run gives SIGNOFF OPEN with goals alone open
 (`runs/signoff.csv` holds both runs' figures). No new release was cut: top-14
 was built by `make` on the release's build folder with the slice's stages
 unchanged, not from a clean checkout. The misses that remain are the
-sustained workload and the cell count, as in the table above (365,282 cells
-on top-14).
+sustained workload and the cell count (365,282 cells on top-14). Release 1.1,
+above, then rebuilt both levels from a clean checkout.
 
 ## Using the repository
 
@@ -177,6 +237,7 @@ levels.
 | `make slice-gds` | the slice through clock tree, routing, the timing ECO and finish, to its GDS |
 | `make top-route` | the top through its clock tree and routing |
 | `make scan-sim`, `make xsim` | the scan-shift simulation of both levels and the four-state reset simulation of the top |
+| `make top-overflow` | where the top's global route overflowed: layer, gcell, region and nets, from the routed database |
 | `make targets`, `make flat-timing` | the specification's targets that sign-off does not measure, and timing across both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks |
