@@ -98,7 +98,7 @@ build/%/5_route.odb: build/%/5_route.stamp
 
 # The last timing misses are repaired on the routed database.
 build/%/5_2_eco.stamp: build/%/5_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/timing_eco.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/timing_eco.tcl $(wildcard flow/$*/eco_setup.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
 build/%/5_2_eco.odb: private THREADS = $(ROUTE_THREADS)
 build/%/5_2_eco.odb: build/%/5_2_eco.stamp
@@ -108,7 +108,7 @@ build/%/5_2_eco.odb: build/%/5_2_eco.stamp
 # reroutes the nets of the cells that it adds or resizes (slice-10: an output
 # missed by 26.7 ps and 24 pins over the slew limit after one round).
 build/%/5_3_eco.stamp: build/%/5_2_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/extract.tcl flow/lib/timing_eco.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/extract.tcl flow/lib/timing_eco.tcl $(wildcard flow/$*/eco_setup.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
 build/%/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 build/%/5_3_eco.odb: build/%/5_3_eco.stamp
@@ -130,7 +130,7 @@ build/%/6_final.png: build/%/6_final.gds scripts/layout_png.py
 	klayout -zz -r scripts/layout_png.py -rd gds=$< -rd lyp=$(ASAP7_DIR)/KLayout/asap7.lyp -rd out=$@ 2>&1 | tee $(@D)/logs/6_finish_png.log
 
 build/comoe_slice/views.stamp: build/comoe_slice/$(SLICE_VIEW_SOURCE).odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_slice/setup.tcl constraints/comoe_slice.func.sdc --setting source=$(SLICE_VIEW_SOURCE)
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_slice/setup.tcl flow/comoe_slice/views_setup.tcl constraints/comoe_slice.func.sdc --setting source=$(SLICE_VIEW_SOURCE)
 
 $(SLICE_VIEWS_OUT) &: build/comoe_slice/views.stamp
 	@mkdir -p build/comoe_slice/views
@@ -147,7 +147,7 @@ SLICE_EARLY_VIEWS_OUT := build/comoe_slice/views_4_cts/comoe_slice.lef $(foreach
 slice-early-views: $(SLICE_EARLY_VIEWS_OUT)
 
 build/comoe_slice/views_4_cts.stamp: build/comoe_slice/4_cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_slice/setup.tcl constraints/comoe_slice.func.sdc --setting source=4_cts
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_slice/setup.tcl flow/comoe_slice/views_setup.tcl constraints/comoe_slice.func.sdc --setting source=4_cts
 
 $(SLICE_EARLY_VIEWS_OUT) &: build/comoe_slice/views_4_cts.stamp
 	@mkdir -p build/comoe_slice/views_4_cts build/comoe_slice/logs
@@ -160,7 +160,7 @@ $(SLICE_EARLY_VIEWS_OUT) &: build/comoe_slice/views_4_cts.stamp
 TOP_VIEWS_OUT := build/comoe_d2d/views/comoe_d2d.lef $(foreach corner,$(VIEW_CORNERS),build/comoe_d2d/views/comoe_d2d_$(corner).lib)
 
 build/comoe_d2d/views.stamp: build/comoe_d2d/6_final.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_d2d/setup.tcl constraints/comoe_d2d.func.sdc --setting source=6_final
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/views.tcl flow/comoe_d2d/setup.tcl flow/comoe_d2d/views_setup.tcl constraints/comoe_d2d.func.sdc --setting source=6_final
 
 $(TOP_VIEWS_OUT) &: build/comoe_d2d/views.stamp
 	@mkdir -p build/comoe_d2d/views

@@ -2,6 +2,10 @@
 
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+# the level's own ECO settings, read by this stage alone
+if {[file exists flow/$design/eco_setup.tcl]} {
+  source flow/$design/eco_setup.tcl
+}
 
 # A second round starts from the first one's database and its extracted wires.
 set ::clock_tree_built 1
@@ -96,15 +100,19 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "ECO: $setup_swaps cells to SLVT for setup, $hold_swaps cells to RVT for hold"
 
-# Hold endpoints that the swaps leave below zero (slice-10: one at -2.1 ps at
+# Hold endpoints that the swaps leave below zero, or below the block's
+# eco_hold_cell_target, (slice-10: one at -2.1 ps at
 # FF, whose launching flop feeds a path with little setup slack) take a delay
 # cell at their data pin, where their setup slack allows it.
 set eco_hold_cell [lindex $hold_cells 1]
 set eco_split_buffer BUFx6f_ASAP7_75t_R
 set eco_hold_setup_reserve 100
+# A block may set eco_hold_cell_target above zero, for the hold that it loses
+# when timed in the strip.
+set hold_cell_target [expr {[info exists eco_hold_cell_target] ? $eco_hold_cell_target : 0.0}]
 set endpoints {}
 foreach corner $timing_corners {
-  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max -1e-3] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$hold_cell_target - 1e-3}]] {
     lappend endpoints [get_full_name [get_property [lindex [get_property $path_end points] end] pin]]
   }
 }

@@ -2,6 +2,11 @@
 
 source flow/lib/common.tcl
 
+# the level's own view settings, read by this stage alone
+if {[file exists flow/$design/views_setup.tcl]} {
+  source flow/$design/views_setup.tcl
+}
+
 # one corner per session, so that each view keeps its own clock-to-output
 set corner $::env(CORNER)
 set timing_view 1
@@ -235,6 +240,118 @@ if {$stage >= 5} {
   estimate_parasitics -placement
 }
 
+# The view is written for the clock edge that the top delivers at the block's
+# clock pin. With an ideal edge there, the block's first clock buffer is faster
+# than in the strip (top-15 at FF: 72.7 ps of slew at u_slice7/clk made it
+# 8.9 ps slower), and the view's hold arcs read that much too low.
+set clock_ports [lsort -unique [lmap pin [get_property [all_clocks] sources] {get_full_name $pin}]]
+if {[info exists view_clock_transition]} {
+  if {![dict exists $view_clock_transition $corner]} {
+    error "views: view_clock_transition has no value for corner $corner"
+  }
+  set_input_transition [dict get $view_clock_transition $corner] [get_ports $clock_ports]
+  puts "views: clock ports $clock_ports at [dict get $view_clock_transition $corner] ps of transition"
+}
+
 # write the Liberty for this corner
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-puts "wrote $view_dir/${design}_$corner.lib from $::env(VIEW_SOURCE)"
+set lib_file $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+puts "wrote $lib_file from $::env(VIEW_SOURCE)"
+
+# OpenSTA makes the model with the SDC's derating factors set aside, so its
+# setup and hold arcs hold nominal delays: a hold arc's internal clock latency
+# lacks the late derate that the same path carries when the levels are timed
+# together (top-15 at FF: 16.8 ps between the top's +14.5 ps on the view and
+# flat timing's -2.3 ps at u_slice7/rxb_in_flit[253], of which about 9 ps are
+# the derate and 8.9 ps the clock slew above). The top derates the view's
+# delay arcs itself, but no check arc. Each check arc therefore takes the
+# derated margin of its input: with every data input launched at the ideal
+# clock edge, no output constrained and no clock uncertainty, the worst hold
+# slack of an input is minus its hold margin, and its worst setup slack is the
+# period less its setup margin, as the model computes them, with the derates
+# in place. The derates move a margin by 5% of a path's delays, well under a
+# quarter period; a setup margin that moves more belongs to an input under a
+# timing exception (slice_index, bound by set_max_delay), whose capture edge
+# that subtraction does not know, and keeps the model's value, listed in the log.
+if {[info exists view_derated_checks] && $view_derated_checks} {
+  set clock [lindex [all_clocks] 0]
+  if {[llength [all_clocks]] != 1} {
+    error "views: derated checks expect one clock, found [llength [all_clocks]]"
+  }
+  set period [get_property $clock period]
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend data_inputs $port
+    }
+  }
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  set_input_delay -clock $clock 0 $data_inputs
+  set_clock_uncertainty 0 $clock
+
+  array set derated {}
+  foreach object $data_inputs {
+    set port [get_full_name $object]
+    foreach edge {rise fall} {
+      set hold_slack [get_property $object slack_min_$edge]
+      set setup_slack [get_property $object slack_max_$edge]
+      if {abs($hold_slack) < 1e29} {
+        set derated($port,hold,$edge) [expr {-$hold_slack}]
+      }
+      if {abs($setup_slack) < 1e29} {
+        set derated($port,setup,$edge) [expr {$period - $setup_slack}]
+      }
+    }
+  }
+
+  # replace the model's check values by the derated margins
+  set channel [open $lib_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set patched 0
+  set kept 0
+  set largest 0.0
+  set sum 0.0
+  set pin ""
+  set check ""
+  set edge ""
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> check]} {
+    } elseif {[regexp {timing_type : } $line]} {
+      set check ""
+    } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {$check ne "" && $edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
+      if {![info exists derated($pin,$check,$edge)]} {
+        error "views: $pin has a $check arc ($edge) in the model but no derated margin"
+      }
+      set margin $derated($pin,$check,$edge)
+      set change [expr {$margin - $value}]
+      if {$check eq "setup" && abs($change) > $period / 4.0} {
+        puts [format "views: %s setup (%s) keeps the model's %.1f ps, the derated subtraction gives %.1f ps" $pin $edge $value $margin]
+        lappend out $line
+        set edge ""
+        incr kept
+        continue
+      }
+      set sum [expr {$sum + $change}]
+      if {abs($change) > abs($largest)} {
+        set largest $change
+      }
+      set line [format "%s%.5f%s" $head $margin $tail]
+      set edge ""
+      incr patched
+    }
+    lappend out $line
+  }
+  if {!$patched} {
+    error "views: no setup or hold arc found in $lib_file"
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts [format "views: %d setup and hold values replaced by derated margins, mean change %+.1f ps, largest %+.1f ps; %d setup values kept" $patched [expr {$sum / $patched}] $largest $kept]
+}
