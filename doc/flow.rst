@@ -148,6 +148,28 @@ slow clock-to-output and hides hold misses at the top. Both levels' SDC files
 leave out ``set_driving_cell`` when ``::timing_view`` is set, since
 ``write_timing_model`` would otherwise add the port driver's delay to every arc.
 
+Two more settings make the slice's views time the slice as the strip does
+(``flow/comoe_slice/views_setup.tcl``, which only the views stage reads). The
+clock pin takes the transition that the top's clock taps deliver there
+(``view_clock_transition``: 81, 75 and 73 ps at SS, TT and FF, the largest over
+the eight slices of top-15), because with an ideal edge the slice's first clock
+buffer is faster than in the strip (8.9 ps at FF). And the setup and hold arcs
+take the derated margins (``view_derated_checks``): ``write_timing_model`` sets
+the SDC's derating factors aside while it makes the model, so its arcs hold
+nominal delays, and the top derates the view's delay arcs but not its check
+arcs. After the model is written, the views stage launches every data input at
+the ideal clock edge with no output constrained and no clock uncertainty, reads
+each input's worst hold and setup slack with the derates in place, and writes
+minus the hold slack and the period less the setup slack into the Liberty file.
+A setup margin that moves by more than a quarter period belongs to an input
+under a timing exception (``slice_index``), whose capture edge this does not
+know; it keeps the model's value, and the log lists it. On top-15 the old FF
+view read +14.5 ps of hold at ``u_slice7/rxb_in_flit[253]`` where flat timing
+read -2.3 ps; the new view reads -5.1 ps there
+(run record slice-15 and top-16). The top's own views for the chip take the
+derated checks too, with the ideal clock edge, since the chip's clock driver is
+not known here.
+
 The timing ECO first changes threshold voltage, because the three flavours of a
 cell share one layout, so the routed wires stay valid; ``repair_timing
 -sequence vt_swap`` stopped with a crash, so the swaps are scripted. What the

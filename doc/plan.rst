@@ -1113,7 +1113,7 @@ those layers.
 
 A slice's registers are clocked later than its pin by its own tree. The slice's
 Liberty views give this as ``min_clock_tree_path`` and ``max_clock_tree_path``
-of its ``clk`` pin, written at the early and late derates. Their midpoint is
+of its ``clk`` pin, written without the derates (the model sets them aside). Their midpoint is
 290.2 ps at SS and 183.2 ps at FF for the slice of slice-11. Each end's own
 tree is built of the same buffers (``BUFx4_ASAP7_75t_L`` to
 ``BUFx12_ASAP7_75t_L``) and gets ``BUFx4_ASAP7_75t_L`` delay buffers ahead of it

@@ -42,16 +42,16 @@ comoe_slice,bench_startup_tx_flits_per_cycle,0.975
 comoe_slice,bench_startup_tx_flits_per_cycle_l8,0.9706
 comoe_slice,bench_tx_flits_per_cycle,0.9905
 comoe_slice,bench_tx_flits_per_cycle_l8,0.988
-comoe_slice,cell_area_um2,7222.55
+comoe_slice,cell_area_um2,7223.94
 comoe_slice,core_area_um2,17715.6
 comoe_slice,die_area_um2,17792.3
 comoe_slice,excepted_endpoints,292
 comoe_slice,exceptions,6
-comoe_slice,hold_slack_ns,0.000311
+comoe_slice,hold_slack_ns,0.004129
 comoe_slice,max_delays_ns,2.352
 comoe_slice,period_ns,1.176
-comoe_slice,power_mw,28.4604
-comoe_slice,setup_slack_ns,0.047503
+comoe_slice,power_mw,28.4617
+comoe_slice,setup_slack_ns,0.046193
 comoe_slice,synth_cells,25551
 comoe_slice,timed_endpoints,42012
-comoe_slice,wire_length_um,507889
+comoe_slice,wire_length_um,508063

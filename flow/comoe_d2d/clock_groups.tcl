@@ -1,9 +1,10 @@
 # Top clock groups
 
 # Read a hardened block's own clock insertion at one corner from its Liberty
-# view, in ps. write_timing_model gives the earliest register at the early
-# derate as min_clock_tree_path and the latest at the late derate as
-# max_clock_tree_path. A view without either gives 0.
+# view, in ps. write_timing_model gives the earliest register as
+# min_clock_tree_path and the latest as max_clock_tree_path, both without the
+# SDC's derates, which it sets aside while it makes the model. A view without
+# either gives 0.
 proc macro_insertion_delay {master pin corner} {
   global extra_libs
   if {[info exists ::macro_insertion($master,$pin,$corner)]} {

@@ -40,9 +40,13 @@ proc path_insts {path_ends} {
   set insts {}
   foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-      dict set insts [$inst getName] $inst
+      # A port on the path gives no cell of its own here, and top-16 found
+      # one that gave two; each cell found is taken on its own.
+      foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+        dict set insts [$inst getName] $inst
+      }
     }
   }
   return [dict values $insts]

@@ -30,7 +30,19 @@ margin, which took out 5,674 hold cells but no longer covers the gap between
 the slice's Liberty view and the flat paths into the slices, and slice-14,
 rebuilt from the same inputs as slice-13, leaves less hold inside the slice
 than flat timing needs. All three misses are in `signoff/pending` with their
-figures and causes. The table
+figures and causes.
+
+Since release 1.1 the cause of the flat-timing miss was found and fixed in
+the flow (run record `runs/slice-15-top-16.rst`): the slice's Liberty views
+were written with an ideal clock edge at the slice's pin and without the
+derates, so the top read hold into the slices 16.8 ps better than flat timing
+did. The views now take the top's clock transition and derated check margins,
+and the slice's ECO leaves 5 ps of hold where setup allows. The slice rebuilt
+so (slice-15, commit 2ada0d2) gives SIGNOFF PASS with `--record` (setup
++46.2 ps, hold +4.1 ps). The top rebuilt on its views (top-16) stopped in its
+first timing ECO on a script fault, now fixed but not run, so the top's
+figures below are still top-15's and flat timing was not measured again. The
+table
 gives the targets of the specification against what the release-1.1 run
 measured (commit 6b77a61), unless another run is named. Figures that rest on
 the SRAMs' typical-only views are estimates.
