@@ -684,18 +684,35 @@ line of such a run says that it is an estimate, and drivers without parasitics
 (the ideal clock nets among them) are counted but do not fail it. Each session
 takes about two and a half minutes.
 
-Note these limits of the flat run. In mode ``shift`` the standalone ``sta``
-(OpenSTA 3.1.0) turns the clock off through every clock gate (``ICGx*``)
-whose SE pin ``test_mode`` holds at 1: it disables the gate's ``CLK`` to
-``GCLK`` arc (``report_disabled_edges``: ``CLK GCLK constant SE=1``), whereas
-the timer inside OpenROAD that sign-off runs keeps it. Every register behind
-a clock gate is then unclocked in the flat ``shift`` sessions, and its paths
-are not timed there. At SS the top's reference register
-(``u_inner.u_mesh_ingress.entry_flit[552]``) is one of them, so the ``shift``
-session at SS stops with an error, because none of its port paths would be
-timed, and ``make flat-timing`` fails there. Running flat timing inside
-OpenROAD would remove the difference, but its ``link_design`` needs the
-technology and cell LEFs first, and that has not been tried. The slice's SDC
+In mode ``shift`` the standalone ``sta`` (OpenSTA 3.1.0) turns the clock off
+through every clock gate (``ICGx*``) whose SE pin ``test_mode`` holds at 1: it
+disables the gate's ``CLK`` to ``GCLK`` arc (``report_disabled_edges``: ``CLK
+GCLK constant SE=1``), whereas the timer inside OpenROAD that sign-off runs
+keeps it. Every register behind a clock gate was then unclocked in the flat
+``shift`` sessions and its paths untimed, and where the top's reference
+register sits behind a gate, as ``u_inner.u_mesh_ingress.entry_flit[2506]``
+of top-16 does, the session stopped with an error, since none of its port
+paths would be timed. In mode ``shift`` the script therefore holds the SE pin
+of every clock gate of both levels at 0 (2,492 gates: 12 at the top and 310 in
+each slice), so that each gate's clock passes as in mode ``func``. A gate with
+SE at 1 passes every edge in the chip; the only difference is a clock-gating
+check on the gate's enable, which the chip's shift mode does not need, on the
+safe side. OpenSTA notes that the pins' 0 differs from the 1 that
+``test_mode`` propagates (STA-1521, one line a pin), so the script suppresses
+that message and prints the count instead. Without the change both ``shift``
+sessions of top-16 with slice-16 stopped, since the references at SS and FF
+(``entry_flit[2506]`` and ``entry_flit[607]``) sit behind gates; with it,
+hold in mode ``shift`` reads +1.4 ps at FF, where release 1.1, whose reference
+happened to be ungated, read +9.9 ps with every gated register untimed.
+
+The reference SDCs are made again whenever the top's routed database or its
+SPEF changes. Until this was in the Makefile, the release-1.1 reference (a
+register of top-15, ``entry_first[8]``) stayed in place when top-16 was timed,
+and ``func`` at SS read -14.1 ps of setup at ``ahb_hready`` where sign-off
+reads +7.6 ps on the same paths; with the reference made again from top-16
+both read +7.6 ps.
+
+The slice's SDC
 is not read, so its two-cycle bound on ``slice_index`` does not apply. Those
 inputs are tied at the top and carry no path.
 

@@ -41,7 +41,10 @@ FLAT_INPUTS := $(foreach level,comoe_slice comoe_d2d,$(call flat_netlist,$(level
 # func SDC names once it is resolved on the top's routed database, per corner.
 FLAT_REFERENCES := $(if $(filter 6_final,$(FLAT_SOURCE)),$(FLAT_OUT)/reference_func_SS.sdc $(FLAT_OUT)/reference_func_FF.sdc)
 
-$(FLAT_OUT)/reference_func_%.sdc: flow/lib/handoff_sdc.tcl constraints/comoe_d2d.func.sdc
+# The register is the top's own, so the file is made again whenever the top's
+# routed database or its parasitics change (release 1.1 left one in place that
+# named a register of top-15 when top-16 was timed).
+$(FLAT_OUT)/reference_func_%.sdc: flow/lib/handoff_sdc.tcl constraints/comoe_d2d.func.sdc build/comoe_d2d/6_final.odb build/comoe_d2d/6_final.spef
 	@mkdir -p $(@D)
 	DESIGN=comoe_d2d BUILD_DIR=build/comoe_d2d HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SPEF=build/comoe_d2d/6_final.spef HANDOFF_SDC=$@ \
 	  $(OPENROAD) flow/lib/handoff_sdc.tcl > $(FLAT_OUT)/reference_func_$*.log 2>&1 || { tail -5 $(FLAT_OUT)/reference_func_$*.log; exit 1; }

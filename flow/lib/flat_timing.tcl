@@ -41,6 +41,28 @@ foreach slice $slices {
 # constrain the mode
 read_sdc constraints/comoe_d2d.$mode.sdc
 
+# OpenSTA passes no rising edge through an integrated clock gate whose test
+# enable is held at 1. Mode shift holds test_mode at 1, and test_mode drives
+# the SE pin of every clock gate of both levels, so every register behind a
+# gate had no clock here and went untimed: the port budgets' register has no
+# clock arrival in this mode (top-16), and shift FF hold read +9.9 ps where it
+# reads +1.4 ps with the gates' clocks passing. In the chip such a gate passes
+# every edge in this mode. Here its SE pin is held at 0 instead, so that its
+# clock passes as in mode func; the gate's enable then gets a clock-gating
+# check that the chip's shift mode does not need, on the safe side. The pin's
+# value differs from the 1 that test_mode propagates, which OpenSTA notes
+# once a pin (STA-1521); the count is printed instead.
+if {$mode eq "shift"} {
+  set gate_tests [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] -filter "direction == input && name == SE"]
+  if {![llength $gate_tests]} {
+    puts "ERROR: no clock gate's SE pin found in mode shift"
+    exit 1
+  }
+  suppress_msg 1521
+  set_case_analysis 0 $gate_tests
+  puts "[llength $gate_tests] clock gates' SE pins held at 0, so that their clocks pass"
+}
+
 # write the constraints as read
 set effective $out_dir/${mode}_$corner.sdc
 write_sdc -no_timestamp -digits 3 $effective
