@@ -14,19 +14,19 @@ comoe_d2d,bench_startup_tx_flits_per_cycle,0.975
 comoe_d2d,bench_startup_tx_flits_per_cycle_l8,0.9706
 comoe_d2d,bench_tx_flits_per_cycle,0.9905
 comoe_d2d,bench_tx_flits_per_cycle_l8,0.988
-comoe_d2d,cell_area_um2,6046.95
+comoe_d2d,cell_area_um2,6067.25
 comoe_d2d,core_area_um2,160475
 comoe_d2d,die_area_um2,168041
 comoe_d2d,excepted_endpoints,4
 comoe_d2d,exceptions,4
-comoe_d2d,hold_slack_ns,0.010173
+comoe_d2d,hold_slack_ns,0.001369
 comoe_d2d,max_delays_ns,0.588
 comoe_d2d,period_ns,1.176
-comoe_d2d,power_mw,343.13
-comoe_d2d,setup_slack_ns,0.019355
+comoe_d2d,power_mw,343.125
+comoe_d2d,setup_slack_ns,0.007601
 comoe_d2d,synth_cells,28325
 comoe_d2d,timed_endpoints,46762
-comoe_d2d,wire_length_um,532646
+comoe_d2d,wire_length_um,533435
 comoe_slice,bench_cycles,5372
 comoe_slice,bench_data_flits_per_cycle_l4,0.991
 comoe_slice,bench_data_flits_per_cycle_l7,0.811

@@ -1,5 +1,5 @@
-slice-15 and top-16: slice views as the strip times them
-=========================================================
+slice-15, slice-16 and top-16: slice views as the strip times them
+==================================================================
 
 Release 1.1 (slice-14, top-15) left one new miss: flat timing across both
 levels read -2.3 ps of hold at FF in mode ``func`` (11 endpoints), where each
@@ -162,3 +162,173 @@ first ECO round.
 
 Whether the extracted setup of -145.3 ps (top-15: -71.9 ps) is within the
 ECO's reach, and why it is twice top-15's, was not looked into.
+
+Completion on commit 1d2174b
+----------------------------
+
+``make handoff THREADS=8 ROUTE_THREADS=8`` on commit 1d2174b, from 15:30 UTC
+on the same build folder. The slice's ECO stages list the fixed script, so the
+slice was rebuilt from its first ECO round on (slice-16, 15:30 to 16:28): the
+rounds gave the same repair as slice-15's (105 and 18 cells to RVT, 15 and 6
+delay cells), the same figures at 6_final (setup +46.2 ps, hold +10.3 ps at SS
+and +4.1 ps at FF), and Liberty views and LEF byte for byte equal to
+slice-15's (``cmp``). Since the views' contents were unchanged, every stage of
+the top up to ``5_route`` kept its database, and top-16 went on from its
+first ECO round (16:30 to 16:44):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-16 cells
+     - setup at SS; hold SS / FF (ps)
+   * - 5_route, extracted
+     - 37,585
+     - -145.3; +23.4 / +10.4
+   * - 5_2_eco (50 cells to SLVT)
+     - 37,585
+     - +0.5; +23.4 / +6.9
+   * - 5_3_eco and 6_final (no change)
+     - 37,585
+     - +0.5; +23.4 / +6.9
+
+The -145.3 ps of the route stage is the flow's own constraint, not a
+sign-off path: the flow SDC times ``rst_n`` through the reset synchronizer's
+bypass (open in the flow, where ``test_mode`` is free) to ``u_slice7/rst_n``
+at the functional period, behind the hold cells that mode ``shift`` needs;
+sign-off times that path in mode ``shift`` at the tester's period. It
+arrived at 1,876.8 ps against 1,731.5 ps required, along a chain of seven
+BUFx8 repeaters down the strip. The next endpoints were ``u_phy_end.rst``
+(-103.2 ps, the same bypass), ``u_slice6/rst_n`` (-25.5 ps) and functional
+paths from -16.8 ps (``u_phy_end.ntc_hq_refund_q[9]``, a scan hop). The
+threshold-voltage ECO took all of them to +0.5 ps.
+
+Clock groups at 6_final (route stage's report): registers from 739.8 to
+794.1 ps at SS, group means within 26.8 ps; at FF from 480.9 to 518.5 ps,
+within 25.5 ps. Port budgets on the hand-off views: mesh setup +67.5 ps and
+hold +77.8 ps, AHB +58.2 and +108.1 ps (top-15: +129.7/+127.5 and
++80.1/+163.7).
+
+Sign-off, commit 1d2174b:
+
+- ``signoff run signoff/comoe_slice.toml -j 6 --out build/signoff/comoe_slice
+  --record`` (16:31 to 16:53): SIGNOFF PASS, 28 passed; setup +46.2 ps, hold
+  +4.1 ps at FF in both modes, IR 0.41%, 28.46 mW.
+- ``signoff run signoff/comoe_d2d.toml -j 8 --out build/signoff/comoe_d2d
+  --record``, started at 16:45 while the slice's run was still going:
+  SIGNOFF FAIL, 27 passed, failed ``levels`` ("no run of its own has judged
+  this GDS"), open ``goals``. The slice's run had emptied its folder at its
+  start and wrote its report at 16:53. ``--only levels`` into a folder of its
+  own then passed, and the top's whole run was made again after the slice's
+  had ended. Run a level's sign-off only after its blocks' runs end.
+- ``signoff run signoff/comoe_d2d.toml -j 12 --out build/signoff/comoe_d2d
+  --record`` (17:27 to 18:00): SIGNOFF OPEN, 28 passed; open: goals
+  (``bench_tx_flits_per_cycle`` 0.9905 against at least 1). Setup +7.6 ps at
+  SS (``ahb_hready`` into ``u_inner.u_ahb_slave.pending``), hold +1.4 ps at FF
+  (``mesh_in_valid`` into ``u_inner.u_mesh_ingress.same_stream[6][7]``), lvs
+  with no short and no open over 46,087 nets, 343.1 mW with the eight slices'
+  own power (115.4 mW in the first run, whose ``levels`` failed and which so
+  counted no slice). Both runs wrote their figures into ``runs/signoff.csv``.
+
+Excerpt of the top's verdict::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_tx_flits_per_cycle: 0.9905 (at least 1) [open: ...]
+    SIGNOFF OPEN comoe_d2d (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make targets`` on the same databases and sign-off reports: 17 passed, 1
+failed (the cell count, 359,913 = 37,585 + 8 x 40,291, 2.07 times about
+174,000). Clock balance of the slices and ends 28.1 ps at SS (755.6 to
+783.7 ps, ``u_phy_end`` earliest, ``u_slice3`` latest) and 29.0 ps at FF;
+static IR VDD 1.51% (0.41 slice + 1.11 top), VSS 1.59% (0.38 + 1.20), VDDQ
+0.39%; SLVT 2.6% over all levels (top 2.4%). ``make scan-sim``: every chain of
+both routed levels shifts (8 chains each; the top's 10,444 to 10,453 flops
+with the slices' inside); ``make xsim``: PASS.
+
+.. list-table:: Cells by class (``scripts/cell_classes.py`` on the final databases)
+   :header-rows: 1
+
+   * - Class
+     - slice-16
+     - top-16
+     - top-15
+   * - Scan and functional flops
+     - 9,519
+     - 7,461
+     - 7,461
+   * - Functional logic
+     - 15,713
+     - 20,847
+     - 20,847
+   * - Clock tree
+     - 2,885
+     - 1,862
+     - 1,873
+   * - Hold cells
+     - 2,847
+     - 2,426
+     - 2,220
+   * - Repair buffers and repeaters
+     - 9,306
+     - 4,410
+     - 4,414
+   * - Tie cells
+     - 21
+     - 579
+     - 579
+   * - Total
+     - 40,291
+     - 37,585
+     - 37,394
+
+The top's 206 more hold cells than top-15 follow the views' hold arcs, about
+20 ps higher at FF; 1 of 6,001 scan hops between flops on one leaf clock net
+carries one (top-15: 0), 1,011 of 1,450 hops over two leaf nets do.
+
+Flat timing (``make flat-timing``) first read -14.1 ps of setup at SS in
+mode ``func`` at ``u_inner.u_ahb_slave.pending`` from ``ahb_hready``, where
+the top's sign-off reads +7.6 ps on the same path. The Makefile had kept the
+reference SDCs of release 1.1, which name a register of top-15
+(``entry_first[8]``), because their rule did not list the top's database.
+Made again from top-16 (rule fixed in ``flow/targets.mk``), mode ``func``
+reads +7.6 ps of setup and +22.6 ps of hold at SS, +1.4 ps of hold at FF, as
+sign-off. Both ``shift`` sessions then stopped: top-16's reference registers
+(``entry_flit[2506]`` at SS, ``entry_flit[607]`` at FF) sit behind clock
+gates, and the standalone OpenSTA turns a gate's clock off when its SE pin,
+which ``test_mode`` drives, is held at 1. ``flow/lib/flat_timing.tcl`` now
+holds the SE pins of all 2,492 clock gates of both levels at 0 in mode
+``shift``, so that their clocks pass (flow guide, section Targets and flat
+timing). Release 1.1's ``shift`` figures (+9.9 ps of hold at FF) left every
+gated register untimed. With both changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+     - Release 1.1 (top-15 with slice-14)
+   * - func SS
+     - +7.6 (across slice edges +109.7)
+     - +22.6
+     - +19.4; +17.8
+   * - func FF
+     -
+     - +1.4 (``mesh_in_valid`` into ``u_inner.u_mesh_ingress.same_stream[6][7]``, the top's own path, as at sign-off); across slice edges +15.2 (``u_phy_end.rxb_flit[83]`` into ``u_slice7``)
+     - -2.3 (across slice edges)
+   * - shift SS
+     - +4,886.7
+     - +22.6
+     - +4,874.3; +22.3
+   * - shift FF
+     -
+     - +1.4
+     - +9.9 (gated registers untimed)
+
+Every loaded driver had extracted parasitics in all four sessions. In
+release 1.1 the worst flat hold paths through a slice's pins read -2.3 to
+-1.2 ps at FF; in this run the worst of them (the report's ten through a
+slice's pins) reads +15.2 ps: the views' hold arcs rose by about 20 ps, and
+the top's tree stage repaired against them. The worst hold path inside a
+slice reads +4.1 ps at FF, as the slice's own sign-off.

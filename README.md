@@ -9,68 +9,63 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![The routed strip of run top-15 with the slices of run slice-14 merged in, inner end on the left](runs/pictures/comoe_d2d_strip.png)
+![The routed strip of run top-16 with the slices of run slice-16 merged in, inner end on the left](runs/pictures/comoe_d2d_strip.png)
 
-The routed strip (run top-15 with slice-14 merged in, release 1.1, fill and
-the upper layers hidden): the inner end on the left, the eight slices with
-their SRAMs, the PHY end and the PHY on the right. The routed slice alone is
-in `runs/pictures/comoe_slice_routed.png`.
+The routed strip (run top-16 with slice-16 merged in, fill and the upper
+layers hidden): the inner end on the left, the eight slices with their SRAMs,
+the PHY end and the PHY on the right. The routed slice alone is in
+`runs/pictures/comoe_slice_routed.png`.
 
-**The slice is signed off; the top is not, on one open goal of its sign-off,
-and flat timing across the levels misses hold by 2.3 ps.** Release 1.1
-(below) built both levels from a clean checkout on an empty build folder in
-one `make signoff`. The slice (slice-14) gives SIGNOFF PASS, with `--record`
-and with `--release`. The top (top-15) ends in SIGNOFF OPEN (28 passed; open:
-goals): the sustained workload reaches 0.9905 flit per cycle out against the
-specification's 1.0, which three changes of the design did not reach in
-simulation. The project's target checks pass but the cell count (2.07 times
-the plan). Flat timing across both levels, met in release 1.0, misses hold at
-FF by 2.3 ps in this run: the top's tree stage now repairs hold with a smaller
-margin, which took out 5,674 hold cells but no longer covers the gap between
-the slice's Liberty view and the flat paths into the slices, and slice-14,
-rebuilt from the same inputs as slice-13, leaves less hold inside the slice
-than flat timing needs. All three misses are in `signoff/pending` with their
-figures and causes.
+**The slice is signed off; the top is not, on one open goal of its sign-off
+(the sustained workload). Flat timing across the levels is met.** Both levels
+were signed off from commit 1d2174b with `--record` (run record
+`runs/slice-15-top-16.rst`, section Completion): the slice (slice-16) gives
+SIGNOFF PASS (28 passed); the top (top-16, on slice-16's views) gives SIGNOFF
+OPEN (28 passed; open: goals): the sustained workload reaches 0.9905 flit per
+cycle out against the specification's 1.0, which three changes of the design
+did not reach in simulation. Flat timing across both levels, missed in release
+1.1 by 2.3 ps of hold, is met in both modes and corners (worst +1.4 ps of
+hold at FF, +7.6 ps of setup at SS), after three fixes: the slice's Liberty
+views now take the top's clock transition and derated check margins (they had
+let the top read hold into the slices 16.8 ps better than flat timing), the
+flat check's port-budget reference is made again for each top, and in mode
+`shift` the flat check lets every clock gate's clock pass (OpenSTA had left
+every gated register untimed there). The project's target checks pass but the
+cell count (2.07 times the plan). Both misses are in `signoff/pending` with
+their figures and causes.
 
-Since release 1.1 the cause of the flat-timing miss was found and fixed in
-the flow (run record `runs/slice-15-top-16.rst`): the slice's Liberty views
-were written with an ideal clock edge at the slice's pin and without the
-derates, so the top read hold into the slices 16.8 ps better than flat timing
-did. The views now take the top's clock transition and derated check margins,
-and the slice's ECO leaves 5 ps of hold where setup allows. The slice rebuilt
-so (slice-15, commit 2ada0d2) gives SIGNOFF PASS with `--record` (setup
-+46.2 ps, hold +4.1 ps). The top rebuilt on its views (top-16) stopped in its
-first timing ECO on a script fault, now fixed but not run, so the top's
-figures below are still top-15's and flat timing was not measured again. The
-table
-gives the targets of the specification against what the release-1.1 run
-measured (commit 6b77a61), unless another run is named. Figures that rest on
-the SRAMs' typical-only views are estimates.
+The table gives the targets of the specification against what the runs
+slice-16 and top-16 measured (builds and sign-off on commit 1d2174b; `make
+targets`, `make flat-timing`, `make scan-sim` and `make xsim` on the same
+databases with the flat-timing fixes of the commit after it), unless another
+run is named. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +47.5 ps; flow +47.5 ps at SS | slice-14, release-1.1 (6b77a61) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners (39 items), setup +19.4 ps; flow +19.6 ps at SS | top-15, release-1.1 (6b77a61) |
-| Hold | 8 ps uncertainty, SS and FF | slice +0.3 ps, top +10.2 ps at sign-off (both at FF) | slice-14, top-15 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-15's views, mesh +129.7 ps setup and +127.5 ps hold, AHB +80.1 and +163.7 ps | `make handoff`, release-1.1 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency`, release-1.1 sign-off |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners (36 items), setup +46.2 ps; flow +46.2 ps at SS | slice-16 (1d2174b) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners (39 items), setup +7.6 ps (`ahb_hready` into `u_inner.u_ahb_slave.pending`); flow +0.5 ps at SS, where the flow also times the reset bypass of mode shift at the functional period | top-16 (1d2174b) |
+| Hold | 8 ps uncertainty, SS and FF | slice +4.1 ps, top +1.4 ps at sign-off (both at FF) | slice-16, top-16 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-16's views, mesh +67.5 ps setup and +77.8 ps hold, AHB +58.2 and +108.1 ps | `make handoff`, top-16 (1d2174b) |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` in the sign-off of both levels (1d2174b) |
 | Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` |
-| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4 (earlier runs of the same RTL); three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the release-1.1 sign-off of both levels; seeds and trials: runs/throughput-write-deferral-trials.rst |
-| Cells | about 174,000 placed over all levels | 359,570 (37,394 top + 8 x 40,272 slice), 2.07 times the plan (open) | `make targets`, release-1.1 |
-| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,223 of 13,901 um2) | `make targets`, release-1.1 |
-| Channels | at most 10 um | 5.94 um | `make targets`, release-1.1 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, release-1.1 |
-| Clock balance along the strip | slices and ends within 30 ps | mean register arrivals of the slices and ends within 28.5 ps at SS and 28.0 ps at FF; the route stage's group report, which adds a fixed slice latency to each slice pin and counts the PHY's pin, reads 40.7 and 28.2 ps | `make targets`, release-1.1 |
-| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.1%) | `make targets`, release-1.1 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.10 top), VSS 1.50% (0.38 + 1.11), VDDQ 0.39% (top) | `make targets` on the release-1.1 sign-off of both levels |
+| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4 (earlier runs of the same RTL); three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the sign-off of both levels (1d2174b); seeds and trials: runs/throughput-write-deferral-trials.rst |
+| Cells | about 174,000 placed over all levels | 359,913 (37,585 top + 8 x 40,291 slice), 2.07 times the plan (open) | `make targets`, slice-16 and top-16 |
+| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,224 of 13,901 um2) | `make targets`, slice-16 |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-16 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-16 |
+| Clock balance along the strip | slices and ends within 30 ps | mean register arrivals of the slices and ends within 28.1 ps at SS and 29.0 ps at FF; the route stage's group report reads 26.8 and 25.5 ps | `make targets`, top-16 with slice-16 |
+| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.4%) | `make targets`, slice-16 and top-16 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.11 top), VSS 1.59% (0.38 + 1.20), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels (1d2174b) |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | |
-| Flat timing across levels | met | missed: func FF hold -2.3 ps (11 endpoints, TNS -13.5 ps), on three paths from the top's flops into slice input registers and one scan hop inside each slice, where each level's own sign-off meets hold (open); func SS setup +19.4 ps and hold +17.8 ps, shift SS hold +22.3 ps, shift FF hold +9.9 ps; every loaded driver annotated | `make flat-timing`, release-1.1 |
-| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (7 of 7 items, no short and no open over 45,870 nets, VDDQ among them; the items name no net one by one) | release-1.1 sign-off |
+| Flat timing across levels | met | met: func SS setup +7.6 ps and hold +22.6 ps, func FF hold +1.4 ps (worst through a slice's pins +15.2 ps), shift SS hold +22.6 ps, shift FF hold +1.4 ps with every clock gate's clock passing; every loaded driver annotated (release 1.1: func FF hold -2.3 ps) | `make flat-timing`, top-16 with slice-16 |
+| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (7 of 7 items, no short and no open over 46,087 nets, VDDQ among them; the items name no net one by one) | sign-off of top-16 (1d2174b) |
 
-Every figure of the table comes from one run, release-1.1, on commit 6b77a61,
-unless the row names another. The commits after it change documents, records,
-the pending list and a report step that is not a stage of the flow
-(`make top-overflow`).
+Every figure of the table comes from slice-16 and top-16 (sign-off on
+commit 1d2174b), unless the row names another run. The commit after it
+changes the flat-timing check (its reference is made again for each top, and
+mode shift lets clock gates pass), documents and records; no stage of the
+flow.
 
 ## RTL freeze
 
@@ -102,55 +97,53 @@ Closed:
 - the whole RTL of both levels at full size, frozen as above with five
   post-freeze changes, and the testbench with all twelve of its runs passing;
   coverage and mutants pass on both levels (CI),
-- the slice from RTL to GDS and views (slice-14), signed off: SIGNOFF PASS in
-  the release-1.1 run, with `--record` and with `--release`,
-- the top at the strip's outline on the slice's final views (top-15), routed
+- the slice from RTL to GDS and views (slice-16), signed off: SIGNOFF PASS
+  with `--record` on commit 1d2174b (slice-14 also with `--release` in
+  release 1.1),
+- the top at the strip's outline on the slice's final views (top-16), routed
   without a violation; every check of its sign-off passes but goals: setup and
   hold in both modes and corners, slew, the register comparison with the RTL,
   equivalence, gate-level simulation, lvs and drc on the merged GDS, static IR,
   macros, grid and levels,
+- flat timing across both levels in both modes at SS and FF (`make
+  flat-timing` on slice-16 and top-16),
 - the scan-shift simulation through every chain of both routed levels, the
   four-state reset simulation, and the targets of `make targets` but the cell
-  count (release-1.1); flat timing across both levels but hold at FF in mode
-  func,
+  count (slice-16 and top-16),
 - the hand-off views of both levels by `make handoff`, with stand-alone SDC
-  per mode, a manifest and a port-budget check (release-1.1),
+  per mode, a manifest and a port-budget check (top-16),
 - the top's hold cells, out of line in top-14 (7,894, on 5,122 of 6,008 scan
   hops within one leaf clock net): with the tree stage's hold margin at 15 ps,
-  top-15 has 2,220 and none on those hops; this cost the flat hold margin on
-  the paths into the slices (see the next list).
+  top-16 has 2,426, on 1 of 6,001 such hops.
 
 Open, and listed in `signoff/pending` with figures and causes:
 
 - the sustained workload (0.9905 out against 1.0); three changes of the TX
   buffer were simulated and none reached 1.0, so the top is not signed off,
-- the cell count (359,570 against about 174,000, 2.07 times); the function
-  alone is 230,164 cells,
-- flat timing across both levels: hold at FF in mode func reads -2.3 ps on
-  11 endpoints. Three paths run from the top's flops into the slices' bus
-  input registers, which the top's tree stage repairs against the slice's
-  Liberty view, now with 15 ps of margin (25 ps before); flat timing reads
-  them at least 12.5 ps below the top's own sign-off. The other eight are one
-  scan hop inside each slice, where the slice's sign-off leaves +0.3 ps at FF
-  (slice-13, from the same inputs: +1.2 ps) and flat timing reads 1.2 to
-  1.4 ps less. The fix, a larger margin at the slices' input pins in the top's
-  tree stage and a hold target of some 5 ps in the slice's ECO, needs a
-  rebuild of both levels and was not run.
+- the cell count (359,913 against about 174,000, 2.07 times); the function
+  alone is 230,164 cells.
 
 Open and not in the pending list, since sign-off does not judge them:
 
-- the top's global route leaves 22 units of overflow (limit 30) for the
-  detailed router, which ends clean. `make top-overflow` places them: 8 on M7
-  in the PHY end, where two clock nets of the PHY end's tree run along the M7
-  supply straps; 7 on M5 at the slices' pin rows in the channels; 3 on M4 in
-  the mesh ingress logic of the inner end (`runs/release-1.1.rst`). A global
-  route of top-15's tree stage with the clock nets allowed on M5 and lower
-  adjustments on M4 and M5 left 1 unit; neither change was built, and the
-  first needs the tree judged again.
+- the top's global route leaves 16 units of overflow in top-16 (limit 30;
+  release 1.1: 22) for the detailed router, which ends clean; the router's
+  bottleneck is M4 at gcell (92, 14) in the inner end's mesh ingress logic.
+  In top-15, `make top-overflow` placed them: 8 on M7 in the PHY end, where
+  two clock nets of the PHY end's tree run along the M7 supply straps; 7 on
+  M5 at the slices' pin rows in the channels; 3 on M4 in the mesh ingress
+  logic of the inner end (`runs/release-1.1.rst`). A global route of top-15's
+  tree stage with the clock nets allowed on M5 and lower adjustments on M4 and
+  M5 left 1 unit but drew the SS group means 34.0 ps apart, past the 30 ps
+  target (`runs/slice-15-top-16.rst`); it was not built.
 - sign-off's lvs items name no net, so no line shows VDDQ on its own; they
-  give no short and no open over all 45,870 nets of the top, and the ir check
+  give no short and no open over all 46,087 nets of the top, and the ir check
   judges VDDQ as a rail of its own (0.39%). Its IR map is one point, the PHY's
   one supply terminal in sign-off's voltage file.
+- the flow's own setup figure at the top's route stage includes the reset
+  bypass of mode shift timed at the functional period (-145.3 ps before the
+  ECO on top-16), which sign-off times in mode shift at the tester's period;
+  the first ECO round took it with the other endpoints to +0.5 ps by 50 swaps
+  to SLVT.
 
 ## Release 1.1
 
