@@ -756,6 +756,15 @@ aside by rule) and one in control logic was proved equivalent. At the slice one
 over all modules was proved equivalent. Both levels now meet the bar over all
 modules with no margin, so one more survivor from an RTL change fails them.
 
+The table below comes from the draws at commit adad852. The RTL and the bench
+changed after it (the post-freeze changes and the sustained-window bench),
+and the top's whole sign-off of release 1.1 (commit 6b77a61) and of top-16
+(commit 1d2174b, with no change to ``rtl/``, ``tb/``, ``designs/`` or the
+configuration in between) both list the survivors 0, 25, 26 and 29 over all
+modules (26 of 30 caught) and 92, 100, 107 and 109 in control logic (16 of
+20 caught, against the bar of 14): top 107 was caught at adad852 and survives
+now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
+
 .. list-table:: Survivors of the draws on this revision
    :header-rows: 1
 
@@ -815,6 +824,15 @@ modules with no margin, so one more survivor from an RTL change fails them.
      - survives, not answered in this revision. The link-fall flush now holds
        unequal numbers of requests on the two vcs of each slice, which did not
        catch it
+   * - top 107 (control)
+     - ``comoe_egress_sched``, the bypass check never finds a message of the
+       same slice and channel among the reads in flight (``in_flight`` held
+       at 0)
+     - survives, not answered (sign-off of release 1.1 and of top-16). A
+       bypass could then overtake a buffered message of its own channel that
+       is still being read; it needs a channel whose buffer drains its last
+       entry in the cycles in which the next head of that slice and channel
+       arrives
    * - top 109
      - ``comoe_vn_arbiter``, slice 5's data class always prefers the adaptive
        vc when both vcs have a message

@@ -48,7 +48,7 @@ estimates.
 | Hold | 8 ps uncertainty, SS and FF | slice +4.1 ps, top +1.4 ps at sign-off (both at FF) | slice-16, top-16 |
 | Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-16's views, mesh +67.5 ps setup and +77.8 ps hold, AHB +58.2 and +108.1 ps | `make handoff`, top-16 (1d2174b) |
 | Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` in the sign-off of both levels (1d2174b) |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of both levels (1d2174b) |
 | Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4 (earlier runs of the same RTL); three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the sign-off of both levels (1d2174b); seeds and trials: runs/throughput-write-deferral-trials.rst |
 | Cells | about 174,000 placed over all levels | 359,913 (37,585 top + 8 x 40,291 slice), 2.07 times the plan (open) | `make targets`, slice-16 and top-16 |
 | Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,224 of 13,901 um2) | `make targets`, slice-16 |
