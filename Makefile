@@ -7,7 +7,11 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-export THREADS ?= 4
+# One thread count for every stage. The placer and the router give other
+# results at another count (top-16 at global route: -16.0 ps at 8 threads,
+# -104.3 ps at 10), so a rebuild repeats only with the count pinned here.
+override THREADS := 8
+export THREADS
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -22,7 +26,6 @@ SLICE_VIEW_SOURCE ?= 6_final
 SLICE_VIEWS_OUT := build/comoe_slice/views/comoe_slice.lef $(foreach corner,$(VIEW_CORNERS),build/comoe_slice/views/comoe_slice_$(corner).lib)
 BACK_END_SETTINGS := clock tree,global route,fill
 LATER_SETTINGS := floorplan,pins,power grid,routing,placement,scan,$(BACK_END_SETTINGS)
-ROUTE_THREADS ?= 8
 
 # kit files for the GDS
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
@@ -91,8 +94,6 @@ build/%/4_cts.odb: build/%/4_cts.stamp
 build/%/5_route.stamp: build/%/4_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/route.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
-# Detailed routing is most of the run, so it takes more threads than the other stages.
-build/%/5_route.odb: private THREADS = $(ROUTE_THREADS)
 build/%/5_route.odb: build/%/5_route.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
@@ -100,7 +101,6 @@ build/%/5_route.odb: build/%/5_route.stamp
 build/%/5_2_eco.stamp: build/%/5_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/timing_eco.tcl $(wildcard flow/$*/eco_setup.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
-build/%/5_2_eco.odb: private THREADS = $(ROUTE_THREADS)
 build/%/5_2_eco.odb: build/%/5_2_eco.stamp
 	DESIGN=$* BUILD_DIR=$(@D) $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_2_eco.log
 
@@ -110,7 +110,6 @@ build/%/5_2_eco.odb: build/%/5_2_eco.stamp
 build/%/5_3_eco.stamp: build/%/5_2_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/extract.tcl flow/lib/timing_eco.tcl $(wildcard flow/$*/eco_setup.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
 
-build/%/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	DESIGN=$* BUILD_DIR=$(@D) EXTRACT_STAGE=5_2_eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/5_2_eco_extract.log
 	DESIGN=$* BUILD_DIR=$(@D) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_3_eco.log

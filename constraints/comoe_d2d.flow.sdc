@@ -26,6 +26,13 @@ unset_path_exceptions -setup -from [get_ports rst_n] -to [get_pins {u_inner.u_re
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_max_delay 588 -from [get_ports rst_n] -to [get_pins {u_inner.u_reset_sync.stage*/RESETN}]
 
+# Every other path from rst_n runs through the bypass, which only mode shift
+# selects, so it gets the shift mode's 6 ns like scan_en and test_mode, while
+# the bound above, being narrower, stays on the synchronizer. At the
+# functional period the flow read -104.3 ps at global route on rst_n into
+# u_slice7/rst_n, a path that no mode times that way, and repaired it.
+set_max_delay 6000 -from [get_ports rst_n]
+
 # slew and fanout
 # Repair on the placement estimate left scan_en trees of 85 and 118 loads per
 # buffer, and sign-off found 1,120 pins over 320 ps on the routed wires of

@@ -46,8 +46,11 @@ the hash differs. Synthesis hashes only the groups of the settings file that it
 reads, so a floorplan setting does not rerun it. Logs go to
 ``build/<block>/logs`` and reports to ``build/<block>/reports``.
 
-Every tool runs on 4 threads (``THREADS``). Another level joins the flow
-through its own include file, which sets these variables:
+Every stage runs on 8 threads. The Makefile pins ``THREADS`` with
+``override``, so neither the command line nor the environment can change it,
+because the placer and the router give other results at another thread count
+(see Rebuilds below). Another level joins the flow through its own include
+file, which sets these variables:
 
 .. list-table::
    :header-rows: 1
