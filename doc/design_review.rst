@@ -4,9 +4,13 @@ Design review
 The plan was reviewed before any design work, by working concrete cases through
 it and recomputing its budgets. The first review covered the whole plan against
 the requirements. The second covered the plan after the first review's fixes,
-by reading it only, so nothing was run for it. Every fix below is now part of
-the specification, and each row names the testbench run, model or flow run that
-must show the case closed.
+by reading it only, so nothing was run for it. The third covered the plan for
+the transmit path of release 1.2, which aims the sustained workload at one flit
+per cycle out, against the requirements, the specification's Credit loops
+section, the interface page's ordering rules and the throughput records. The
+fixes of rows 1 to 18 are part of the specification, and those of rows 19 to 23
+change the transmit-path plan. Each row names the testbench run, model or flow
+run that must show the case closed.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +191,74 @@ must show the case closed.
      - The PHY latency limit is 4 cycles for any mix of messages (loop of
        15 + 2L at most 24), and 8 cycles only for single-flit traffic.
      - data_stream at L = 4 (1.0 flit per cycle) and at L = 7 (loss reported)
+   * - 19
+     - The specification's Credit loops text counted the TX-partition credit
+       back three cycles after the slice reads the entry, which made the loop
+       of a data head at slice 7 30 cycles long and asked for 7.5 credits of
+       the 6 that data can use. The transmit-path plan read that as a
+       shortfall and proposed an earlier return. The RTL returns the credit
+       from the grant nets, as the section's table and the ingress path say.
+       Counted cycle by cycle, a data head's credit at slice 7 is back in the
+       inner end's count 20 cycles after its pick and can be spent one cycle
+       later, which needs about 5 of the 6 credits. The data stream shows no
+       idle word of cause ``ingress``.
+     - serious
+     - The plan no longer calls this loop short and proposes no earlier
+       return. The Credit loops text now counts the loop as the RTL does.
+     - Credit loops section of the specification (corrected). Open: the
+       TX-partition idle words of the transmit-path cycle model, which has no
+       recorded run yet
+   * - 20
+     - The plan counted the escape far-die credits as slack for adaptive
+       traffic. An adaptive data flit sent on an escape credit stays in the far
+       die's escape entries until it gets a mesh egress credit, and an escape
+       message behind it then waits for an adaptive resource, which the
+       escape-channel argument does not allow.
+     - serious
+     - Escape credits stay reserved for escape flits, as the VN arbiter keeps
+       them now. Slack in the far-die loop can only come from a shorter loop.
+     - Open: a case of the transmit-path cycle model with every adaptive
+       far-die credit held and escape traffic still moving
+   * - 21
+     - The plan proposed issuing grants in the order of the ingress picks. An
+       escape response picked after an adaptive request without a far-die
+       credit then waits behind it. A third request to one set holds up the
+       requests of other slices on its channel. A data head granted at its
+       pick can read a tail entry that is not yet written, because the
+       channel round robin puts other channels' flits between a message's
+       flits.
+     - serious
+     - Pick-order grants are dropped. The plan asks instead for a delay from
+       pick to grant that is the same for every slice, class and message, with
+       a data message's flits kept together at ingress. Every candidate must
+       keep the ordering rules, escape progress and credit safety.
+     - Open: a cycle-model case for each of these rules, then the testbench
+       and a review row for the change that is chosen
+   * - 22
+     - The plan listed delaying each slice's notices by 7 - k cycles as
+       untried. It was simulated on variants A and B of the write-deferral
+       trials and gained nothing (0.9950 to 0.9970 at L = 4 on B), because
+       the delays that depend on the class and on the interleaving at ingress
+       still vary.
+     - moderate
+     - The plan cites that trial and asks for all three delays to be removed
+       together, or for a backlog on the transmit side.
+     - Open: the cycle model's figures for each candidate and seed
+   * - 23
+     - Under the rules of the sustained window a lost transmit word is never
+       made up, so one flit per cycle means no idle word in the window, which
+       the plan's bar did not say. Its exit asked for SIGNOFF PASS and still
+       allowed the goal to stay missed.
+     - serious
+     - The bar is no idle transmit word at L = 4 for seeds 1 to 8 and in the
+       data stream, with the window rules unchanged. The work ends in one of
+       two ways: SIGNOFF PASS on both levels, or the goal alone open with the
+       bound that the cycle model gives.
+     - Open: workload and data_stream at seeds 1 to 8, and sign-off of both
+       levels
 
-Rows 1 to 12 come from the first review and rows 13 to 18 from the second.
+Rows 1 to 12 come from the first review, rows 13 to 18 from the second and
+rows 19 to 23 from the third.
 
 Coverage
 --------
@@ -236,6 +306,10 @@ These rows are still open:
   keeps them on M6 and M7, and the tree has not been routed in detail or
   extracted. No run aims a grant and an ingress write at one slice in the same
   cycle on purpose.
+- rows 19 to 23: nothing has been run for them yet. The transmit-path cycle
+  model is still being written, and the workload and data stream have not been
+  run at seeds 1 to 8 against the new bar. Row 19's count is corrected in the specification, and rows 20 to 23 wait
+  for the cycle model's cases and figures and then for the bench and sign-off.
 
 The SRAM wrappers' single-access assertions are checked by the assertion runs
 of the bench (``make sim-assert``), in which none fired.

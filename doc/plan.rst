@@ -741,11 +741,13 @@ cause.
      - 8 shared credits, met while T is at most 4
    * - TX partitions
      - ingress steering
-     - about 13 + k plus the wait for a grant, since the inner end counts
-       the credit back one cycle after the grant
+     - 12 + k, or 14 + k for a data head (21 at slice 7), plus the wait for
+       a grant, since the inner end counts the credit back one cycle after
+       the grant
      - 8 per slice and channel, of which 6 usable by data, since a data head
        waits for room for its whole packet
-     - 6 at a quarter of the link, met only while grants do not wait
+     - 5.25 for a data head at slice 7 at a quarter of the link, met while
+       grants do not wait
    * - Pending allocations
      - VN arbiter
      - 7 + k, at most 14 (slice 7)
@@ -781,10 +783,15 @@ cycles, which is enough for progress but not for throughput.
 The TX-partition credit is spent when ingress steering picks the flit (cycle t).
 The flit is written into slice k's TX buffer in cycle t + 5 + k, its notice
 reaches the arbiter's message count in cycle t + 8 + k, and the grant is
-registered in cycle t + 9 + k. The slice reads the entry k + 1 cycles later and
-returns the credit, which the inner end counts three cycles after the read. A
-data message waits for its tail, which adds 2 cycles for its head's credit (30
-cycles and 7.5 credits at slice 7), still within 8.
+registered in cycle t + 9 + k. The inner end takes the credit back from the
+grant nets, not from the slice's read of the entry. It registers the grant one
+cycle after it is issued and counts the credit in the cycle after that
+(t + 11 + k), so the next pick can spend it in cycle t + 12 + k. A data message
+sends its notice when its tail is written, which adds at least 2 cycles for its
+head's credit. The head's credit is then counted in cycle t + 13 + k and spent
+again in cycle t + 14 + k, which is 20 and 21 cycles at slice 7. At a quarter
+of the link, 21 cycles need 5.25 credits, within the 6 that data can use. A request's
+notice waits one cycle more for its way reservation.
 
 A request grant to slice k spends a pending-allocation credit in cycle g. The
 slice reads the request in cycle g + 1 + k, the word enters the pending buffer
