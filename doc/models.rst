@@ -707,3 +707,68 @@ following are not checked by them and are left to the testbench:
 The drain is checked as "can always reach", so it holds when some later traffic
 helps an entry out. That is why the pipeline model also checks that an entry
 waits only for valid ways and is linked only to an older entry.
+
+Transmit cycle model
+--------------------
+
+The reference model in ``model/ref`` also has a cycle model of the transmit
+path (``comoe_ref/txcycle.py``). It replays the messages that the testbench's
+mesh stop queued and follows them cycle by cycle through the mesh ingress
+entries and the channel round robin, the pick with its TX-partition credits,
+the TX-buffer write and notice pipeline of each slice, the request walk, the
+VN arbiter with its far-die credits, write holds, data holds and
+pending-allocation credits, the TX-buffer reads and every credit return. The
+far die returns credits as the testbench's far-die model does, two per word in
+its round-robin order. Each idle transmit word of a window is given the cause
+that the testbench's ``IDLE`` lines use, from the model's own state.
+
+The traffic comes from a Verilator build of the testbench with one added
+module, ``model/ref/trace/comoe_tx_trace.sv``, bound into the bench top. It
+writes what the mesh stop queues and offers, the ingress picks, the notices and
+grants, the flits at the far die's receive pins and the credit returns. No file
+of ``tb`` or ``rtl`` is changed. You build it and record runs with::
+
+    python3 model/ref/trace/run_trace.py --test workload:4 --test data_stream:4 --seeds 1,2,3,4
+
+The build and the traces go to ``/var/cache/comoe-d2d/model_work`` (or
+``COMOE_MODEL_WORK``). At most four runs go at once. You then run the model on
+the traces with the ``rate`` command::
+
+    python3 -m comoe_ref rate --trace /var/cache/comoe-d2d/model_work/workload_l4_s1.trace
+    python3 -m comoe_ref rate --hold 2 --prime 16 --trace /var/cache/comoe-d2d/model_work/*.trace
+
+from ``model/ref``. Without options it models the design as built. The options
+change the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Change
+   * - ``--hold N``
+     - N holding entries per TX buffer for a write that meets a granted read;
+       the arbiter holds a grant only when they would overflow
+   * - ``--prime N``
+     - the first grant after link up waits N cycles after the first ready
+       message, so that the arbiter keeps a backlog
+   * - ``--stage N``
+     - a PHY-end transmit stage that starts sending once it holds N words
+   * - ``--loop-cut N``
+     - the far-die credit loop N cycles shorter
+   * - ``--equal-delay D``
+     - no message is granted earlier than D cycles after its head's pick
+   * - ``--whole-data``
+     - ingress takes a data message's three flits in consecutive cycles, with
+       three entries for the escape data channel
+
+The command prints the window, ``tx_flits_per_cycle`` and the idle words by
+cause for each trace, and fails when a grant reads an entry before its write or
+the holding entries overflow. The window of the workload is moved as the
+testbench would move it when a design delays the first head of a slice.
+``tests/test_tx_cycle.py`` holds the model's cases for the ordering rules,
+escape progress and credit safety.
+
+The model leaves out the lookups that delay a pending-allocation refund (it
+refunds 7 + k cycles after the grant), the scoreboard's sets (a request always
+finds a way unless a test withholds it) and the rare case of two request
+channels of one slice walking the same set in one cycle.

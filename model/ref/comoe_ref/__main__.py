@@ -6,9 +6,35 @@ import sys
 from .flit import CLASS_NAMES, DATA
 from .loops import EGRESS_CREDITS, far_loop, sustained_rate
 from .trace import read_trace, check_trace
+from . import txcycle
+
+
+def transmit_rate(arguments):
+    design = txcycle.Design(hold_entries=arguments.hold, prime=arguments.prime, stage=arguments.stage,
+                            loop_cut=arguments.loop_cut, equal_delay=arguments.equal_delay,
+                            whole_data=arguments.whole_data,
+                            escape_data_entries=3 if arguments.whole_data else 1)
+    print(f"transmit cycle model: {design.name()}")
+    failed = 0
+    for path in arguments.trace:
+        traffic = txcycle.read_trace(path)
+        design.latency = traffic.latency
+        model, idle = txcycle.simulate(traffic, design)
+        first, last = model.window
+        causes = ", ".join(f"{name} {count}" for name, count in idle.items() if count or name != "stage")
+        words = last - first
+        print(f"{path}: PHY latency {traffic.latency}, cycles {first} to {last - 1}: "
+              f"tx_flits_per_cycle {(words - sum(idle.values())) / words:.4f}, "
+              f"transmit {sum(idle.values())} idle of {words}: {causes}")
+        if model.unsafe or model.overflows:
+            print(f"{path}: {len(model.unsafe)} reads before their write, {model.overflows} holding overflows")
+            failed += 1
+    return 1 if failed else 0
 
 
 def rate(arguments):
+    if arguments.trace:
+        return transmit_rate(arguments)
     cls = DATA if arguments.mix == "data" else CLASS_NAMES.index(arguments.cls)
     vcs = {"adaptive": (0,), "escape": (1,), "both": (0, 1)}[arguments.vc]
     if "," in arguments.slices:
@@ -53,6 +79,15 @@ def main(argv=None):
     command.add_argument("--egress-credits", type=int, default=EGRESS_CREDITS)
     command.add_argument("--cycles", type=int, default=6000)
     command.add_argument("--warmup", type=int, default=1000)
+    command.add_argument("--trace", nargs="+", default=[],
+                         help="bench traces for the transmit cycle model, which then runs instead")
+    command.add_argument("--hold", type=int, default=0, help="holding entries per TX buffer")
+    command.add_argument("--prime", type=int, default=0, help="cycles before the first grant after link up")
+    command.add_argument("--stage", type=int, default=0, help="words a PHY-end transmit stage collects first")
+    command.add_argument("--loop-cut", type=int, default=0, help="cycles taken off the far-die credit loop")
+    command.add_argument("--equal-delay", type=int, default=0, help="fewest cycles from any pick to its grant")
+    command.add_argument("--whole-data", action="store_true",
+                         help="ingress takes a data message's three flits in consecutive cycles")
     command.set_defaults(action=rate)
 
     command = commands.add_parser("check", help="check a recorded port trace")
