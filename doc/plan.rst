@@ -310,10 +310,13 @@ Ingress path
 Ingress steering picks a flit in cycle t and drives ``ann_valid`` and
 ``ann_slice`` in cycle t. The PHY end registers the announcement in cycle t + 1.
 The inner end drives the flit on the ingress bus in cycle t + 4, slice k
-registers it in cycle t + 5 + k and writes its TX buffer in that cycle. A grant
-to slice k in cycle g reads its TX buffer in cycle g + 1 + k, so the arbiter
-issues no grant to slice k in cycle t + 4, which it learns three cycles ahead.
-For a three-cycle data grant it checks all three cycles.
+registers it in cycle t + 5 + k and writes its TX buffer in that cycle, unless
+a read takes the SRAM then. A grant to slice k in cycle g reads its TX buffer
+in cycle g + 1 + k. A flit that meets a read waits in one of the slice's two
+holding registers and is written in a later cycle without a read (Ordering
+slice). The arbiter learns each write three cycles ahead and counts the flits
+that each slice will hold, so it issues no grant whose reads would leave more
+than two flits held. For a three-cycle data grant it counts all three cycles.
 
 Units
 -----
@@ -418,17 +421,29 @@ channels lets adaptive channels be added on top, as long as no escape resource
 ever waits for an adaptive one. The escape pools of the hazard queue, the
 escape ingress entries and the per-vc snoop order keep that condition in the
 slices and at the mesh port. A request grant also needs one of the
-slice's four pending-allocation credits, refunded by ``ntc_pend_refund``. The
-arbiter grants no TX-buffer read into an announced write cycle. A slice may be
-granted in back-to-back cycles.
+slice's four pending-allocation credits, refunded by ``ntc_pend_refund``. For
+each slice the arbiter counts the flits that the slice will hold in each read
+cycle, from the announced writes and the grants already issued, and issues no
+grant that would raise the count above two. A slice may be granted in
+back-to-back cycles.
+
+After a reset, and after ``link_active`` has been low, the arbiter issues no
+grant until 16 cycles after the first cycle in which a message is ready. The
+TX buffers then hold a backlog of ready messages, so that a word which one
+slice cannot take, because its far-die credits are short or its holding
+registers are full, goes to another slice's message, and under sustained
+traffic no transmit word is lost. Only a reset or link down arms the hold-back
+again. It adds 16 cycles to the transmit latency of the first message after
+link up, and later messages wait in the backlog for a mean of 6 to 9 cycles
+under the sustained workload (transmit cycle model, run record Throughput:
+transmit cycle model). The specification bounds the receive latency only.
 
 Beside its counters, each channel keeps a registered flag that allows a grant,
 and flags that mark a waiting message one credit short (for data also two
 short). A credit return in the PHY receive register is decoded straight into
 that channel's request, so the channel bids in the cycle in which its last
 credit arrives instead of one cycle later, when the counter has taken it. This
-keeps a cycle of slack in the far-die loop at the PHY latency limit, which a
-grant held back by a TX-buffer write then uses. The decode and the pick stay at
+keeps a cycle of slack in the far-die loop at the PHY latency limit. The decode and the pick stay at
 the PHY end, next to the receive register.
 
 TX assembly fills the two credit-return fields of each outgoing flit from
@@ -439,12 +454,17 @@ Ordering slice
 ~~~~~~~~~~~~~~
 
 The RX buffer and the TX buffer are single-port ``fakeram7_64x256`` memories.
-All RX-buffer accesses are decided by the PHY end. A TX-buffer write happens
-when the ingress bus delivers a flit, and a read when a grant arrives, never in
-the same cycle.
+All RX-buffer accesses are decided by the PHY end. A TX-buffer read happens
+when a grant arrives. A flit from the ingress bus is written in the cycle in
+which it arrives, unless a read takes the SRAM in that cycle or an older flit
+is still held. It then waits in one of two holding registers (257 bits each,
+the flit and its address), and the oldest held flit is written in the next
+cycle without a read. The arbiter never lets more than two flits be held.
 
-A message in the TX buffer is ready for a grant once its last flit is written,
-and the slice then sends one ``ntc_tx`` pulse. A request is ready only once it
+A message in the TX buffer is ready for a grant once its last flit is in the
+SRAM, and the slice then sends one ``ntc_tx`` pulse. A held flit therefore
+delays its message's notice, and a grant never reads an entry before its
+write. A request is ready only once it
 also holds a way: the slice walks each request channel in order, and reserves a
 free way (neither valid nor reserved) of the request's set for the oldest
 request that has none. A request whose set has no free way stops the walk of its
@@ -681,9 +701,9 @@ then carry 24 flits per round trip, which is one flit per cycle only while
 
 The figures come from the reference model's ``rate`` command. At both limits of
 the PHY latency the round trip is one cycle shorter than the credits cover (31
-cycles at L = 8, 23 at L = 4). That cycle absorbs a grant that a TX-buffer write
-holds back while its channel waits for credits, and one more cycle of PHY
-latency shows a loss.
+cycles at L = 8, 23 at L = 4). That cycle absorbs a grant that comes one cycle
+late while its channel waits for credits, and one more cycle of PHY latency
+shows a loss.
 
 These rates, and the goal of one flit per cycle each way, are sustained rates.
 They are measured over a sustained window whose ends are set by the state of
@@ -700,14 +720,21 @@ the traffic, never by the figure:
 The time from the first offered message to the window's close is start-up, and
 its rate is counted apart. The mesh port carries at most one flit per cycle in
 each direction, as the link does, so under sustained traffic the TX buffers
-build no backlog that could make up for a lost cycle: a transmit word in which
-the VN arbiter grants nothing is lost for good, and so is a mesh egress slot
-that no source fills. A cycle of slack in a credit loop therefore helps only
-while the held channel waits for a credit. A grant that the arbiter withholds
-from the only slice with a message and credits, because the ingress bus writes
-that slice's TX buffer in the grant's read cycle, is a loss that no slack
-covers. The verification page gives the idle cycles of the sustained window by
-cause.
+build no backlog of their own. A transmit word in which the VN arbiter grants
+nothing is lost for good, and so is a mesh egress slot that no source fills.
+The delay from the pick to the earliest grant differs by slice (9 + k cycles),
+by class (a request waits one more cycle for its way) and by the channel round
+robin, which puts other flits between a data message's head and tail, so
+without a backlog a message that is picked before another can still be
+granted after it and leave a word empty. The arbiter's hold-back after link up
+(PHY end) gives the transmit side that backlog, and the holding registers keep
+a TX-buffer write from holding back a read (Ordering slice). With both, the
+transmit cycle model leaves no idle word in the workload at L = 4 (seeds 1 to
+8) or at L = 8 (seeds 1 to 4). The data stream at L = 4 keeps 13 to 18 idle
+words in the model, bounded by the write against the read of one slice's data
+packets, by the one cycle of slack in the far-die loop and by the TX-partition
+room of data heads (run record Throughput: transmit cycle model). The
+verification page gives the idle cycles of the sustained window by cause.
 
 .. list-table:: Credit loops
    :header-rows: 1
@@ -741,13 +768,14 @@ cause.
      - 8 shared credits, met while T is at most 4
    * - TX partitions
      - ingress steering
-     - 12 + k, or 14 + k for a data head (21 at slice 7), plus the wait for
-       a grant, since the inner end counts the credit back one cycle after
-       the grant
+     - 12 + k, or 14 + k for a data head (21 at slice 7), plus up to 2
+       cycles in a holding register and the wait W in the backlog, since the
+       inner end counts the credit back one cycle after the grant
      - 8 per slice and channel, of which 6 usable by data, since a data head
        waits for room for its whole packet
-     - 5.25 for a data head at slice 7 at a quarter of the link, met while
-       grants do not wait
+     - (12 + k + W)/4 for single flits, 6.25 to 7.5 at slice 7 with W of 6
+       to 9; (14 + k + W)/4 for data heads, short of 6 at slice 7 once W
+       exceeds 3
    * - Pending allocations
      - VN arbiter
      - 7 + k, at most 14 (slice 7)
@@ -791,7 +819,14 @@ sends its notice when its tail is written, which adds at least 2 cycles for its
 head's credit. The head's credit is then counted in cycle t + 13 + k and spent
 again in cycle t + 14 + k, which is 20 and 21 cycles at slice 7. At a quarter
 of the link, 21 cycles need 5.25 credits, within the 6 that data can use. A request's
-notice waits one cycle more for its way reservation.
+notice waits one cycle more for its way reservation. A flit held in a holding
+register delays the notice by up to two cycles, and a message in the backlog
+waits W cycles for its grant (a mean of 6 to 9 under the sustained workload),
+both of which lengthen the loop. Single flits keep within their 8 credits
+(7.5 at slice 7 with W = 9). A stream of data heads to slice 7 alone at a
+quarter of the link would be short of credits once W exceeds 3, but such a
+stream builds no backlog, since its own credits limit it, and the data stream
+keeps its rate in the transmit cycle model.
 
 A request grant to slice k spends a pending-allocation credit in cycle g. The
 slice reads the request in cycle g + 1 + k, the word enters the pending buffer
