@@ -8,9 +8,13 @@ by reading it only, so nothing was run for it. The third covered the plan for
 the transmit path of release 1.2, which aims the sustained workload at one flit
 per cycle out, against the requirements, the specification's Credit loops
 section, the interface page's ordering rules and the throughput records. The
-fixes of rows 1 to 18 are part of the specification, and those of rows 19 to 23
-change the transmit-path plan. Each row names the testbench run, model or flow
-run that must show the case closed.
+fourth covered the change of the transmit path that followed, two holding
+registers per TX buffer and a hold-back of the first grant after link up,
+with the transmit cycle model run on the recorded traces for the cases of its
+rows. The fixes of rows 1 to 18 are part of the specification, those of rows
+19 to 23 change the transmit-path plan, and those of rows 24 to 31 are still
+to be made in the transmit-path change. Each row names the testbench run,
+model or flow run that must show the case closed.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +260,159 @@ run that must show the case closed.
        bound that the cycle model gives.
      - Open: workload and data_stream at seeds 1 to 8, and sign-off of both
        levels
+   * - 24
+     - The backlog that the hold-back builds is never renewed. It is spent
+       in any lull of the offered traffic and only a reset or a link fall
+       arms the hold-back again, so a stream that resumes without a link
+       restart is back to the holding registers alone. In the transmit cycle
+       model, offers stopped for 100 cycles at cycle 800 of the workload's
+       window give 7 to 10 idle words in the first 50 cycles from the
+       earliest grant after the lull, and 4 to 8 more in the about 1,120
+       cycles after those (L = 4, seeds 1 to 8, and L = 8, seeds 1 to 4). A
+       lull of 20 cycles already leaves 5 to 7 after the first 50 cycles
+       (L = 4, seeds 1 to 3). The hold-back is also spent when the first
+       message after link up is a request whose credits the far die still
+       withholds (``far_clear``), because the 16 cycles can run out with
+       nothing to grant. The window has no idle word only because the
+       16 idle words of the hold-back fall into start-up, which the window
+       rules count apart. One flit per cycle is therefore reached by the
+       bench's traffic, which starts on a link at rest and never pauses,
+       and not by the design.
+     - serious
+     - The plan must not claim one flit per cycle by design. It either
+       states the goal for traffic that runs without a break from link up,
+       with the loss after a lull, or re-arms the hold-back after each lull.
+       In a model trial, a hold-back armed again after 16 cycles without a
+       ready message, and ended early once ingress steering picks nothing
+       for two cycles, left no idle word from 50 cycles after the lull on,
+       but it costs 16 to 21 words and 16 cycles of latency at every restart
+       of the traffic, and those words count unless the window rules change.
+       The choice needs the model over every seed and lull length first.
+     - Open: model cases with lulls of 20 and 100 cycles and a period at
+       reduced rate, and a workload phase in the bench that resumes after a
+       lull without a link restart, measured under the same window rules
+   * - 25
+     - The holding registers lengthen the TX-partition loop of data heads
+       where it has the least room. A held tail delays its message's notice,
+       so the grant, and with it the credit, comes back later. The data
+       stream of the bench uses slices 1, 3, 4 and 6. Moved to slices 4 to 7
+       in the model (1 to 4, 3 to 5, 4 to 6, 6 to 7, seeds 1 to 4 at
+       L = 4), it gives 32 to 39 idle words (0.9805 to 0.9840) against 22 to
+       31 as built, which are already below the bench's floor of 0.99, and
+       the words of cause ``ingress`` rise from 0 to 2 to 5 to 17. The hold-back plays no part,
+       since holding registers alone give the same counts. The plan's
+       argument that a stream of data heads builds no backlog does not
+       hold, because the loop grows with the hold as well as with W.
+     - serious
+     - Count the TX-partition loop of data heads at slices 4 to 7 with the
+       hold delay and the wait as measured, and keep it within the 6 credits
+       that data can use. One way is to send the notice when the last flit
+       arrives and let the arbiter refuse a read of an entry that its count
+       shows still held. In a model trial that brought slices 4 to 7 to 26
+       and 25 idle words (seeds 1 and 3). Otherwise the data-stream bound
+       in the specification names slices 4 to 7.
+     - Open: model and bench data stream over slices 4 to 7 and over slices
+       0 to 3 at L = 4, seeds 1 to 8
+   * - 26
+     - The only bench run of two holding entries (variant B of the
+       write-deferral trials) put the data stream at L = 4, seed 1 at 0.9855
+       with 29 idle words, below the floor of 0.99 that the design as built
+       meets at that seed (0.9910). The model gives 18 for the same case and
+       does not reproduce the repeating pattern of full ingress entries that
+       the bench showed. The plan states 13 to 18 idle words for the data
+       stream from the model alone.
+     - moderate
+     - Before the RTL is judged, run the model under the rules that the
+       plan now states against a bench build of them, and explain the
+       difference at seed 1. Until then the specification gives the data
+       stream's figure as a model estimate.
+     - Open: data_stream at L = 4, seeds 1 to 8, on the RTL of the change,
+       with the model's figure for each seed beside it
+   * - 27
+     - A held flit waits for a cycle in which its slice is not read, and
+       nothing limits how long that takes. Six snoops to slice 0 picked in
+       cycles t to t + 5 are written in t + 5 to t + 10. The first snoop's
+       grant in t + 9 reads in t + 10 and holds the sixth. Grants in t + 10
+       to t + 13 read the others in t + 11 to t + 14, so the sixth is
+       written in t + 15 and granted in t + 19. The burst leaves a gap of 5
+       transmit words, where the design as built grants all six in t + 10
+       to t + 15. Seven snoops to slice 1 leave a gap of 6. The model
+       confirms both. In the workload (L = 4, seed 1) a flit for slice 2
+       stays held 6 cycles while four grants read slice 2 for six cycles in
+       a row. Holds of 6 or 7 cycles occur in every run checked (L = 4,
+       seeds 1, 2, 4, 5 and 7, and L = 8, seeds 1 and 2), where the
+       specification allows for 2. The latency test sends its burst to slice
+       3, where no write meets a read, so it does not see this.
+     - moderate
+     - Bound the hold in the arbiter's rule, so that the Credit loops count
+       is true, and state which bursts leave on consecutive transmit words.
+       Both must be chosen with the model, because a limit of two cycles
+       still leaves 2 empty words in the six-snoop burst, and the workload
+       must stay without an idle word under the rule chosen.
+     - Open: latency test with bursts of six snoops to slice 0 and seven to
+       slice 1 on consecutive transmit cycles, and the model's longest hold
+       in every run
+   * - 28
+     - The wait W in the backlog is given as a mean of 6 to 9 cycles, which
+       is the backlog's mean size in messages. Measured per message in the
+       model's windows, W has a mean of 6.9 to 11.3 cycles, a 99th
+       percentile of 31 to 46 and a maximum of 49 to 61 (L = 4, seeds 1, 4
+       and 7, and L = 8, seed 2). With a hold of 6 cycles and W of 11, single
+       flits at slice 7 need (12 + 7 + 11 + 6)/4 = 9 credits of the 8, where
+       the section claims 7.5.
+     - minor
+     - Give W and the hold as measured per message, and count the
+       TX-partition row of the Credit loops table from them.
+     - Open: model figures of W and the hold per slice in the run record
+   * - 29
+     - The routed slice already stands at 52.0% (7,224 of 13,901 um² of its
+       core less the SRAMs, slice-16), the limit. Two holding registers of
+       262 bits (a flit and a 6-bit address, not the 257 the plan gives)
+       are 524 scan flops, which at 0.3645 um² each add 191 um² and bring
+       the slice to 53.3% before the 256-bit write multiplexer and the
+       buffers and hold cells of the route. Keeping 52% needs 359 um² more
+       core, 2.5 um of slice height at 142.02 um and 20 um of strip, at the
+       least. The plan names neither the area nor an outline change, and
+       the block's cell count, already 2.07 times the plan, grows by about
+       4,200 flops and their logic.
+     - serious
+     - State the holding registers' width and area in the specification,
+       store only the bits that the SRAM word keeps (the read path writes the
+       slice and the credit fields back), and derive the new slice height
+       and strip length in the floorplan section before the rebuild.
+     - Open: synthesis and placement of the changed slice, utilization and
+       floorplan checks, and the top rebuilt on the new outline
+   * - 30
+     - The hold check is a new term in the arbiter's one-cycle grant loop,
+       since the count at the next grant's read depends on the grant issued
+       in the cycle before. The plan does not say where it is computed. The
+       top closed its flow at +0.5 ps of setup at SS only after an ECO of 50
+       cells to SLVT (top-16), and its sign-off at +7.6 ps, so the pick path
+       has no room for a count and a compare.
+     - moderate
+     - Keep each slice's single and data block flags in registers whose next
+       value the grant selects from levels worked out beforehand, as the
+       far-die credit flags are, so that the pick only gains the AND that
+       the write block has now.
+     - Open: the top's synthesis and flow timing of the change, with the
+       worst paths into the grant register listed
+   * - 31
+     - The interface page still promises one flit per cycle for any mix of
+       messages at a PHY latency of at most 4, and the PHY pins section and
+       the far-die table say the same, while the plan now gives 13 to 18 idle
+       words for the data stream at L = 4. The interface page also does not
+       say that no flit leaves for 16 cycles after the first message after
+       reset or link up, which a testbench sees at the ports.
+     - moderate
+     - Give the data-stream bound, or the limit that removes it, in the
+       interface page and the PHY pins section, and state the hold-back and
+       its delay under Link restart and Block reset.
+     - Open: interface page and PHY pins section corrected, and a check of
+       the first flit's cycle after link up in escape_link
 
-Rows 1 to 12 come from the first review, rows 13 to 18 from the second and
-rows 19 to 23 from the third.
+Rows 1 to 12 come from the first review, rows 13 to 18 from the second, rows
+19 to 23 from the third, and rows 24 to 31 from the review of the transmit-path
+change (holding registers and hold-back).
 
 Coverage
 --------
@@ -310,6 +464,14 @@ These rows are still open:
   model is still being written, and the workload and data stream have not been
   run at seeds 1 to 8 against the new bar. Row 19's count is corrected in the specification, and rows 20 to 23 wait
   for the cycle model's cases and figures and then for the bench and sign-off.
+- rows 24 to 31: open, because nothing has been run for them on the RTL, in
+  the testbench or in the flow. Their figures come from the transmit cycle
+  model on the recorded traces of the design as built, changed as each row
+  says (a lull in the offers, the data stream moved to slices 4 to 7, a burst
+  of snoops to one slice), and the area and timing figures from slice-16 and
+  top-16. The rules proposed in rows 24 and 25 were each tried once in the
+  model, the two-cycle limit of row 27 was worked by hand, and none of them
+  is part of the specification yet.
 
 The SRAM wrappers' single-access assertions are checked by the assertion runs
 of the bench (``make sim-assert``), in which none fired.

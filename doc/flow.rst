@@ -194,6 +194,37 @@ and -4.1 ps in sign-off, a bus input's hold at +0.7 ps and -6.6 ps), so the
 slice's ECO aims 20 ps above zero for setup and 12 ps for hold
 (``eco_setup_target``, ``eco_hold_target``).
 
+Both levels keep 2 ps of hold at FF at sign-off and in flat timing. The ECO
+targets add to that margin what was seen to move between the flow's figure
+and sign-off's, and between builds:
+
+.. list-table:: Hold targets of the timing ECO at FF
+   :header-rows: 1
+
+   * - Level
+     - Setting
+     - Target
+     - Made of
+   * - slice
+     - ``eco_hold_cell_target`` (delay cells)
+     - 6 ps
+     - 2 ps margin, 1.4 ps lost in the strip (release 1.1, flat timing against
+       the slice alone), 1.0 ps taken by the ECO's own rerouting (slice-16:
+       +5.1 ps after the ECO, +4.1 ps at sign-off), 1 ps spread between builds
+   * - top
+     - ``eco_hold_target`` (threshold-voltage swaps)
+     - 9 ps
+     - 2 ps margin, 5.5 ps between the flow's and sign-off's reference register
+       for the ports' mean clock arrival (top-16: ``hold_flit[179]`` at
+       473.9 ps against ``entry_flit[607]`` at 468.4 ps, so
+       ``mesh_in_valid`` read +6.9 ps in the flow and +1.4 ps at sign-off),
+       1 ps spread between builds
+
+The spread between builds is the largest change of final hold at FF seen
+between builds of the same inputs (slice-13 and slice-14: +1.2 and +0.3 ps,
+see Rebuilds). The top's ECO places no cell, so its target acts through
+swaps to RVT only, where the path's setup slack allows.
+
 Global routing and its repair differ by level. The slice uses the stock router
 and repairs at global-route parasitics, with repair aiming 80 ps above zero
 (extraction took 40 to 90 ps off the repaired slack) and wires over 50 um
