@@ -760,6 +760,26 @@ change the design:
    * - ``--whole-data``
      - ingress takes a data message's three flits in consecutive cycles, with
        three entries for the escape data channel
+   * - ``--notice-arrival forward``
+     - with ``--hold``, the notice leaves when the last flit arrives, even if
+       it is held, and a read of a held entry is served from its holding entry,
+       which frees the SRAM for the next held write
+   * - ``--notice-arrival refuse``
+     - the same notice, and the arbiter refuses a grant that would read an
+       entry still held
+   * - ``--settled-count``
+     - the arbiter counts held flits after each cycle's write, so two held
+       flits and an arrival in a cycle without a read do not block a grant
+   * - ``--prime-busy N``
+     - the hold-back ends once ingress steering has picked nothing for N
+       cycles
+   * - ``--rearm N``
+     - the hold-back is armed again after N cycles without a ready message
+   * - ``--stats``
+     - also prints pick-to-grant and ready-to-grant latency (mean, 99th
+       percentile, maximum), held flits, the longest hold, the backlog, and
+       for a trace with a pause the idle words before it, in it, in the
+       restart's first 50 words and after
 
 The command prints the window, ``tx_flits_per_cycle`` and the idle words by
 cause for each trace, and fails when a grant reads an entry before its write or
@@ -767,6 +787,21 @@ the holding entries overflow. The window of the workload is moved as the
 testbench would move it when a design delays the first head of a slice.
 ``tests/test_tx_cycle.py`` holds the model's cases for the ordering rules,
 escape progress and credit safety.
+
+You make changed traces with ``model/ref/trace/vary_trace.py``. It writes a
+copy of a trace with a pause of the mesh stop's offers (``--pause AT CYCLES``,
+from window cycle AT), a stretch at a lower offered rate (``--slow AT CYCLES
+EVERY``), or slices moved (``--slices 1:4,3:5,4:6,6:7``), or a burst of snoops
+to one slice at rest (``--burst SLICE COUNT``)::
+
+    python3 model/ref/trace/vary_trace.py /var/cache/comoe-d2d/model_work/workload_l4_s1.trace pause.trace --pause 800 100
+    python3 -m comoe_ref rate --stats --hold 2 --prime 16 --notice-arrival forward --settled-count \
+        --prime-busy 2 --rearm 16 --trace pause.trace
+
+A pause is kept in the trace as a line ``M FIRST LAST EVERY``, and the model's
+mesh stop offers nothing from cycle FIRST to LAST - 1, or only in every
+EVERY-th cycle when EVERY is not 0. A read of an entry that was never written
+or forwarded is counted as unsafe by every design.
 
 The model leaves out the lookups that delay a pending-allocation refund (it
 refunds 7 + k cycles after the grant), the scoreboard's sets (a request always

@@ -277,3 +277,625 @@ refund, the scoreboard sets and two request channels that walk one set in the
 same cycle. The hold-back was modelled once, at link up. The workload at L = 8
 was traced at seeds 1 to 8 but the candidates were run at seeds 1 to 4 only,
 and the data stream at L = 7 at seeds 1 to 4.
+
+Revised set after review
+------------------------
+
+The chosen set reaches one flit per cycle only for traffic that runs without a
+break from link up, and its holding registers delay notices, lengthen the
+TX-partition loop of data heads and hold a flit for as long as its slice keeps
+being read. The revised set keeps the two holding entries and the 16-cycle
+hold-back, and changes three rules:
+
+- The slice sends the notice when the message's last flit arrives, held or
+  not, and a read of an entry that is still held is served from its holding
+  register (``--notice-arrival forward``). A read served that way leaves the
+  SRAM free, so the oldest other held flit is written in that cycle.
+- The arbiter counts held flits after each cycle's write (``--settled-count``).
+  Two held flits and an arrival in a cycle without a read leave two held, so
+  such a grant is no longer refused. The traces showed these refusals
+  locking the data stream into a 26-cycle pattern with two empty words (seed
+  5, 39 ``write_held`` words with the arrival notice alone).
+- The hold-back ends once ingress steering has picked nothing for 2 cycles
+  (``--prime-busy 2``), and is armed again after 16 cycles without a ready
+  message (``--rearm 16``).
+
+You make the cases from the recorded traces with
+``model/ref/trace/vary_trace.py``, which writes a changed copy of a trace: a
+pause of the mesh stop's offers (``--pause 800 100``), a stretch at a lower
+offered rate (``--slow 800 300 2``, one offer in two cycles for 300 cycles),
+the data stream moved to other slices (``--slices 1:4,3:5,4:6,6:7``), or a
+burst of snoops to one slice at rest (``--burst 0 8``). Pauses are written as
+``M`` lines, which the model's mesh stop obeys. The figures below come from::
+
+    python3 -m comoe_ref rate --stats --hold 2 --prime 16 --notice-arrival forward \
+        --settled-count --prime-busy 2 --rearm 16 --trace FILE
+
+on the traces of this record (commit 3076015) and on copies made from them as
+above. A pause or stretch starts at window cycle 800. Its idle words are
+split at the restart's earliest word, which is the first offer after the pause
+plus the shortest path to the far die's pins (10 + 11 + L cycles). The
+restart's own start-up is the 50 words from there.
+
+Workload
+~~~~~~~~
+
+The revised set leaves no idle word in the window at L = 4 (seeds 1 to 8) or at
+L = 8 (seeds 1 to 4). Forwarding and refusal give the same counts here,
+because no read in these runs meets a held entry.
+
+.. list-table:: Workload, L = 4, idle words in the window
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
+   * - as built
+     - 19
+     - 23
+     - 16
+     - 16
+     - 33
+     - 16
+     - 35
+     - 23
+   * - ``--hold 2 --prime 16``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - revised
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+.. list-table:: Workload, L = 8, idle words in the window
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - as built
+     - 24
+     - 13
+     - 16
+     - 36
+   * - ``--hold 2 --prime 16``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - revised
+     - 0
+     - 0
+     - 0
+     - 0
+
+Lulls and reduced rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each cell gives the idle words in the restart's first 50 words and after them
+to the window's close. The idle words of the pause itself (0 to 8 for 20
+cycles, 80 to 88 for 100 cycles, 115 to 141 for the stretch at half rate) are
+nearly equal for every set and are left out.
+
+After a pause of 100 cycles the revised set re-arms the hold-back. The
+restart then costs 16 to 19 words, every one in its start-up, and leaves no
+idle word after it. Without the re-arm the chosen set spends 2 to 9 words in
+the start-up and 3 to 8 after it, and the design as built 6 to 12 and 6 to 22.
+A pause of 20 cycles leaves less than 16 cycles without a ready message, so the
+hold-back is not armed again and the revised set behaves like the chosen set
+(3 to 8 and 3 to 7). The stretch at half rate never leaves the arbiter empty
+for 16 cycles either, and 2 to 6 words are lost after it. Every set with
+holding entries loses fewer words than the design as built in every case.
+
+.. list-table:: Pause of 20 cycles at window cycle 800, L = 4, idle words in the restart's first 50 + after
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
+   * - as built
+     - 7 + 11
+     - 11 + 11
+     - 8 + 22
+     - 7 + 8
+     - 11 + 8
+     - 7 + 17
+     - 8 + 19
+     - 8 + 14
+   * - ``--hold 2 --prime 16``
+     - 6 + 5
+     - 7 + 7
+     - 7 + 6
+     - 6 + 5
+     - 7 + 4
+     - 7 + 6
+     - 8 + 3
+     - 3 + 6
+   * - revised
+     - 6 + 4
+     - 7 + 7
+     - 7 + 6
+     - 6 + 4
+     - 7 + 3
+     - 7 + 5
+     - 8 + 3
+     - 3 + 5
+
+.. list-table:: Pause of 20 cycles at window cycle 800, L = 8, idle words in the restart's first 50 + after
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - as built
+     - 9 + 9
+     - 12 + 6
+     - 7 + 9
+     - 6 + 23
+   * - ``--hold 2 --prime 16``
+     - 7 + 7
+     - 9 + 4
+     - 6 + 6
+     - 5 + 8
+   * - revised
+     - 7 + 6
+     - 8 + 3
+     - 6 + 6
+     - 5 + 6
+
+.. list-table:: Pause of 100 cycles at window cycle 800, L = 4, idle words in the restart's first 50 + after
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
+   * - as built
+     - 7 + 10
+     - 11 + 10
+     - 8 + 12
+     - 7 + 8
+     - 11 + 8
+     - 7 + 13
+     - 9 + 22
+     - 8 + 11
+   * - ``--hold 2 --prime 16``
+     - 6 + 4
+     - 7 + 7
+     - 7 + 5
+     - 6 + 5
+     - 7 + 3
+     - 7 + 6
+     - 8 + 4
+     - 3 + 6
+   * - revised
+     - 17 + 0
+     - 19 + 0
+     - 19 + 0
+     - 17 + 0
+     - 16 + 0
+     - 19 + 0
+     - 17 + 0
+     - 18 + 0
+
+.. list-table:: Pause of 100 cycles at window cycle 800, L = 8, idle words in the restart's first 50 + after
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - as built
+     - 9 + 7
+     - 12 + 6
+     - 7 + 9
+     - 6 + 14
+   * - ``--hold 2 --prime 16``
+     - 7 + 7
+     - 9 + 4
+     - 6 + 6
+     - 5 + 8
+   * - revised
+     - 16 + 0
+     - 17 + 0
+     - 18 + 0
+     - 19 + 0
+
+.. list-table:: 300 cycles at half rate at window cycle 800, L = 4, idle words in the restart's first 50 + after
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
+   * - as built
+     - 2 + 9
+     - 6 + 9
+     - 8 + 6
+     - 5 + 8
+     - 10 + 7
+     - 5 + 9
+     - 6 + 8
+     - 4 + 12
+   * - ``--hold 2 --prime 16``
+     - 5 + 4
+     - 7 + 5
+     - 6 + 3
+     - 5 + 5
+     - 6 + 1
+     - 2 + 8
+     - 4 + 5
+     - 5 + 3
+   * - revised
+     - 4 + 5
+     - 6 + 6
+     - 6 + 2
+     - 5 + 4
+     - 5 + 4
+     - 2 + 6
+     - 4 + 3
+     - 5 + 2
+
+.. list-table:: 300 cycles at half rate at window cycle 800, L = 8, idle words in the restart's first 50 + after
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - as built
+     - 7 + 7
+     - 8 + 6
+     - 7 + 10
+     - 8 + 9
+   * - ``--hold 2 --prime 16``
+     - 6 + 6
+     - 5 + 2
+     - 6 + 5
+     - 8 + 5
+   * - revised
+     - 5 + 6
+     - 5 + 2
+     - 6 + 5
+     - 7 + 4
+
+Data stream
+~~~~~~~~~~~
+
+With the notice at arrival the TX-partition credit of a data head comes back
+with the grant as it does in the design as built, and moved to slices 4 to 7
+the ``ingress`` words drop from 5 to 17 (chosen set) to 1 to 6 a run, and ``write_held`` words to 0 to 4. Most of
+the words left are ``far_credit``. At
+seeds 1 to 4 the moved stream loses 16 to 22 words against 22 to 31 as built.
+
+The revised set is not better than as built at every seed. The data stream at
+L = 4, seed 1, loses 29 words against 19, and the moved stream 53 against 24
+at seed 7 and 32 against 23 at seed 8. In each of these the far-die loop
+(23 cycles, against 24 covered by two data messages) settles into a pattern
+that repeats every 26 cycles with two empty words (``far_credit``), started by
+one grant that comes a cycle late. The same pattern appears in some seed with
+every set tried here, including the design as built at other seeds, so it
+depends on where the traffic puts that first late grant rather than on the
+rule. Over seeds 1 to 8 the data stream loses 125 words with the revised set
+against 147 as built, and the moved stream 198 against 188. Refusal in place
+of forwarding gives the same counts.
+
+.. list-table:: Data stream, L = 4, slices 1, 3, 4 and 6, idle words in the window
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
+   * - as built
+     - 19
+     - 17
+     - 20
+     - 17
+     - 22
+     - 21
+     - 18
+     - 13
+   * - ``--hold 2 --prime 16``
+     - 18
+     - 16
+     - 18
+     - 13
+     - 16
+     - 15
+     - 16
+     - 15
+   * - revised
+     - 29
+     - 13
+     - 14
+     - 11
+     - 16
+     - 13
+     - 18
+     - 11
+
+.. list-table:: Data stream, L = 4, moved to slices 4 to 7, idle words in the window
+   :header-rows: 1
+
+   * - Set
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
+   * - as built
+     - 29
+     - 22
+     - 22
+     - 31
+     - 18
+     - 19
+     - 24
+     - 23
+   * - ``--hold 2 --prime 16``
+     - 32
+     - 35
+     - 38
+     - 39
+     - 26
+     - 45
+     - 34
+     - 43
+   * - revised
+     - 22
+     - 16
+     - 17
+     - 18
+     - 22
+     - 18
+     - 53
+     - 32
+
+Snoop bursts and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst of snoops to slice 0 or 1 at rest (``vary_trace.py --burst``) meets its
+own writes. The design as built waits until the writes are past and then
+grants back to back. The chosen set grants at once but holds the last flits
+until the reads stop, which leaves 5 or 6 empty grant cycles. With forwarding
+the held flits are read from their registers, and every burst is granted on
+consecutive cycles and ends in the same cycle as built or up to 2 cycles
+earlier. With refusal
+the arbiter waits for the held flit to be written, which leaves 1 or 2 empty
+cycles, and the burst ends in the same cycle as built. A burst of 6 to 8
+snoops to slice 3 is granted back to back by every set.
+
+.. list-table:: Snoop bursts, cycle of the last grant after the first offer (empty grant cycles)
+   :header-rows: 1
+
+   * - Set
+     - 6 to slice 0
+     - 7 to slice 0
+     - 8 to slice 0
+     - 6 to slice 1
+     - 7 to slice 1
+     - 8 to slice 1
+   * - as built
+     - 11 (0)
+     - 13 (0)
+     - 15 (0)
+     - 11 (0)
+     - 13 (0)
+     - 15 (0)
+   * - ``--hold 2 --prime 16``
+     - 15 (5)
+     - 16 (5)
+     - 18 (6)
+     - 11 (0)
+     - 18 (6)
+     - 19 (6)
+   * - revised
+     - 10 (0)
+     - 11 (0)
+     - 13 (0)
+     - 11 (0)
+     - 12 (0)
+     - 13 (0)
+   * - revised, refused
+     - 11 (1)
+     - 13 (2)
+     - 15 (2)
+     - 11 (0)
+     - 13 (1)
+     - 15 (2)
+
+.. list-table:: Latency, holds and backlog over the window (mean, 99th percentile, maximum in cycles)
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - Pick to grant
+     - Ready to grant
+     - Longest hold
+     - Held flits
+     - Backlog, mean and maximum
+   * - workload, L = 4
+     - as built
+     - 19.3 to 22.0, 46 to 64, 65 to 100
+     - 6.5 to 9.2, 32 to 49, 53 to 89
+     - 0
+     - 0 to 0
+     - 6.2 to 8.4, 16
+   * - workload, L = 4
+     - ``--hold 2 --prime 16``
+     - 20.2 to 24.6, 46 to 57, 53 to 76
+     - 6.9 to 11.3, 31 to 46, 40 to 63
+     - 7
+     - 551 to 605
+     - 6.5 to 10.3, 16
+   * - workload, L = 4
+     - revised
+     - 20.4 to 24.3, 47 to 62, 61 to 84
+     - 7.6 to 11.4, 32 to 48, 45 to 67
+     - 7
+     - 579 to 682
+     - 7.0 to 10.5, 17
+   * - workload, L = 8
+     - as built
+     - 19.0 to 23.1, 50 to 60, 61 to 95
+     - 6.2 to 10.3, 39 to 48, 47 to 82
+     - 0
+     - 0 to 0
+     - 6.0 to 9.2, 17
+   * - workload, L = 8
+     - ``--hold 2 --prime 16``
+     - 21.7 to 22.9, 47 to 54, 55 to 74
+     - 8.3 to 9.6, 33 to 39, 44 to 61
+     - 6
+     - 612 to 633
+     - 7.8 to 8.9, 17
+   * - workload, L = 8
+     - revised
+     - 22.6 to 23.3, 54 to 59, 72 to 82
+     - 9.8 to 10.5, 40 to 45, 58 to 68
+     - 6
+     - 620 to 639
+     - 8.8 to 9.6, 17
+   * - data stream, L = 4
+     - as built
+     - 18.0 to 19.0, 19 to 23, 23 to 30
+     - 5.5 to 6.5, 8 to 11, 11 to 15
+     - 0
+     - 0 to 0
+     - 2.1 to 2.5, 4
+   * - data stream, L = 4
+     - ``--hold 2 --prime 16``
+     - 17.9 to 18.0, 18 to 21, 21 to 28
+     - 5.3 to 5.5, 8 to 8, 9 to 13
+     - 3
+     - 13 to 94
+     - 2.1 to 2.1, 4
+   * - data stream, L = 4
+     - revised
+     - 17.9 to 17.9, 19 to 21, 21 to 24
+     - 5.4 to 5.4, 8 to 11, 11 to 12
+     - 3
+     - 37 to 154
+     - 2.1 to 2.1, 3
+   * - data stream, slices 4 to 7
+     - as built
+     - 18.0 to 19.0, 20 to 23, 24 to 32
+     - 3.5 to 4.5, 5 to 8, 11 to 17
+     - 0
+     - 0 to 0
+     - 1.5 to 1.8, 3
+   * - data stream, slices 4 to 7
+     - ``--hold 2 --prime 16``
+     - 18.0 to 18.9, 19 to 23, 22 to 29
+     - 3.2 to 4.1, 6 to 7, 7 to 13
+     - 3
+     - 89 to 181
+     - 1.4 to 1.7, 3
+   * - data stream, slices 4 to 7
+     - revised
+     - 17.9 to 18.0, 18 to 21, 21 to 27
+     - 3.4 to 3.5, 5 to 7, 7 to 11
+     - 3
+     - 23 to 197
+     - 1.4 to 1.5, 3
+
+Pick to grant runs from the pick of a message's last flit, and ready to grant
+from the cycle in which the arbiter counts the message. The longest hold stays
+at 6 or 7 cycles in the workload, because a held flit still waits for a cycle
+without a read. With the notice at arrival and forwarding it no longer enters
+any credit loop: the notice, the grant and the TX-partition credit do not
+wait for the SRAM write. A lone message pays no latency, since the hold-back
+ends before it is ready (model case in ``tests/test_tx_cycle.py``).
+
+Revised set and cost
+~~~~~~~~~~~~~~~~~~~~
+
+``--hold 2 --prime 16 --notice-arrival forward --settled-count --prime-busy 2
+--rearm 16`` is the smallest set tried that keeps the workload without an idle
+word and gives one flit per cycle after the start-up of a restart from a long
+lull. Dropping the re-arm and the pick rule leaves the workload at 0 and loses
+3 to 8 words after each lull. Dropping the settled count puts the data
+stream's seed 5 at 52 words.
+
+.. list-table:: Cost of the revised set against the chosen set
+   :header-rows: 1
+
+   * - Item
+     - Cost
+   * - Read forwarding
+     - a 6-bit address compare per holding entry, a registered select, and a
+       3-way 239-bit multiplexer after the SRAM's read data
+   * - Settled count
+     - none in flops. The arbiter's block rule loses a term
+   * - Pick rule and re-arm
+     - a 2-bit count of cycles without a pick and a 5-bit count of cycles
+       without a ready message in the VN arbiter
+   * - Latency
+     - 16 cycles for the first message of a restart after 16 cycles without a
+       ready message, while ingress picks in every cycle; none for sporadic
+       traffic
+   * - Transmit words
+     - 16 to 19 idle words in the start-up of each such restart
+
+What was not run, after review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revised set was run in the model only, on copies of the traces of the
+design as built, with the limits of the model stated above. Neither the RTL,
+the testbench nor the flow has seen it, and the forwarding multiplexer has not
+been timed. The bench's workload has no phase that resumes after a lull
+without a link restart, so the pause and stretch cases exist only as changed
+traces, in which the mesh stop's later answers keep the times of the run as
+built. The refusal variant was run on the bursts and compared on the traces
+above, but no arbiter logic for it was worked out beyond the model. The data
+stream at L = 7 and the workload at L = 8, seeds 5 to 8, were not run with
+the revised set, and neither was a pause shorter than 20 cycles or longer
+than 100.

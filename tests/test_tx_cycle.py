@@ -13,6 +13,9 @@ from comoe_ref.__main__ import main
 from comoe_ref.txcycle import Design, TransmitPath, read_trace, simulate
 
 CHOSEN = dict(hold_entries=2, prime=16)
+REVISED = dict(hold_entries=2, prime=16, notice_held=False, held_read="forward", settled_count=True,
+               prime_busy=2, rearm=16)
+REFUSED = dict(REVISED, held_read="refuse")
 
 
 def write_trace(path, messages, latency=4, window=(200, 700)):
@@ -76,7 +79,7 @@ def test_as_built_holds_a_grant_against_an_announced_write(tmp_path):
                 assert not reads & set(other.written)
 
 
-@pytest.mark.parametrize("design", [{}, CHOSEN], ids=["as built", "chosen"])
+@pytest.mark.parametrize("design", [{}, CHOSEN, REVISED, REFUSED], ids=["as built", "chosen", "revised", "refused"])
 def test_no_entry_is_read_before_it_is_written(tmp_path, design):
     print(f"checking credit safety, {Design(**design).name()}")
     model, _ = run(write_trace(tmp_path / "mixed.trace", mixed()), **design)
@@ -108,7 +111,7 @@ def test_third_request_to_a_set_waits_while_other_slices_pass(tmp_path, design):
     assert all(model.messages[n].granted < 150 for n in (0, 2, 4, 5))
 
 
-@pytest.mark.parametrize("design", [{}, CHOSEN], ids=["as built", "chosen"])
+@pytest.mark.parametrize("design", [{}, CHOSEN, REVISED, REFUSED], ids=["as built", "chosen", "revised", "refused"])
 def test_escape_channels_progress_with_every_adaptive_credit_held(tmp_path, design):
     print(f"checking escape progress with no adaptive credit, {Design(**design).name()}")
     messages = [(10 + 2 * n, (2 * (n % 4)) + (n % 2), (0, 2, 5, 7)[n % 4]) for n in range(64)]
@@ -138,3 +141,77 @@ def test_rate_command_runs_the_cycle_model(tmp_path, capsys):
     trace = write_trace(tmp_path / "mixed.trace", mixed())
     assert main(["rate", "--hold", "2", "--trace", str(trace)]) == 0
     assert "transmit cycle model: hold 2" in capsys.readouterr().out
+
+
+def snoop_burst(path, target, count):
+    """A lone response at rest, then snoops to one slice offered in consecutive cycles."""
+    return write_trace(path, [(200, 2, 5)] + [(1000, 2, target)] * count, window=(0, 1500))
+
+
+@pytest.mark.parametrize("design", [REVISED, REFUSED], ids=["forward", "refuse"])
+def test_held_reads_are_forwarded_or_refused(tmp_path, design):
+    print(f"checking reads of held entries in snoop bursts, {Design(**design).name()}")
+    for target, count in ((0, 8), (1, 7)):
+        model, _ = run(snoop_burst(tmp_path / "burst.trace", target, count), **design)
+        assert all(message.granted is not None for message in model.messages)
+        assert max(leave - arrive for _, arrive, leave in model.holds) >= 5
+        assert model.unsafe == []
+        assert model.overflows == 0
+
+
+def test_notice_at_arrival_without_a_rule_reads_a_held_entry(tmp_path):
+    print("checking that a read of a held entry is reported when nothing serves it")
+    bare = dict(REVISED, held_read="")
+    model, _ = run(snoop_burst(tmp_path / "burst.trace", 0, 8), **bare)
+    assert model.unsafe
+
+
+def test_forwarded_burst_leaves_on_consecutive_words(tmp_path):
+    print("checking that six snoops to slice 0 are granted back to back")
+    model, _ = run(snoop_burst(tmp_path / "burst.trace", 0, 6), **REVISED)
+    grants = sorted(message.granted for message in model.messages if message.slice == 0)
+    assert grants == list(range(grants[0], grants[0] + 6))
+
+
+@pytest.mark.parametrize("busy", [0, 1, 2])
+def test_hold_back_ends_without_a_pick(tmp_path, busy):
+    print(f"checking a lone message after link up, hold-back ending after {busy} cycles without a pick")
+    built, _ = run(write_trace(tmp_path / "lone.trace", [(100, 4, 3)]))
+    model, _ = run(write_trace(tmp_path / "lone.trace", [(100, 4, 3)]), **dict(REVISED, prime_busy=busy))
+    late = model.messages[0].granted - built.messages[0].granted
+    assert late == (0 if busy else 16)
+
+
+def test_hold_back_is_armed_again_after_a_lull(tmp_path):
+    print("checking that the hold-back runs again after 16 cycles without a ready message")
+    steady = [(10 + n, 2 * (n % 3), (0, 2, 5, 7)[n % 4]) for n in range(120)]
+    later = [(600 + n, 2 * (n % 3), (0, 2, 5, 7)[n % 4]) for n in range(120)]
+    trace = write_trace(tmp_path / "lull.trace", steady + later)
+    once, _ = run(trace, **dict(REVISED, rearm=0))
+    again, _ = run(trace, **REVISED)
+    full = [(start, end) for start, end in again.holdbacks if end - start >= 16]
+    assert len([1 for start, end in once.holdbacks if end - start >= 16]) == 1
+    assert len(full) == 2
+    assert full[1][0] > 600
+    assert again.unsafe == []
+
+
+def test_pause_in_a_trace_stops_the_offers(tmp_path):
+    print("checking a pause written into a trace")
+    trace = write_trace(tmp_path / "steady.trace", [(10 + n, 4, n % 4) for n in range(200)])
+    with trace.open("a") as text:
+        text.write("M 100 150 0\n")
+    model, _ = run(trace)
+    offers = [message.offered[0] for message in model.messages]
+    assert not [cycle for cycle in offers if 100 <= cycle < 150]
+    assert max(offers) >= 150
+
+
+def test_rate_command_takes_the_revised_options(tmp_path, capsys):
+    print("checking the rate command with the revised options")
+    trace = write_trace(tmp_path / "mixed.trace", mixed())
+    assert main(["rate", "--hold", "2", "--prime", "16", "--notice-arrival", "forward", "--settled-count",
+                 "--prime-busy", "2", "--rearm", "16", "--stats", "--trace", str(trace)]) == 0
+    out = capsys.readouterr().out
+    assert "notice at arrival, forward" in out
+    assert "longest hold" in out

@@ -13,7 +13,10 @@ def transmit_rate(arguments):
     design = txcycle.Design(hold_entries=arguments.hold, prime=arguments.prime, stage=arguments.stage,
                             loop_cut=arguments.loop_cut, equal_delay=arguments.equal_delay,
                             whole_data=arguments.whole_data,
-                            escape_data_entries=3 if arguments.whole_data else 1)
+                            escape_data_entries=3 if arguments.whole_data else 1,
+                            notice_held=not arguments.notice_arrival, held_read=arguments.notice_arrival or "",
+                            settled_count=arguments.settled_count, prime_busy=arguments.prime_busy,
+                            rearm=arguments.rearm)
     print(f"transmit cycle model: {design.name()}")
     failed = 0
     for path in arguments.trace:
@@ -26,6 +29,18 @@ def transmit_rate(arguments):
         print(f"{path}: PHY latency {traffic.latency}, cycles {first} to {last - 1}: "
               f"tx_flits_per_cycle {(words - sum(idle.values())) / words:.4f}, "
               f"transmit {sum(idle.values())} idle of {words}: {causes}")
+        if arguments.stats:
+            figures = model.figures(first, last)
+            latency, wait, backlog = figures["latency"], figures["wait"], figures["backlog"]
+            print(f"{path}: pick to grant mean {latency[0]:.1f}, 99% {latency[1]}, max {latency[2]}; "
+                  f"ready to grant mean {wait[0]:.1f}, 99% {wait[1]}, max {wait[2]}; "
+                  f"held flits {figures['held']}, longest hold {figures['longest_hold']}; "
+                  f"backlog mean {backlog[0]:.1f}, max {backlog[1]}")
+            if model.pauses:
+                split = model.restart(first, last)
+                print(f"{path}: restart at word {split['restart']}: idle before the pause {split['before']}, "
+                      f"in the pause {split['paused']}, in the restart's first 50 {split['start_up']}, "
+                      f"after {split['after']}")
         if model.unsafe or model.overflows:
             print(f"{path}: {len(model.unsafe)} reads before their write, {model.overflows} holding overflows")
             failed += 1
@@ -88,6 +103,17 @@ def main(argv=None):
     command.add_argument("--equal-delay", type=int, default=0, help="fewest cycles from any pick to its grant")
     command.add_argument("--whole-data", action="store_true",
                          help="ingress takes a data message's three flits in consecutive cycles")
+    command.add_argument("--notice-arrival", choices=("forward", "refuse"),
+                         help="notice at the last flit's arrival; a read of a held entry is served from its "
+                              "holding entry or refused by the arbiter")
+    command.add_argument("--settled-count", action="store_true",
+                         help="the arbiter counts held flits after each cycle's write")
+    command.add_argument("--prime-busy", type=int, default=0,
+                         help="the hold-back ends after this many cycles without an ingress pick")
+    command.add_argument("--rearm", type=int, default=0,
+                         help="the hold-back is armed again after this many cycles without a ready message")
+    command.add_argument("--stats", action="store_true",
+                         help="also print latency, holds, backlog and the idle words around a pause")
     command.set_defaults(action=rate)
 
     command = commands.add_parser("check", help="check a recorded port trace")

@@ -46,6 +46,10 @@ class Design:
     loop_cut: int = 0
     escape_data_entries: int = 1
     pending_entries: int = PENDING_CREDITS
+    held_read: str = ""
+    settled_count: bool = False
+    prime_busy: int = 0
+    rearm: int = 0
 
     def name(self):
         parts = []
@@ -55,8 +59,16 @@ class Design:
             parts.append("whole data")
         if self.hold_entries:
             parts.append(f"hold {self.hold_entries}")
+        if not self.notice_held:
+            parts.append(f"notice at arrival, {self.held_read or 'no check'}")
+        if self.settled_count:
+            parts.append("settled count")
         if self.prime:
             parts.append(f"prime {self.prime}")
+        if self.prime_busy:
+            parts.append(f"prime busy {self.prime_busy}")
+        if self.rearm:
+            parts.append(f"re-arm {self.rearm}")
         if self.stage:
             parts.append(f"stage {self.stage}")
         if self.loop_cut:
@@ -99,6 +111,7 @@ class Traffic:
     recorded: dict
     link_up: int = None
     sustained: bool = False
+    pauses: list = field(default_factory=list)
 
 
 def read_trace(path):
@@ -138,6 +151,7 @@ def read_trace(path):
             windows.append((edges[index][0], edges[index + 1][0]))
 
     traffic = Traffic(latency, messages, windows, dict(events))
+    traffic.pauses = [tuple(values) for values in events["M"]]
     traffic.sustained = bool(events["S"]) and bool(events["W"]) and events["W"][0][0] == windows[0][0]
     if events["F"]:
         traffic.link_up = events["F"][0][0] - latency - 2
@@ -178,7 +192,10 @@ class TransmitPath:
         # TX buffers and notices
         self.writes = defaultdict(lambda: defaultdict(list))
         self.reads = defaultdict(set)
+        self.read_flits = defaultdict(dict)
         self.held = defaultdict(deque)
+        self.stored = set()
+        self.holds = []
         self.eligible_at = defaultdict(list)
         self.reserved_at = defaultdict(int)
         self.queues = defaultdict(deque)
@@ -200,6 +217,11 @@ class TransmitPath:
         self.hold_until = -1
         self.primed = design.prime == 0
         self.first_ready = None
+        self.last_pick = None
+        self.quiet = 0
+        self.holdbacks = []
+        self.backlog = {}
+        self.pauses = traffic.pauses
 
         # link
         self.stage = deque()
@@ -224,6 +246,11 @@ class TransmitPath:
                 self.shared_credits += 1
             else:
                 self.escape_credits[chan_class(chan)] += 1
+
+        # Skip the offer in a pause, or in all but every Nth cycle of a slow stretch.
+        for first, last, every in self.pauses:
+            if first <= t + 1 < last and (every == 0 or (t + 1 - first) % every):
+                return
 
         # offer for the next cycle, in the bench's order among the channels that can send
         best = None
@@ -328,6 +355,7 @@ class TransmitPath:
         if pick is None:
             return
         chan, (message, index) = pick
+        self.last_pick = t
         self.pointer = (chan + 1) % CHANNELS
         self.partition[message.key] -= 1
         message.picked.append(t)
@@ -383,11 +411,30 @@ class TransmitPath:
         held = self.held[target]
         read = t in self.reads[target]
         self.reads[target].discard(t)
+        flit = self.read_flits[target].pop(t, None)
         if not self.design.hold_entries:
+            self.stored.update((message.number, index) for message, index in writes)
+            if flit is not None and (flit[0].number, flit[1]) not in self.stored:
+                self.unsafe.append((t, flit[0].number, flit[1]))
             return
-        held.extend(writes)
-        if not read and held:
-            message, index = held.popleft()
+        held.extend((message, index, t) for message, index in writes)
+
+        # A read of a held entry is served from its register when the design forwards, else it is unsafe.
+        free = not read
+        if flit is not None:
+            position = next((n for n, entry in enumerate(held) if entry[:2] == flit), None)
+            if position is not None and self.design.held_read == "forward":
+                self.holds.append((target, held[position][2], t))
+                del held[position]
+                self.stored.add((flit[0].number, flit[1]))
+                free = True
+            elif (flit[0].number, flit[1]) not in self.stored:
+                self.unsafe.append((t, flit[0].number, flit[1]))
+
+        if free and held:
+            message, index, arrived = held.popleft()
+            self.stored.add((message.number, index))
+            self.holds.append((target, arrived, t))
             if index == message.flits - 1 and self.design.notice_held:
                 self._notice(message, t)
         if len(held) > self.design.hold_entries:
@@ -399,6 +446,19 @@ class TransmitPath:
         return self._held_peak(target, t, own) > max(self.design.hold_entries,
                                                       self._held_peak(target, t, set()))
 
+    def _held_at_read(self, target, t, message):
+        """Whether a grant now would read one of the message's flits while it is still held."""
+        own = {t + ISSUE_TO_READ + target + index: index for index in range(message.flits)}
+        reads = set(self.reads[target]) | set(own)
+        held = [entry[:2] for entry in self.held[target]]
+        for cycle in range(t + 1, max(own) + 1):
+            held += self.writes[target].get(cycle, [])
+            if cycle in own and (message, own[cycle]) in held:
+                return True
+            if cycle not in reads and held:
+                held.pop(0)
+        return False
+
     def _held_peak(self, target, t, own):
         held = len(self.held[target])
         peak = held
@@ -407,9 +467,11 @@ class TransmitPath:
         latest = max([latest] + list(self.writes[target].keys()))
         for cycle in range(t + 1, latest + 1):
             held += len(self.writes[target].get(cycle, []))
-            peak = max(peak, held)
+            if not self.design.settled_count:
+                peak = max(peak, held)
             if cycle not in reads and held:
                 held -= 1
+            peak = max(peak, held)
         return peak
 
     # VN arbiter
@@ -421,6 +483,14 @@ class TransmitPath:
             return True
         return size > 1 and (self.picks.get(t - 3) == target or self.picks.get(t - 2) == target)
 
+    def _pick_lull(self, t):
+        """Whether ingress steering has picked nothing in the last cycles that end a hold-back."""
+        if not self.design.prime_busy:
+            return False
+        if self.last_pick is None:
+            return True
+        return t - 1 - self.last_pick >= self.design.prime_busy
+
     def _credit(self, key, t):
         return self.far_credit[key] + self.returns[t].get(key, 0)
 
@@ -430,13 +500,28 @@ class TransmitPath:
         for target, count in self.refunds.pop(t, {}).items():
             self.pending[target] += count
 
+        waiting = sum(len(queue) for queue in self.ready.values())
+        self.backlog[t] = waiting
+
         # The first grant after link up waits this long, so that the arbiter keeps a backlog.
         if not self.primed:
-            if self.first_ready is None and any(self.ready.values()):
+            if self.first_ready is None and waiting:
                 self.first_ready = t
-            if self.first_ready is None or t < self.first_ready + self.design.prime:
+            if self.first_ready is not None and self._pick_lull(t):
+                self.primed = True
+            elif self.first_ready is None or t < self.first_ready + self.design.prime:
                 return False
             self.primed = True
+            if self.first_ready is not None:
+                self.holdbacks.append((self.first_ready, t))
+
+        # Arm the hold-back again once nothing has been ready for a while.
+        if self.design.rearm:
+            self.quiet = 0 if waiting else self.quiet + 1
+            if self.quiet >= self.design.rearm:
+                self.primed = False
+                self.first_ready = None
+                self.quiet = 0
         if t <= self.hold_until:
             return True
 
@@ -448,6 +533,8 @@ class TransmitPath:
             for vc in (0, 1):
                 key = (target, 2 * cls + vc)
                 if self.ready[key] and self._credit(key, t) >= size:
+                    if self.design.held_read == "refuse" and self._held_at_read(target, t, self.ready[key][0]):
+                        continue
                     has.append(vc)
             if not has:
                 continue
@@ -482,6 +569,7 @@ class TransmitPath:
             if index >= len(message.written) or read <= message.written[index]:
                 self.unsafe.append((t, message.number, index))
             self.reads[target].add(read)
+            self.read_flits[target][read] = (message, index)
             self.partition_back[t + ISSUE_TO_PARTITION + index][key] += 1
             self.stage.append((t + ISSUE_TO_RECEIVE - 1 + index, key, index))
 
@@ -551,6 +639,8 @@ class TransmitPath:
             reached = max(reached, 3)
             if self._blocked(message.slice, t, message.flits):
                 continue
+            if self.design.held_read == "refuse" and self._held_at_read(message.slice, t, message):
+                continue
             reached = 4
         return CAUSES[reached]
 
@@ -597,6 +687,43 @@ class TransmitPath:
             else:
                 counts[cause] += 1
         return counts
+
+    def figures(self, first, last):
+        """Latency, hold and backlog of the grants whose words fall in [first, last)."""
+        offset = ISSUE_TO_RECEIVE + self.latency
+        start, end = first - offset, last - offset
+        granted = [message for message in self.messages
+                   if message.granted is not None and start <= message.granted < end]
+        latency = sorted(message.granted - message.picked[-1] for message in granted)
+        wait = sorted(message.granted - message.eligible for message in granted)
+        holds = [leave - arrive for target, arrive, leave in self.holds if start <= arrive < end]
+        backlog = [self.backlog.get(t, 0) for t in range(start, end)]
+
+        def spread(values):
+            if not values:
+                return (0.0, 0, 0)
+            return (sum(values) / len(values), values[min(len(values) - 1, int(0.99 * len(values)))], values[-1])
+
+        return {"latency": spread(latency), "wait": spread(wait),
+                "held": sum(1 for hold in holds if hold), "longest_hold": max(holds, default=0),
+                "backlog": (sum(backlog) / max(1, len(backlog)), max(backlog, default=0))}
+
+    def restart(self, first, last, span=50):
+        """Idle words before the first pause, up to the restart's earliest word, in its first span words and after."""
+        offset = ISSUE_TO_RECEIVE + self.latency
+        nominal = OFFER_TO_PICK + PICK_TO_WRITE + WRITE_TO_NOTICE + NOTICE_TO_ISSUE + offset
+        pause, resume, _ = self.pauses[0]
+        resumed = min(message.offered[0] for message in self.messages
+                      if message.offered and message.offered[0] >= resume)
+        paused = pause + nominal
+        restarted = resumed + nominal
+
+        def idle(low, high):
+            return sum(1 for word in range(max(low, first), min(high, last)) if word not in self.received)
+
+        return {"before": idle(first, paused), "paused": idle(paused, restarted),
+                "start_up": idle(restarted, restarted + span), "after": idle(restarted + span, last),
+                "restart": restarted}
 
     def grant_gaps(self, first, last):
         """Arbiter cycles without a grant whose words would fall in [first, last), by cause."""
