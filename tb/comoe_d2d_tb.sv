@@ -1003,8 +1003,9 @@ module comoe_d2d_tb;
 
   // scoreboard sets
   task automatic test_scoreboard();
-    logic [45:0] a1, a2, a3, a4, e1, b1, b2, b3, b4, c1, c2, c3;
-    int id_a1, id_a2, id_a3, id_a4, id_e1, id_b1, id_b2, id_b3, id_b4, id_c1, id_c2, id_c3;
+    logic [45:0] a1, a2, a3, a4, e1, b1, b2, b3, b4, c1, c2, c3, d1, d2, d3;
+    int id_a1, id_a2, id_a3, id_a4, id_e1, id_b1, id_b2, id_b3, id_b4, id_c1, id_c2, id_c3, id_d1, id_d2, id_d3;
+    int others[$];
     logic [45:0] held[$];
     int busy[$] = '{5, 6, 2};
 
@@ -1071,6 +1072,34 @@ module comoe_d2d_tb;
       fail("scoreboard: the second request for the last way did not go after an answer");
     far_hold_line.delete(c2);
     far_hold_line.delete(c3);
+    drain(1000);
+
+    // Write requests for other sets into the same slice while an escape request waits in a full set, so that a walk
+    // that looks at the wrong set would send it.
+    note("scoreboard: escape request in a full set while other sets of its slice take ways");
+    d1 = line_in_set(3, 50);
+    d2 = line_in_set(3, 50);
+    d3 = line_in_set(3, 50);
+    far_hold_line[d1] = 1'b1;
+    far_hold_line[d2] = 1'b1;
+    id_d1 = mesh_request(d1, 1'b0, OP_UPGRADE);
+    id_d2 = mesh_request(d2, 1'b0, OP_UPGRADE);
+    wait_received(id_d2, 300);
+    id_d3 = mesh_request(d3, 1'b1, OP_UPGRADE);
+    cycles(60);
+    for (int i = 0; i < 6; i++)
+      others.push_back(mesh_request(line_in_set(3, 51 + i), 1'b0, OP_READ));
+    cycles(200);
+    foreach (others[i])
+      if (!received(others[i]))
+        fail("scoreboard: a request for a set with a free way was held up behind an escape request");
+    if (received(id_d3))
+      fail("scoreboard: an escape request to a full set was sent while other sets took ways");
+    far_hold_line.delete(d1);
+    cycles(150);
+    if (!received(id_d3))
+      fail("scoreboard: the escape request did not go after an answer freed a way in its set");
+    far_hold_line.delete(d2);
     drain(1000);
 
     // eight answers back to back to one slice while requests to it are granted

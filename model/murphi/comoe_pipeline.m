@@ -107,6 +107,7 @@ type
 
   TxRequest : record
     present : boolean;
+    written : boolean;
     reserved : boolean;
     way : Way;
     noticed : boolean;
@@ -142,6 +143,7 @@ var
   hazard : array [HazardSlot] of HazardEntry;
   hazardCount : HazardCount;
   txChannel : array [Vc] of TxRequest;
+  heldOldest : Vc;
 
   snoopsInSlice : array [Vc] of SnoopCount;
 
@@ -168,6 +170,11 @@ begin
   undefine request;
   request.present := false;
   return request;
+end;
+
+function Held(channel : Vc) : boolean;
+begin
+  return txChannel[channel].present & !txChannel[channel].written;
 end;
 
 function HazardReady(slot : HazardSlot) : boolean;
@@ -216,6 +223,7 @@ begin
   pendingCredit := PENDING_SIZE;
   txGrantValid := false;
   undefine txGrantChannel;
+  undefine heldOldest;
   pendingRefundNet := false;
   adaptiveStalled := false;
 
@@ -326,6 +334,7 @@ ruleset arrival : Arrival; egress : EgressGrant; txGrant : TxGrant;
     grantChannel : Vc;
     ingressChannel : Vc;
     validBefore : array [Way] of boolean;
+    heldBefore : boolean;
   begin
     arrivalVc := arrival = SNOOP_ESCAPE ? 1 : 0;
     arrivalWay := arrival = ANSWER_WAY1 ? 1 : 0;
@@ -591,6 +600,7 @@ ruleset arrival : Arrival; egress : EgressGrant; txGrant : TxGrant;
     if txGrantValid then
       alias request : txChannel[txGrantChannel] do
         assert "grant finds no request" request.present;
+        assert "grant reads an entry before its write" request.written;
         if WAY_AT_WALK then
           assert "grant finds no reserved way" request.reserved;
           freeWay := request.way;
@@ -616,19 +626,39 @@ ruleset arrival : Arrival; egress : EgressGrant; txGrant : TxGrant;
       end;
     end;
 
-    -- mesh ingress writes a request into the TX buffer
+    -- write the oldest held request in a cycle without a read
+
+    heldBefore := Held(0) | Held(1);
+    if heldBefore & !txGrantValid then
+      txChannel[heldOldest].written := true;
+      if Held(1 - heldOldest) then
+        heldOldest := 1 - heldOldest;
+      else
+        undefine heldOldest;
+      end;
+    end;
+
+    -- Mesh ingress writes a request into the TX buffer. It is held while a
+    -- read takes the SRAM or an older request is still held.
 
     if ingress != NO_INGRESS then
       txChannel[ingressChannel].present := true;
+      txChannel[ingressChannel].written := !txGrantValid & !heldBefore;
       txChannel[ingressChannel].reserved := false;
       txChannel[ingressChannel].noticed := false;
+      if Held(ingressChannel) then
+        cover "request held behind a read or an older request" true;
+        if !Held(1 - ingressChannel) then
+          heldOldest := ingressChannel;
+        end;
+      end;
     end;
 
     -- walk the request channels: reserve a way, send a notice
 
     for channel : Vc do
       alias request : txChannel[channel] do
-        if request.present & !request.noticed then
+        if request.present & request.written & !request.noticed then
           if WAY_AT_WALK then
             found := false;
             for w : Way do

@@ -60,39 +60,26 @@ module comoe_tx_buffer (
   localparam logic [1:0] CLASS_RESPONSE = 2'd2;
   localparam logic [1:0] CLASS_DATA = 2'd3;
 
+  logic [3:0] alloc_pointer [8];
   logic [3:0] write_pointer [8];
   logic [3:0] read_pointer [8];
   logic [3:0] reserve_pointer [2];
   logic [6:0] side_set [16];
   logic       side_way [16];
 
-  // write decode
-  logic [2:0]   write_chan;
-  logic [1:0]   write_kind;
-  logic [1:0]   write_class;
-  logic         write_last;
-  logic [3:0]   write_entry;
-  logic         write_full;
-  logic [255:0] write_data;
+  // arrival decode
+  logic [2:0]   arrival_chan;
+  logic [3:0]   arrival_entry;
+  logic         arrival_full;
+  logic [238:0] arrival_flit;
 
-  assign write_chan = write_flit[253:251];
-  assign write_kind = write_flit[255:254];
-  assign write_class = write_flit[253:252];
-  assign write_entry = write_pointer[write_chan];
-  assign write_full = (write_entry ^ read_pointer[write_chan]) == 4'b1000;
+  assign arrival_chan = write_flit[253:251];
+  assign arrival_entry = alloc_pointer[arrival_chan];
+  assign arrival_full = (arrival_entry ^ read_pointer[arrival_chan]) == 4'b1000;
 
-  always_comb begin
-    write_last = 1'b0;
-    if (write_kind == KIND_HEAD) begin
-      write_last = (write_class == CLASS_SNOOP) | (write_class == CLASS_RESPONSE);
-    end
-    if (write_kind == KIND_TAIL) begin
-      write_last = write_class == CLASS_DATA;
-    end
-  end
-
-  // Write the slice into the header and clear the credit fields, so the read path stays short.
-  assign write_data = {write_flit[255:251], slice_index, 14'd0, write_flit[233:0]};
+  // Keep only the bits that the SRAM word takes from the flit, since the slice and the cleared credit fields are
+  // put back at the write.
+  assign arrival_flit = {write_flit[255:251], write_flit[233:0]};
 
   // grant input register
   logic       grant_valid_q;
@@ -157,17 +144,116 @@ module comoe_tx_buffer (
   assign read_found = read_entry != read_limit;
   assign read_taken = read_request & read_found;
 
+  // holding entries
+  logic         held_valid [2];
+  logic [238:0] held_flit [2];
+  logic [5:0]   held_address [2];
+  logic         held_oldest;
+  logic         held_any;
+  logic         held_both;
+  logic         arrival_held;
+  logic         arrival_slot;
+
+  assign held_any = held_valid[0] | held_valid[1];
+  assign held_both = held_valid[0] & held_valid[1];
+
+  // Hold an arriving flit while a grant's read takes the SRAM or older flits wait. With both entries full, the
+  // head is written in this cycle and its entry takes the arrival.
+  assign arrival_held = write_valid & (read_request | held_any);
+  assign arrival_slot = held_both ? held_oldest : held_oldest ^ held_valid[held_oldest];
+
+  // SRAM write, oldest flit first
+  logic         store_valid;
+  logic [238:0] store_flit;
+  logic [2:0]   store_chan;
+  logic [3:0]   store_entry;
+  logic [5:0]   store_address;
+  logic [6:0]   store_set;
+  logic [1:0]   store_kind;
+  logic [1:0]   store_class;
+  logic         store_last;
+  logic [255:0] store_data;
+
+  assign store_valid = ~read_request & (held_any | write_valid);
+  assign store_flit = held_any ? held_flit[held_oldest] : arrival_flit;
+  assign store_address = held_any ? held_address[held_oldest] : {arrival_chan, arrival_entry[2:0]};
+  assign store_chan = store_address[5:3];
+  assign store_entry = write_pointer[store_chan];
+  assign store_set = store_flit[172:166];
+  assign store_kind = store_flit[238:237];
+  assign store_class = store_flit[236:235];
+
+  always_comb begin
+    store_last = 1'b0;
+    if (store_kind == KIND_HEAD) begin
+      store_last = (store_class == CLASS_SNOOP) | (store_class == CLASS_RESPONSE);
+    end
+    if (store_kind == KIND_TAIL) begin
+      store_last = store_class == CLASS_DATA;
+    end
+  end
+
+  // Write the slice into the header and clear the credit fields, so the read path stays short.
+  assign store_data = {store_flit[238:234], slice_index, 14'd0, store_flit[233:0]};
+
+  // holding entry state
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      held_valid[0] <= 1'b0;
+      held_valid[1] <= 1'b0;
+      held_oldest <= 1'b0;
+    end
+    else begin
+      if (store_valid && held_any) begin
+        held_valid[held_oldest] <= 1'b0;
+        held_oldest <= ~held_oldest;
+      end
+      if (arrival_held) begin
+        held_valid[arrival_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // holding entry contents, gated per entry
+  for (genvar slot = 0; slot < 2; slot++) begin : g_held
+    logic         held_load;
+    logic         held_clk;
+    logic [238:0] flit_q;
+    logic [5:0]   address_q;
+
+    assign held_load = arrival_held & (arrival_slot == 1'(slot));
+
+    comoe_clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    (held_load),
+      .test_mode (test_mode),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      flit_q <= arrival_flit;
+      address_q <= {arrival_chan, arrival_entry[2:0]};
+    end
+
+    assign held_flit[slot] = flit_q;
+    assign held_address[slot] = address_q;
+  end
+
   // queue pointers
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       for (int chan = 0; chan < 8; chan++) begin
+        alloc_pointer[chan] <= '0;
         write_pointer[chan] <= '0;
         read_pointer[chan] <= '0;
       end
     end
     else begin
       if (write_valid) begin
-        write_pointer[write_chan] <= write_entry + 4'd1;
+        alloc_pointer[arrival_chan] <= arrival_entry + 4'd1;
+      end
+      if (store_valid) begin
+        write_pointer[store_chan] <= store_entry + 4'd1;
       end
       if (read_taken) begin
         read_pointer[read_chan] <= read_entry + 4'd1;
@@ -182,7 +268,7 @@ module comoe_tx_buffer (
       logic       set_clk;
       logic [6:0] set_q;
 
-      assign set_load = write_valid & (write_chan == 3'(chan)) & (write_entry[2:0] == 3'(entry));
+      assign set_load = store_valid & (store_chan == 3'(chan)) & (store_entry[2:0] == 3'(entry));
 
       comoe_clock_gate u_set_gate (
         .clk       (clk),
@@ -192,7 +278,7 @@ module comoe_tx_buffer (
       );
 
       always_ff @(posedge set_clk) begin
-        set_q <= write_flit[172:166];
+        set_q <= store_set;
       end
 
       assign side_set[{1'(chan), 3'(entry)}] = set_q;
@@ -218,7 +304,6 @@ module comoe_tx_buffer (
     logic [2:0] next_entry;
     logic       write_here;
     logic       write_next;
-    logic       write_first;
     logic [6:0] set_here;
     logic [6:0] set_next;
     logic [6:0] walk_set_q;
@@ -226,15 +311,14 @@ module comoe_tx_buffer (
     assign walk_entry[chan] = reserve_pointer[chan];
     assign walk_pending[chan] = walk_entry[chan] != write_pointer[chan];
     assign next_entry = walk_entry[chan][2:0] + 3'd1;
-    assign write_here = write_valid & (write_chan == 3'(chan)) & (write_entry[2:0] == walk_entry[chan][2:0]);
-    assign write_next = write_valid & (write_chan == 3'(chan)) & (write_entry[2:0] == next_entry);
-    assign write_first = write_valid & (write_chan == 3'(chan)) & (write_entry[2:0] == 3'd0);
-    assign set_here = write_here ? write_flit[172:166] : walk_set_q;
-    assign set_next = write_next ? write_flit[172:166] : side_set[{1'(chan), next_entry}];
+    assign write_here = store_valid & (store_chan == 3'(chan)) & (store_entry[2:0] == walk_entry[chan][2:0]);
+    assign write_next = store_valid & (store_chan == 3'(chan)) & (store_entry[2:0] == next_entry);
+    assign set_here = write_here ? store_set : walk_set_q;
+    assign set_next = write_next ? store_set : side_set[{1'(chan), next_entry}];
 
     always_ff @(posedge clk) begin
       if (reset || clear) begin
-        walk_set_q <= write_first ? write_flit[172:166] : side_set[{1'(chan), 3'd0}];
+        walk_set_q <= side_set[{1'(chan), 3'd0}];
       end
       else if (reserve_valid[chan]) begin
         walk_set_q <= set_next;
@@ -327,9 +411,9 @@ module comoe_tx_buffer (
     .reset         (reset),
     .read_valid    (read_taken),
     .read_address  ({read_chan, read_entry[2:0]}),
-    .write_valid   (write_valid),
-    .write_address ({write_chan, write_entry[2:0]}),
-    .write_data    (write_data),
+    .write_valid   (store_valid),
+    .write_address (store_address),
+    .write_data    (store_data),
     .read_data     (read_data)
   );
 
@@ -360,7 +444,7 @@ module comoe_tx_buffer (
           ntc_tx[chan] <= reserve_valid[chan];
         end
         else begin
-          ntc_tx[chan] <= accept & write_valid & write_last & (write_chan == 3'(chan));
+          ntc_tx[chan] <= accept & store_valid & store_last & (store_chan == 3'(chan));
         end
       end
       txc_ret_valid <= read_taken;
@@ -371,12 +455,35 @@ module comoe_tx_buffer (
   // invariants
   always_ff @(posedge clk) begin
     if (!reset && checks_on) begin
-      assert (!(write_valid && write_full))
+      assert (!(write_valid && arrival_full))
         else $error("comoe_tx_buffer: write into a full channel");
       assert (!(read_request && !read_found))
         else $error("comoe_tx_buffer: grant for a channel with no ready message");
+      assert (!(read_taken && read_entry == write_pointer[read_chan]))
+        else $error("comoe_tx_buffer: read of an entry not yet written");
       assert (!(write_valid && !accept && !draining))
         else $error("comoe_tx_buffer: write while the link is down");
+      assert (!(arrival_held && held_both && read_request))
+        else $error("comoe_tx_buffer: a third flit to hold");
+      assert (!(store_valid && store_address[2:0] != store_entry[2:0]))
+        else $error("comoe_tx_buffer: held flit written out of order");
+      assert (!(held_valid[held_oldest ^ 1'b1] && !held_valid[held_oldest]))
+        else $error("comoe_tx_buffer: held flit behind an empty head");
+    end
+  end
+
+  // held flits against the pointers
+  always_ff @(posedge clk) begin
+    if (!reset && checks_on) begin
+      logic [3:0] behind;
+      behind = '0;
+      for (int chan = 0; chan < 8; chan++) begin
+        behind = behind + (alloc_pointer[chan] - write_pointer[chan]);
+      end
+      assert (behind <= 4'd2)
+        else $error("comoe_tx_buffer: more than two flits held");
+      assert (behind == 4'(held_valid[0]) + 4'(held_valid[1]))
+        else $error("comoe_tx_buffer: holding entries out of step with the pointers");
     end
   end
 

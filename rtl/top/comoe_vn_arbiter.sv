@@ -1,6 +1,8 @@
 // VN arbiter
 
-module comoe_vn_arbiter (
+module comoe_vn_arbiter #(
+  parameter int BACKLOG_CYCLES = 16
+) (
   input  logic            clk,
   input  logic            rst,
   input  logic            link_active,
@@ -38,6 +40,8 @@ module comoe_vn_arbiter (
   localparam logic [1:0] CLASS_REQUEST = 2'd0;
   localparam logic [1:0] CLASS_DATA = 2'd3;
   localparam logic [2:0] PENDING_ENTRIES = 3'd4;
+  localparam int BACKLOG_WIDTH = $clog2(BACKLOG_CYCLES + 1);
+  localparam logic [BACKLOG_WIDTH - 1:0] BACKLOG_LAST = BACKLOG_WIDTH'(BACKLOG_CYCLES - 1);
 
   logic [7:0][7:0][3:0] msg_count;
   logic [7:0][7:0][3:0] far_credit;
@@ -51,8 +55,12 @@ module comoe_vn_arbiter (
   logic [7:0][2:0]      pend_credit;
   logic [1:0]           ann_valid_late;
   logic [1:0][2:0]      ann_slice_late;
+  logic [7:0][1:0]      held_flits;
   logic [1:0]           hold_count;
   logic [4:0]           pointer;
+  logic [BACKLOG_WIDTH - 1:0] backlog_count;
+  logic                 backlog_done;
+  logic                 any_ready;
 
   logic [7:0][3:0]      vc_choice;
   logic [7:0]           single_blocked;
@@ -79,15 +87,49 @@ module comoe_vn_arbiter (
     ann_slice_late <= {ann_slice_late[0], ann_slice};
   end
 
-  // A grant issued now is read one cycle after an announcement registered two
-  // cycles ago is written, so that one blocks a single grant. A data grant
-  // also covers the two following cycles.
+  // Flits that each slice will hold, counted in the read cycle of a grant
+  // issued now. That cycle writes the flit announced two cycles ago, and a
+  // data grant's next two reads meet the later announcements. A flit that
+  // meets a read stays held, and a cycle without a read writes one out.
+  logic [7:0] write_now;
+  logic [7:0] write_next;
+  logic [7:0] write_last;
+  logic [7:0] read_now;
+  logic [7:0][1:0] held_at_read;
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      single_blocked[s] = ann_valid_late[1] && ann_slice_late[1] == 3'(s);
-      data_blocked[s] = single_blocked[s]
-                        || (ann_valid_late[0] && ann_slice_late[0] == 3'(s))
-                        || (ann_valid && ann_slice == 3'(s));
+      write_now[s] = ann_valid_late[1] && ann_slice_late[1] == 3'(s);
+      write_next[s] = ann_valid_late[0] && ann_slice_late[0] == 3'(s);
+      write_last[s] = ann_valid && ann_slice == 3'(s);
+      read_now[s] = (issue && winner[4:2] == 3'(s)) || (holding && link_active && gnt_slice == 3'(s));
+      held_at_read[s] = held_flits[s] + 2'(write_now[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_flits <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (read_now[s] || held_at_read[s] == '0) begin
+          held_flits[s] <= held_at_read[s];
+        end else begin
+          held_flits[s] <= held_at_read[s] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // Block a grant whose reads would leave a third flit to hold, or two held
+  // with a write in the cycle after the last read. A data grant's last read
+  // meets an announcement that has not arrived yet, so that write is taken
+  // as certain.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      single_blocked[s] = held_at_read[s] == 2'd3
+                          || (held_at_read[s] == 2'd2 && write_next[s]);
+      data_blocked[s] = 3'(held_at_read[s]) + 3'(write_next[s]) + 3'(write_last[s]) > 3'd1;
     end
   end
 
@@ -129,7 +171,7 @@ module comoe_vn_arbiter (
   );
 
   assign holding = hold_count != '0;
-  assign issue = found && !holding;
+  assign issue = found && !holding && backlog_done;
   assign winner_vc = |(onehot & vc_choice);
 
   // grant per (slice, channel), one-hot
@@ -148,8 +190,23 @@ module comoe_vn_arbiter (
       gnt_valid <= 1'b1;
       hold_count <= hold_count - 2'd1;
     end else begin
-      gnt_valid <= found;
-      hold_count <= (found && winner[1:0] == CLASS_DATA) ? 2'd2 : 2'd0;
+      gnt_valid <= issue;
+      hold_count <= (issue && winner[1:0] == CLASS_DATA) ? 2'd2 : 2'd0;
+    end
+  end
+
+  // Hold back the first grant after reset or link up until messages have
+  // been ready for BACKLOG_CYCLES, so that the arbiter keeps a backlog to
+  // choose from when a slice is blocked.
+  assign any_ready = |msg_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_active) begin
+      backlog_count <= '0;
+      backlog_done <= 1'b0;
+    end else if (!backlog_done && (backlog_count != '0 || any_ready)) begin
+      backlog_count <= backlog_count + 1'b1;
+      backlog_done <= backlog_count == BACKLOG_LAST;
     end
   end
 
@@ -265,12 +322,15 @@ module comoe_vn_arbiter (
     end
   end
 
-  // pending-allocation limit
+  // pending-allocation and holding limits
   always_ff @(posedge clk) begin
     if (!rst && checks_on) begin
       for (int s = 0; s < 8; s++) begin
         assert (pend_credit[s] <= PENDING_ENTRIES) else $error("pending-allocation credit over four");
+        assert (held_flits[s] <= 2'd2) else $error("more than two flits held in a TX buffer");
+        assert (!(read_now[s] && held_at_read[s] > 2'd2)) else $error("grant read into full holding entries");
       end
+      assert (backlog_done || !gnt_valid) else $error("grant before the backlog wait");
     end
   end
 
