@@ -335,6 +335,53 @@ Every stage stops with an error when one of its checks fails:
 ``scripts/check_floorplan.py`` then reads the placed database and the settings,
 and holds them to the floorplan and scan targets (see `Floorplan check`_).
 
+Rebuilds
+--------
+
+A rebuild of the same commit repeats every stage byte for byte up to the
+clock tree, and differs a little from detailed routing on. On slice-17 (the
+clean build of commit 3076015) every stamp up to ``5_route`` equalled
+slice-14's, ``1_synth.v`` and the databases ``2_floorplan`` to ``4_cts`` had
+the same checksums, and the route stage's global route, its two repair rounds
+(+71.3 ps of setup at SS, -2.0 and -6.1 ps of hold at SS and FF), pin access
+(11,522 access points), the 558,192 route guides and track assignment were the
+same. The first iteration of the detailed router then diverged at 30% of its
+work (4,387 violations against 4,384) and ended at 19,402 against 19,414. The
+input was the same, so the difference arises inside the router's
+multi-threaded search, whose result its input and thread count do not fix.
+It was not traced further. Routing on one thread would take about eight times
+as long, so the flow keeps 8 threads and accepts the spread.
+
+.. list-table:: The slice's route stage from the same inputs, 8 threads
+   :header-rows: 1
+
+   * - Build
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - slice-14 (release 1.1)
+     - +52.1 ps
+     - +2.5 ps
+     - -2.7 ps
+   * - clean build of commit 38b1d0b (stopped at the top's global route)
+     - +51.8 ps
+     - +3.4 ps
+     - -2.7 ps
+   * - slice-17 (clean build of commit 3076015)
+     - +52.1 ps
+     - +3.1 ps
+     - -3.1 ps
+
+Setup repeats within 0.3 ps and hold within 0.9 ps at the route stage. The
+timing ECO then works from different wires, so the final figures spread by
+about as much (slice-13 and slice-14, final figures: +51.4 and +52.1 ps of
+setup, +1.2 and +0.3 ps of hold at FF). The ECOs' hold targets allow 1 ps for
+it (the table of hold targets above). The placer and the router also give
+other results at another thread count (the top of the clean build of 38b1d0b at 10 threads
+read -104.3 ps at global route where top-16 at 8 read -16.0 ps, with other
+constraints on ``rst_n`` as well), which is why the Makefile pins
+``THREADS``.
+
 Settings by stage
 -----------------
 
