@@ -737,8 +737,16 @@ the traces with the ``rate`` command::
     python3 -m comoe_ref rate --trace /var/cache/comoe-d2d/model_work/workload_l4_s1.trace
     python3 -m comoe_ref rate --hold 2 --prime 16 --trace /var/cache/comoe-d2d/model_work/*.trace
 
-from ``model/ref``. Without options it models the design as built. The options
-change the design:
+from ``model/ref``. Without options it models the transmit path without
+holding entries, as it was before the TX buffer took them. The RTL as it is
+now is modelled by::
+
+    python3 -m comoe_ref rate --hold 2 --prime 24 --data-rule strict --prime-busy 2 \
+        --pick-seen 2 --rearm 16 --trace FILE
+
+and with these options the model's idle words equal the testbench's ``IDLE``
+line in every window of the run record (Throughput: transmit cycle model,
+Change as built). The options change the design:
 
 .. list-table::
    :header-rows: 1
@@ -775,6 +783,15 @@ change the design:
        cycles
    * - ``--rearm N``
      - the hold-back is armed again after N cycles without a ready message
+   * - ``--data-rule strict``
+     - with ``--hold``, the VN arbiter's hold rule of the RTL. A grant is
+       refused when one of its reads would leave a third flit to hold, when a
+       data grant's reads leave two flits held, or when a single read leaves
+       two held and a write follows it
+   * - ``--pick-seen N``
+     - with ``--prime-busy``, the arbiter sees each ingress pick N cycles late
+       and ends the hold-back one cycle after it sees the lull, as the RTL
+       does from ``ann_valid`` (N = 2)
    * - ``--stats``
      - also prints pick-to-grant and ready-to-grant latency (mean, 99th
        percentile, maximum), held flits, the longest hold, the backlog, and

@@ -899,3 +899,366 @@ above, but no arbiter logic for it was worked out beyond the model. The data
 stream at L = 7 and the workload at L = 8, seeds 5 to 8, were not run with
 the revised set, and neither was a pause shorter than 20 cycles or longer
 than 100.
+
+Change as built
+---------------
+
+Commit 8c74707 put two holding entries into the TX buffer and a 16-cycle
+hold-back into the VN arbiter, without the revised rules above. The notice
+still follows the SRAM write, and the arbiter refuses a data grant whose reads
+leave two flits held, because it sees the write after the last read too late.
+The hold-back ran once after reset or link up. The RTL now in the working tree
+(on 52e3087) keeps the buffer and changes the hold-back in
+``rtl/top/comoe_vn_arbiter.sv`` only:
+
+- It lasts 24 cycles from the first ready message (``BACKLOG_CYCLES``).
+- It ends at once when ingress steering has picked nothing for 2 cycles, as
+  the arbiter sees the picks on ``ann_valid``. A notice arriving in that cycle
+  counts as ready, so a lone message is granted in its first possible cycle.
+- It is armed again after 16 cycles without a ready message.
+
+Reset and ``!link_active`` clear it as before. The arbiter checks that no
+grant leaves while it is armed and that it is armed again only after 16
+cycles without a ready message.
+
+Model against the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model follows the RTL with ``--data-rule strict`` (the arbiter's hold
+rule) and ``--pick-seen 2`` (picks seen on ``ann_valid``). Two sets of
+traces were recorded with ``model/ref/trace/run_trace.py`` and
+``+verilator+seed+N``: the design of 8c74707, and the working tree with the
+final RTL. For each, the model ran on the design's own traces::
+
+    python3 -m comoe_ref rate --hold 2 --prime 16 --data-rule strict --trace FILE
+    python3 -m comoe_ref rate --hold 2 --prime 24 --data-rule strict --prime-busy 2 \
+        --pick-seen 2 --rearm 16 --trace FILE
+
+Every total equals the bench's, in all 24 windows of each design (workload at
+L = 4, seeds 1 to 8, and at L = 8, seeds 1 to 4; data stream at L = 4,
+seeds 1 to 8, and at L = 7, seeds 1 to 4). The windows start in the same
+cycle. The split by cause differs in a few words, as it did before, because
+the bench files a grant cycle under ``arbitration`` where the model finds the
+head waiting for TX-partition room (``ingress``) or a held write. Each cell
+gives total (nothing_queued/ingress/far_credit/write_held/arbitration).
+
+.. list-table:: Idle transmit words in the window, bench against model
+   :header-rows: 1
+
+   * - Run
+     - 8c74707, bench
+     - 8c74707, model
+     - final, bench
+     - final, model
+   * - workload, L = 4, seeds 1, 2, 4 to 6, 8
+     - 0
+     - 0
+     - 0
+     - 0
+   * - workload, L = 4, seed 3
+     - 1 (0/0/0/1/0)
+     - 1 (0/0/0/1/0)
+     - 0
+     - 0
+   * - workload, L = 4, seed 7
+     - 11 (0/3/0/3/5)
+     - 11 (0/9/0/2/0)
+     - 0
+     - 0
+   * - workload, L = 8, seeds 1, 2, 4
+     - 0
+     - 0
+     - 0
+     - 0
+   * - workload, L = 8, seed 3
+     - 0
+     - 0
+     - 5 (0/0/0/2/3)
+     - 5 (0/2/0/3/0)
+   * - data stream, L = 4, seed 1
+     - 17 (0/0/3/12/2)
+     - 17 (0/0/6/11/0)
+     - 17
+     - 17
+   * - seed 2
+     - 13 (0/1/3/8/1)
+     - 13 (0/2/3/8/0)
+     - 13
+     - 13
+   * - seed 3
+     - 16 (0/0/6/10/0)
+     - 16 (0/0/6/10/0)
+     - 16
+     - 16
+   * - seed 4
+     - 17 (0/0/3/13/1)
+     - 17 (0/0/5/12/0)
+     - 17
+     - 17
+   * - seed 5
+     - 21 (0/0/8/13/0)
+     - 21 (0/0/8/13/0)
+     - 21
+     - 21
+   * - seed 6
+     - 18 (0/0/5/13/0)
+     - 18 (0/0/5/13/0)
+     - 18
+     - 18
+   * - seed 7
+     - 17 (0/0/3/13/1)
+     - 17 (0/1/4/12/0)
+     - 17
+     - 17
+   * - seed 8
+     - 16 (0/1/5/7/3)
+     - 16 (0/1/6/9/0)
+     - 16
+     - 16
+   * - data stream, L = 7, seeds 1 to 4
+     - 368 368 373 378
+     - 368 368 373 378
+     - 368 368 373 378
+     - 368 368 373 378
+
+The data stream gives the same idle words in both designs. The
+testbench's ``data_flits_per_cycle`` reads 0.9920, 0.9940, 0.9925, 0.9920,
+0.9900, 0.9910, 0.9920 and 0.9925 at seeds 1 to 8 and L = 4, and 0.8155,
+0.8155, 0.8135 and 0.8110 at L = 7, seeds 1 to 4, in both designs. The
+workload's ``tx_flits_per_cycle`` is 1.0000 at L = 4, seeds 1 to 8, and at
+L = 8, seeds 1, 2 and 4, and 0.9975 at L = 8, seed 3.
+
+In the workload of 8c74707 at seed 7 the backlog drained while the data heads
+for slice 5, channel 6, waited for TX-partition room, and the arbiter had
+nothing else to grant. In the final RTL at L = 8, seed 3, five grant cycles
+find every ready message's slice either holding two flits or its data head
+without TX-partition room. A longer backlog does not help there (below).
+
+Hold-back length
+~~~~~~~~~~~~~~~~
+
+The traces of one design carry the mesh stop's answers at that design's
+times, so a length was judged on both sets of traces in the model and on the
+bench itself for the two shortest candidates. Every row has the strict rule,
+two holding entries, ``--prime-busy 2 --pick-seen 2 --rearm 16``.
+
+.. list-table:: Workload, idle words in the window by seed
+   :header-rows: 1
+
+   * - Hold-back
+     - traces of 8c74707, L = 4
+     - L = 8
+     - final traces, L = 4
+     - L = 8
+     - bench, L = 4
+     - L = 8
+   * - 16
+     - 0 0 1 0 0 0 11 0
+     - 0 0 0 0
+     - 0 0 0 0 0 2 0 0
+     - 2 0 1 0
+     - 0 0 1 0 0 0 11 0 (8c74707)
+     - 0 0 0 0
+   * - 20
+     - 0 0 18 0 0 5 0 0
+     - 0 0 0 0
+     - 0 0 0 0 0 0 0 0
+     - 0 0 0 0
+     - 3 0 0 0 0 0 0 0
+     - 0 0 0 0 0 0 0 4 (seeds 1 to 8)
+   * - 24
+     - 0 0 0 0 0 0 0 0
+     - 0 0 0 0
+     - 0 0 0 0 0 0 0 0
+     - 0 0 5 0
+     - 0 0 0 0 0 0 0 0
+     - 0 0 5 0
+   * - 32
+     - 0 0 0 0 1 0 0 0
+     - 0 1 4 0
+     - 0 6 0 0 0 0 0 1
+     - 0 0 3 0
+     - not run
+     - not run
+
+The bench column for 20 cycles comes from a scratch build of the final RTL
+with ``BACKLOG_CYCLES = 20``, whose model totals also equal the bench in all
+24 of its windows. 24 cycles is the shortest length that leaves no idle word
+in the workload at L = 4, seeds 1 to 8, on both sets of traces and on the
+bench. A longer hold-back is not better: at 32 cycles the larger backlog puts
+more heads of one slice side by side, and more grants meet held writes. The
+data stream is the same at every length, 13 to 21 idle words at L = 4, so
+its floor of 0.99 holds at every seed.
+
+Lulls, moved data and bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases were made with ``vary_trace.py`` from the final traces and run with
+the final set. Pauses start at window cycle 800, and the cells give the idle
+words in the restart's first 50 words + after, as above.
+
+.. list-table:: Final set on changed traces, by seed
+   :header-rows: 1
+
+   * - Case
+     - 8c74707 set
+     - final set
+   * - pause of 20, L = 4
+     - 3+7 10+4 8+4 9+3 8+1 6+5 8+4 8+3
+     - 3+7 6+4 4+4 6+3 8+1 5+5 5+4 6+3
+   * - pause of 20, L = 8
+     - 5+11 7+6 8+3 6+6
+     - 4+11 3+6 9+3 4+6
+   * - pause of 100, L = 4
+     - 3+7 10+4 8+4 9+3 8+1 6+5 8+4 8+3
+     - 27+0 29+4 30+0 26+0 26+0 25+0 25+0 28+0
+   * - pause of 100, L = 8
+     - 5+9 7+6 8+3 6+6
+     - 28+0 26+0 25+0 26+0
+   * - data stream moved to slices 4 to 7, L = 4, idle words
+     - 25 17 30 29 29 43 17 27
+     - 25 17 30 29 29 43 17 27
+
+After a pause of 100 cycles the hold-back is armed again, and the restart
+costs 25 to 30 words, all in its start-up but 4 words at seed 2. Without the
+re-arm (8c74707) the restart loses 3 to 10 words and keeps losing 1 to 9 after
+it. A pause of 20 cycles does not re-arm the hold-back, and the longer backlog
+built at link up still helps. The moved data stream is the same as with
+8c74707. The holding entries cost it 25 to 43 words against 18 to 31 without
+them (the ``as built`` row of the moved stream above), through the
+TX-partition loop of data heads (Design review, row 25).
+
+.. list-table:: Snoop bursts at rest, cycle of the last grant after the first offer (empty grant cycles)
+   :header-rows: 1
+
+   * - Set
+     - 6 to slice 0
+     - 7 to slice 0
+     - 8 to slice 0
+     - 6 to slice 1
+     - 7 to slice 1
+     - 8 to slice 1
+   * - 8c74707
+     - 15 (5)
+     - 16 (5)
+     - 18 (6)
+     - 11 (0)
+     - 18 (6)
+     - 19 (6)
+   * - final
+     - 11 (0)
+     - 13 (0)
+     - 15 (0)
+     - 11 (0)
+     - 13 (0)
+     - 15 (0)
+
+A burst at rest now meets an armed hold-back, which ends once the burst's
+picks stop. Its writes are then past, and it is granted back to back and ends
+in the same cycle as in the design without holding entries.
+
+Latency
+~~~~~~~
+
+.. list-table:: Latency and backlog over the window, L = 4, seeds 1 to 8 (mean, 99th percentile, maximum in cycles)
+   :header-rows: 1
+
+   * - Run
+     - Set, traces
+     - Pick to grant
+     - Ready to grant
+     - Backlog, mean and maximum
+   * - workload
+     - 8c74707, its own
+     - 20.7 to 23.4, 43 to 58, 51 to 89
+     - 7.6 to 10.1, 29 to 45, 33 to 74
+     - 7.1 to 9.3, 16
+   * - workload
+     - final, its own
+     - 27.5 to 30.5, 72 to 91, 89 to 122
+     - 14.2 to 17.3, 59 to 77, 76 to 110
+     - 12.7 to 15.1, 24
+   * - data stream
+     - both
+     - 17.5 to 19.0, 19 to 22, 23 to 27
+     - 4.8 to 6.5, 9 to 10, 12 to 16
+     - 1.9 to 2.5, 4
+
+The longer backlog adds about 7 cycles to the mean wait of a message in the
+sustained workload and about 30 to its 99th percentile. A lone message pays
+nothing, and a restart after 16 cycles without a ready message waits up to
+24 cycles while ingress keeps picking (model cases in
+``tests/test_tx_cycle.py``).
+
+Cost as built
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cost
+   * - Holding entries, two of 239 bits and a 6-bit address per slice
+     - about 490 flops per slice, and a 3-way write multiplexer in front of
+       the SRAM
+   * - Held-flit count in the VN arbiter
+     - a 2-bit count per slice and a two-cycle delay of the announcements
+   * - Hold-back
+     - a 5-bit count and a done flag, and a 4-bit count of cycles without a
+       ready message, in the VN arbiter (10 flops)
+   * - Latency
+     - up to 24 cycles for the first message after link up or after 16 cycles
+       without a ready message, and a mean wait of 14 to 17 cycles under the
+       sustained workload. None for sporadic traffic
+   * - Transmit words
+     - 25 to 30 idle words in the start-up of a restart after a long lull
+   * - Credits
+     - none added
+
+Walk bypass of the TX buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 8c74707 also dropped the bypass that loaded a flit's set into the walk
+register when the flit was written to entry 0 in a cycle of reset or
+``clear``. ``tests/formal/tx_buffer_equiv.py`` compares two versions of
+``comoe_tx_buffer`` with Yosys (``equiv_make``, ``equiv_simple`` and a
+one-step ``equiv_induct``), pairing registers and nets by name::
+
+    python3 tests/formal/tx_buffer_equiv.py OLD.sv NEW.sv --work DIR
+
+The module of 8c74707 with the bypass put back (written on ``store_valid``,
+``store_chan``, ``store_entry`` and ``store_set``) and without it are not
+equal at the raw ``walk_set`` port. After a ``clear`` in a cycle that stores a
+flit to entry 0 of channel 0 or 1, ``walk_set`` shows that flit's set with the
+bypass and the old set of entry 0 without it, until the next store to that
+entry. The pointers are cleared in that cycle, so no walk is pending then, and
+the scoreboard reads ``walk_set`` only for a pending walk (``walk_free`` and
+its held reservation). With ``walk_set`` compared while its walk is pending,
+every port and register is proved equal (21,065 points, 0 unproven), so the
+bypass had no effect on the slice. The same script fails a copy whose
+``set_next`` loses its own write bypass (14 points unproven).
+
+Checks on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/comoe_slice.toml --only lock,design,bench,mutants,coverage``
+and the same for ``comoe_d2d``, on the working tree, pass every group. The
+slice keeps 4 mutant survivors (hazard queue, lookup, scoreboard) and the top
+6, the same places as at 8c74707, one of them in the VN arbiter's channel
+choice (``last_vc`` stuck at 1), none in the hold-back. The arbiter's lines
+have no uncovered point. ``scripts/sim_assert.py`` passes all 12 runs with no
+assertion failure. The start-up rate, counted apart from the window, falls
+from 0.979 to 0.9752 at L = 4 and from 0.9771 to 0.9733 at L = 8, because the
+first grant after link up waits 24 cycles.
+
+What was not run, as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench has no phase that resumes after a lull without a link restart, so
+the re-arm and the pause cases were run in the model only, on changed copies
+of the final traces. The workload at L = 8 was run on the bench at seeds 1 to
+4 with the final RTL (seeds 1 to 8 only with 20 cycles), and the hold-back of
+32 cycles in the model only. The half-rate stretch was not run again. No
+synthesis or timing of the change was run. The notice that ends the hold-back
+adds a 64-input OR of ``msg_ready`` to the D input of one flop, beside the
+existing OR of the message counts.

@@ -16,6 +16,7 @@ CHOSEN = dict(hold_entries=2, prime=16)
 REVISED = dict(hold_entries=2, prime=16, notice_held=False, held_read="forward", settled_count=True,
                prime_busy=2, rearm=16)
 REFUSED = dict(REVISED, held_read="refuse")
+BUILT = dict(hold_entries=2, prime=24, data_rule="strict", prime_busy=2, pick_seen=2, rearm=16)
 
 
 def write_trace(path, messages, latency=4, window=(200, 700)):
@@ -79,7 +80,8 @@ def test_as_built_holds_a_grant_against_an_announced_write(tmp_path):
                 assert not reads & set(other.written)
 
 
-@pytest.mark.parametrize("design", [{}, CHOSEN, REVISED, REFUSED], ids=["as built", "chosen", "revised", "refused"])
+@pytest.mark.parametrize("design", [{}, CHOSEN, REVISED, REFUSED, BUILT],
+                         ids=["as built", "chosen", "revised", "refused", "rtl"])
 def test_no_entry_is_read_before_it_is_written(tmp_path, design):
     print(f"checking credit safety, {Design(**design).name()}")
     model, _ = run(write_trace(tmp_path / "mixed.trace", mixed()), **design)
@@ -111,7 +113,8 @@ def test_third_request_to_a_set_waits_while_other_slices_pass(tmp_path, design):
     assert all(model.messages[n].granted < 150 for n in (0, 2, 4, 5))
 
 
-@pytest.mark.parametrize("design", [{}, CHOSEN, REVISED, REFUSED], ids=["as built", "chosen", "revised", "refused"])
+@pytest.mark.parametrize("design", [{}, CHOSEN, REVISED, REFUSED, BUILT],
+                         ids=["as built", "chosen", "revised", "refused", "rtl"])
 def test_escape_channels_progress_with_every_adaptive_credit_held(tmp_path, design):
     print(f"checking escape progress with no adaptive credit, {Design(**design).name()}")
     messages = [(10 + 2 * n, (2 * (n % 4)) + (n % 2), (0, 2, 5, 7)[n % 4]) for n in range(64)]
@@ -180,6 +183,34 @@ def test_hold_back_ends_without_a_pick(tmp_path, busy):
     model, _ = run(write_trace(tmp_path / "lone.trace", [(100, 4, 3)]), **dict(REVISED, prime_busy=busy))
     late = model.messages[0].granted - built.messages[0].granted
     assert late == (0 if busy else 16)
+
+
+def test_strict_rule_refuses_a_data_grant_that_leaves_two_held(tmp_path):
+    print("checking the RTL arbiter's hold rule against the model's own")
+    traffic = read_trace(write_trace(tmp_path / "one.trace", [(10, 4, 3)]))
+    for rule, data_refused in (("", False), ("strict", True)):
+        model = TransmitPath(traffic, Design(latency=4, hold_entries=2, data_rule=rule))
+        first = model.messages[0]
+        t = 100
+        read = t + txcycle.ISSUE_TO_READ + 3
+
+        # Keep two flits held up to the grant's reads, with other reads in every cycle before them.
+        model.held[3].extend([(first, 0, t), (first, 0, t)])
+        model.reads[3].update(range(t + 1, read))
+        assert model._overflow(3, t, 3) == data_refused
+        assert not model._overflow(3, t, 1)
+
+    # A single read that leaves two held is refused only when a write follows it.
+    model.writes[3][read + 1].append((first, 0))
+    assert model._overflow(3, t, 1)
+
+
+@pytest.mark.parametrize("seen", [0, 2])
+def test_late_seen_picks_still_end_the_hold_back_for_a_lone_message(tmp_path, seen):
+    print(f"checking a lone message with picks seen {seen} cycles late and a 24-cycle hold-back")
+    built, _ = run(write_trace(tmp_path / "lone.trace", [(100, 4, 3)]))
+    model, _ = run(write_trace(tmp_path / "lone.trace", [(100, 4, 3)]), **dict(BUILT, pick_seen=seen))
+    assert model.messages[0].granted == built.messages[0].granted
 
 
 def test_hold_back_is_armed_again_after_a_lull(tmp_path):

@@ -1,7 +1,7 @@
 // VN arbiter
 
 module comoe_vn_arbiter #(
-  parameter int BACKLOG_CYCLES = 16
+  parameter int BACKLOG_CYCLES = 24
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -42,6 +42,7 @@ module comoe_vn_arbiter #(
   localparam logic [2:0] PENDING_ENTRIES = 3'd4;
   localparam int BACKLOG_WIDTH = $clog2(BACKLOG_CYCLES + 1);
   localparam logic [BACKLOG_WIDTH - 1:0] BACKLOG_LAST = BACKLOG_WIDTH'(BACKLOG_CYCLES - 1);
+  localparam logic [3:0] QUIET_LAST = 4'd15;
 
   logic [7:0][7:0][3:0] msg_count;
   logic [7:0][7:0][3:0] far_credit;
@@ -60,7 +61,12 @@ module comoe_vn_arbiter #(
   logic [4:0]           pointer;
   logic [BACKLOG_WIDTH - 1:0] backlog_count;
   logic                 backlog_done;
+  logic                 backlog_started;
   logic                 any_ready;
+  logic                 any_notice;
+  logic                 pick_lull;
+  logic [3:0]           ready_quiet;
+  logic                 rearm;
 
   logic [7:0][3:0]      vc_choice;
   logic [7:0]           single_blocked;
@@ -195,18 +201,37 @@ module comoe_vn_arbiter #(
     end
   end
 
-  // Hold back the first grant after reset or link up until messages have
-  // been ready for BACKLOG_CYCLES, so that the arbiter keeps a backlog to
-  // choose from when a slice is blocked.
+  // Hold back grants until messages have been ready for BACKLOG_CYCLES, so
+  // that the arbiter keeps a backlog to choose from when a slice is blocked.
+  // The wait ends at once when ingress has picked nothing for two cycles,
+  // since no backlog is coming and a lone message would only be delayed. A
+  // notice in that cycle counts as ready, so the message is granted in its
+  // first cycle.
   assign any_ready = |msg_count;
+  assign any_notice = |msg_ready;
+  assign backlog_started = backlog_count != '0 || any_ready;
+  assign pick_lull = !ann_valid && !ann_valid_late[0];
 
   always_ff @(posedge clk) begin
-    if (rst || !link_active) begin
+    if (rst || !link_active || rearm) begin
       backlog_count <= '0;
       backlog_done <= 1'b0;
-    end else if (!backlog_done && (backlog_count != '0 || any_ready)) begin
+    end else if (!backlog_done && (backlog_started || any_notice) && pick_lull) begin
+      backlog_done <= 1'b1;
+    end else if (!backlog_done && backlog_started) begin
       backlog_count <= backlog_count + 1'b1;
       backlog_done <= backlog_count == BACKLOG_LAST;
+    end
+  end
+
+  // Arm the hold-back again after 16 cycles without a ready message
+  assign rearm = backlog_done && !any_ready && ready_quiet == QUIET_LAST;
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_active || !backlog_done || any_ready || rearm) begin
+      ready_quiet <= '0;
+    end else begin
+      ready_quiet <= ready_quiet + 4'd1;
     end
   end
 
@@ -330,7 +355,22 @@ module comoe_vn_arbiter #(
         assert (held_flits[s] <= 2'd2) else $error("more than two flits held in a TX buffer");
         assert (!(read_now[s] && held_at_read[s] > 2'd2)) else $error("grant read into full holding entries");
       end
-      assert (backlog_done || !gnt_valid) else $error("grant before the backlog wait");
+    end
+  end
+
+  // Keep the last 15 cycles of any_ready for the re-arm check. Only the
+  // assertion reads it, so synthesis removes it.
+  logic [14:0] ready_history;
+
+  always_ff @(posedge clk) begin
+    ready_history <= {ready_history[13:0], any_ready};
+  end
+
+  // hold-back checks
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
+      assert (backlog_done || !gnt_valid) else $error("grant while the hold-back is armed");
+      assert (!(rearm && ready_history != '0)) else $error("hold-back armed again within 16 cycles of a ready message");
     end
   end
 

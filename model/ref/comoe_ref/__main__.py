@@ -16,7 +16,8 @@ def transmit_rate(arguments):
                             escape_data_entries=3 if arguments.whole_data else 1,
                             notice_held=not arguments.notice_arrival, held_read=arguments.notice_arrival or "",
                             settled_count=arguments.settled_count, prime_busy=arguments.prime_busy,
-                            rearm=arguments.rearm)
+                            rearm=arguments.rearm, data_rule=arguments.data_rule,
+                            pick_seen=arguments.pick_seen)
     print(f"transmit cycle model: {design.name()}")
     failed = 0
     for path in arguments.trace:
@@ -112,6 +113,11 @@ def main(argv=None):
                          help="the hold-back ends after this many cycles without an ingress pick")
     command.add_argument("--rearm", type=int, default=0,
                          help="the hold-back is armed again after this many cycles without a ready message")
+    command.add_argument("--data-rule", choices=("strict",),
+                         help="with --hold, the RTL arbiter's hold rule, which refuses a data grant that leaves "
+                              "the holding entries full")
+    command.add_argument("--pick-seen", type=int, default=0,
+                         help="with --prime-busy, the arbiter sees each ingress pick this many cycles late")
     command.add_argument("--stats", action="store_true",
                          help="also print latency, holds, backlog and the idle words around a pause")
     command.set_defaults(action=rate)

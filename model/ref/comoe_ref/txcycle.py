@@ -50,6 +50,8 @@ class Design:
     settled_count: bool = False
     prime_busy: int = 0
     rearm: int = 0
+    data_rule: str = ""
+    pick_seen: int = 0
 
     def name(self):
         parts = []
@@ -63,10 +65,14 @@ class Design:
             parts.append(f"notice at arrival, {self.held_read or 'no check'}")
         if self.settled_count:
             parts.append("settled count")
+        if self.data_rule:
+            parts.append(f"{self.data_rule} data rule")
         if self.prime:
             parts.append(f"prime {self.prime}")
         if self.prime_busy:
             parts.append(f"prime busy {self.prime_busy}")
+        if self.pick_seen:
+            parts.append(f"picks seen after {self.pick_seen}")
         if self.rearm:
             parts.append(f"re-arm {self.rearm}")
         if self.stage:
@@ -442,9 +448,28 @@ class TransmitPath:
 
     def _overflow(self, target, t, size):
         """Whether a grant's reads would leave more held writes than the holding entries."""
+        if self.design.data_rule == "strict":
+            return self._strict_overflow(target, t, size)
         own = {t + ISSUE_TO_READ + target + index for index in range(size)}
         return self._held_peak(target, t, own) > max(self.design.hold_entries,
                                                       self._held_peak(target, t, set()))
+
+    def _strict_overflow(self, target, t, size):
+        """The RTL arbiter's rule: no read into full holding entries, and none that leaves them full before a write."""
+        own = [t + ISSUE_TO_READ + target + index for index in range(size)]
+        held = len(self.held[target])
+        for cycle in range(t + 1, own[-1] + 1):
+            held += len(self.writes[target].get(cycle, []))
+            if cycle in own:
+                if held > self.design.hold_entries:
+                    return True
+            elif cycle not in self.reads[target] and held:
+                held -= 1
+        if held < self.design.hold_entries:
+            return False
+
+        # The write after a data grant's last read is announced too late for the arbiter, so it counts as certain.
+        return size > 1 or bool(self.writes[target].get(own[-1] + 1))
 
     def _held_at_read(self, target, t, message):
         """Whether a grant now would read one of the message's flits while it is still held."""
@@ -487,6 +512,11 @@ class TransmitPath:
         """Whether ingress steering has picked nothing in the last cycles that end a hold-back."""
         if not self.design.prime_busy:
             return False
+
+        # Judge the picks as the arbiter sees them late, from a flag registered in the cycle before.
+        if self.design.pick_seen:
+            seen = t - 1 - self.design.pick_seen
+            return all(seen - step not in self.picks for step in range(self.design.prime_busy))
         if self.last_pick is None:
             return True
         return t - 1 - self.last_pick >= self.design.prime_busy
