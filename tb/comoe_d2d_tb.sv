@@ -139,6 +139,65 @@ module comoe_d2d_tb;
     finish_run();
   end
 
+  // First grant after each link up against the hold-back. Picks are read from the ingress credits, two cycles
+  // after each pick. A message picked at t is ready no earlier than t + 8, and the hold-back keeps its grant 16
+  // cycles after that, unless ingress has picked nothing for two cycles, after which a grant can follow at once.
+  // A late answer that ingress discards returns its credit without a write, so such a link up is not judged.
+  bit     holdback_check = 1'b0;
+  bit     holdback_armed = 1'b0;
+  bit     holdback_was_up = 1'b0;
+  longint holdback_up;
+  longint holdback_pick;
+  longint holdback_last_pick;
+  longint holdback_lull;
+
+  always @(posedge clk) begin
+    if (link_up && !holdback_was_up) begin
+      holdback_armed = holdback_check;
+      holdback_up = cycle;
+      holdback_pick = -1;
+      holdback_lull = -1;
+      far_first_flit = -1;
+    end
+    holdback_was_up = link_up;
+
+    if (holdback_armed && !link_up)
+      holdback_armed = 1'b0;
+    if (holdback_armed && far_first_flit < 0 && mesh_in_crd_valid === 1'b1 && cycle > holdback_up) begin
+      if (holdback_pick < 0)
+        holdback_pick = cycle - 2;
+      else if (holdback_lull < 0 && cycle - 2 > holdback_last_pick + 2)
+        holdback_lull = holdback_last_pick + 3;
+      holdback_last_pick = cycle - 2;
+    end
+    if (holdback_armed && far_first_flit >= 0) begin
+      automatic longint grant = far_first_flit - 11 - phy_latency;
+      automatic longint earliest;
+      holdback_armed = 1'b0;
+      if (holdback_pick >= 0 && holdback_lull < 0 && cycle - 2 > holdback_last_pick + 2)
+        holdback_lull = holdback_last_pick + 3;
+      if (late_offered > holdback_up) begin
+        note($sformatf("hold-back: link up in cycle %0d not judged, late answers were discarded at ingress",
+                       holdback_up));
+      end else if (holdback_pick < 0) begin
+        fail($sformatf("hold-back: a flit reached the far die in cycle %0d before any pick after the link came up",
+                       far_first_flit));
+      end else begin
+        earliest = holdback_pick + 8 + 16;
+        if (holdback_lull >= 0 && holdback_lull < earliest)
+          earliest = holdback_lull;
+        note($sformatf("hold-back: link up in cycle %0d, first pick %0d, first grant %0d, %0s",
+                       holdback_up, holdback_pick, grant,
+                       holdback_lull >= 0 && holdback_lull < holdback_pick + 24
+                         ? $sformatf("ingress paused in cycle %0d", holdback_lull)
+                         : "ingress busy throughout"));
+        if (grant < earliest)
+          fail($sformatf("hold-back: first grant after the link came up in cycle %0d, before cycle %0d (first pick %0d)",
+                         grant, earliest, holdback_pick));
+      end
+    end
+  end
+
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
@@ -460,7 +519,8 @@ module comoe_d2d_tb;
     if (restarts_expected == 0 && drops_min == 0 && value != 0)
       fail($sformatf("LINK_DROPS is %0d without a restart", value));
     if (int'(value) < drops_min && drops_min < 65535)
-      fail($sformatf("LINK_DROPS is %0d, but %0d messages arrived while the link was down", value, drops_min));
+      fail($sformatf("LINK_DROPS is %0d, but %0d flits arrived while the link was down or were left in the block at a fall",
+                     value, drops_min));
     note($sformatf("LINK_DROPS %0d, at least %0d expected", value, drops_min));
   endtask
 
@@ -700,8 +760,82 @@ module comoe_d2d_tb;
     if (phy_latency <= 8 && single_rate < 0.99)
       fail($sformatf("single-channel stream below one flit per cycle at PHY latency %0d: %.4f", phy_latency,
                      single_rate));
+
+    workload_lull(four);
     open_loop = 1'b0;
     mesh_spread_sets = 1'b0;
+  endtask
+
+  // The mixed traffic again, with its offers stopped for LULL cycles and then resumed on the same link. The
+  // resumed traffic has a start-up of its own under the window rules, and the idle words after it are reported.
+  localparam int LULL = 100;
+  localparam int LULL_BEFORE = 300;
+  localparam int LULL_WINDOW = 1000;
+
+  task automatic workload_lull(int four[$]);
+    real tx_rate;
+    real rx_rate;
+    longint resumed;
+    longint opened;
+    longint closed;
+    int waited;
+    int startup_idle;
+
+    // start again from a link at rest
+    note($sformatf("workload: mixed traffic with a lull of %0d cycles, PHY latency %0d", LULL, phy_latency));
+    drain(6000);
+    cycles(60);
+    far_answer_min = 6;
+    far_answer_max = 24;
+    accounting_on(1'b1);
+    traffic_on(four, 55, 60, 10);
+    waited = 0;
+    while (!sustained(four) && waited < OPEN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!sustained(four)) begin
+      fail("workload lull: the traffic before the lull did not reach its sustained state");
+      return;
+    end
+    cycles(LULL_BEFORE);
+
+    // stop the offers of both models, then resume without a link restart
+    @(negedge clk);
+    offers_paused = 1'b1;
+    note($sformatf("workload lull: offers stopped in cycle %0d", cycle));
+    repeat (LULL) @(negedge clk);
+    for (int s = 0; s < 8; s++) begin
+      tx_slice_seen[s] = 1'b0;
+      rx_slice_seen[s] = 1'b0;
+    end
+    offers_paused = 1'b0;
+    resumed = cycle;
+    waited = 0;
+    while (!sustained(four) && waited < OPEN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!sustained(four)) begin
+      fail($sformatf("workload lull: the window after the lull did not open within %0d cycles", OPEN_LIMIT));
+      return;
+    end
+    opened = cycle;
+    note($sformatf("workload lull: offers resumed in cycle %0d, window opens in cycle %0d", resumed, opened));
+    measure_window(LULL_WINDOW, tx_rate, rx_rate);
+    traffic_off();
+    closed = cycle;
+
+    // idle transmit words of the start-up and of the window after it
+    idle_counts("lull start-up", resumed, opened);
+    startup_idle = acct::tx_count.sum();
+    idle_counts("lull window", opened, closed);
+    acct_on = 1'b0;
+    $display("FIGURE lull_startup_tx_idle_words%s %0d", suffix(), startup_idle);
+    $display("FIGURE lull_tx_idle_words%s %0d", suffix(), acct::tx_count.sum());
+    $display("FIGURE lull_tx_flits_per_cycle%s %.4f", suffix(), tx_rate);
+    $display("FIGURE lull_rx_flits_per_cycle%s %.4f", suffix(), rx_rate);
+    check_fed(1'b1, 1'b1, "workload lull");
   endtask
 
   // data-only stream on one channel over four slices
@@ -735,6 +869,29 @@ module comoe_d2d_tb;
     check_fed(1'b0, 1'b1, "data stream");
     if (phy_latency <= 4 && data_rate < 0.99)
       fail($sformatf("data stream below one flit per cycle at PHY latency %0d: %.4f", phy_latency, data_rate));
+
+    // The same stream over slices 4 to 7, whose data heads have the longest TX-partition loop. Reported only.
+    if (phy_latency <= 4) begin
+      automatic int upper[$] = '{4, 5, 6, 7};
+      automatic longint from;
+      drain(6000);
+      cycles(60);
+      note($sformatf("data stream: far reads answered with data on channel 6 over slices 4 to 7, PHY latency %0d",
+                     phy_latency));
+      accounting_on(1'b0);
+      far_slices = upper;
+      far_req_pct = 100;
+      // Cap the far reads so that the mesh stop's backlog of answers, about 200 flits, drains quickly after the window.
+      far_max_outstanding = 96;
+      cycles(300);
+      from = cycle;
+      measure(WINDOW, tx_rate, rx_rate, data_rate);
+      idle_counts("data stream over slices 4 to 7", from, from + WINDOW);
+      acct_on = 1'b0;
+      $display("FIGURE data_flits_per_cycle_slices_4_7_l%0d %.4f", phy_latency, data_rate);
+      note($sformatf("data stream: %.4f data flits per cycle over slices 4 to 7", data_rate));
+      check_fed(1'b0, 1'b1, "data stream over slices 4 to 7");
+    end
   endtask
 
   // uncontended latency on every slice and channel, and back-to-back grants
@@ -794,6 +951,13 @@ module comoe_d2d_tb;
     check_burst(burst, "four slices");
     drain(1000);
 
+    // Bursts to slices 0 and 1, whose writes meet the reads of the burst's own first grants. No document bounds
+    // how long they take, so the span is reported only.
+    note("latency: bursts of snoops to slices 0 and 1");
+    one_slice_burst(0, 6);
+    one_slice_burst(1, 7);
+    one_slice_burst(0, 8);
+
     // Every scoreboard way of every slice holds a request with its own partial tag while a
     // same-line snoop arrives, so that a snoop that fails to wait is seen at the mesh stop.
     note("latency: a same-line snoop on every scoreboard way of every slice");
@@ -816,6 +980,36 @@ module comoe_d2d_tb;
         far_hold_line.delete(held[i]);
       drain(1500);
     end
+  endtask
+
+  // Span of a burst from its first offer at mesh_in to its last flit on the transmit pins
+  task automatic one_slice_burst(int slice, int count);
+    int ids[$];
+    longint first;
+    longint last;
+    log_offers = 1'b1;
+    offered_at.delete();
+    for (int i = 0; i < count; i++)
+      ids.push_back(mesh_snoop(random_line(slice), 1'b0));
+    wait_directed(200);
+    cycles(80);
+    log_offers = 1'b0;
+    first = -1;
+    last = -1;
+    foreach (ids[i]) begin
+      if (!far_arrival.exists(ids[i]) || !offered_at.exists(ids[i])) begin
+        fail($sformatf("burst of %0d to slice %0d: snoop %h did not arrive", count, slice, ids[i]));
+        return;
+      end
+      if (first < 0 || offered_at[ids[i]] < first)
+        first = offered_at[ids[i]];
+      if (far_arrival[ids[i]] - phy_latency > last)
+        last = far_arrival[ids[i]] - phy_latency;
+    end
+    $display("FIGURE burst_slice%0d_%0d_cycles %0d", slice, count, last - first);
+    note($sformatf("burst of %0d snoops to slice %0d: first offered in cycle %0d, last on the transmit pins %0d cycles later",
+                   count, slice, first, last - first));
+    drain(1000);
   endtask
 
   task automatic check_burst(int ids[$], string what);
@@ -1192,6 +1386,28 @@ module comoe_d2d_tb;
     far_interleave_pct = 0;
   endtask
 
+  // Requests and snoops to one slice on consecutive mesh cycles, returned once a few have reached the far die. The
+  // slice's TX buffer is then written while its first grants read it, so flits wait in its holding registers.
+  task automatic slice_stream(int slice, int count);
+    int ids[$];
+    int arrived;
+    int waited;
+    for (int i = 0; i < count; i++)
+      ids.push_back(i % 2 ? mesh_snoop(random_line(slice), 1'b0)
+                          : mesh_request(line_in_set(slice, 60 + i), 1'b0, OP_UPGRADE));
+    arrived = 0;
+    waited = 0;
+    while (arrived < 4 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+      arrived = 0;
+      foreach (ids[i])
+        arrived += received(ids[i]) ? 1 : 0;
+    end
+    if (arrived < 4)
+      fail($sformatf("stream to slice %0d: only %0d of %0d messages reached the far die", slice, arrived, count));
+  endtask
+
   // reset of this die in mid-traffic
   task automatic test_reset_near();
     int all[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
@@ -1199,6 +1415,7 @@ module comoe_d2d_tb;
     result_t out[$];
     logic [31:0] value;
 
+    holdback_check = 1'b1;
     note("reset: traffic both ways, then a reset of this die");
     traffic_on(all, 50, 50, 20);
     cycles(400);
@@ -1233,6 +1450,16 @@ module comoe_d2d_tb;
     if (value[1] !== 1'b0)
       fail("reset: STATUS.EPOCH is not 0 after a reset");
     cycles(400);
+
+    // a reset while a stream to slice 0 is written and read
+    note("reset: a reset of this die during a stream to slice 0");
+    traffic_off();
+    drain(2000);
+    slice_stream(0, 32);
+    reset_block(6);
+    wait_link(300);
+    traffic_on(all, 50, 50, 20);
+    cycles(200);
   endtask
 
   // reset of the far die in mid-traffic
@@ -1242,6 +1469,7 @@ module comoe_d2d_tb;
     int stale[$];
     bit early_read;
 
+    holdback_check = 1'b1;
     note("far reset: traffic both ways with slow answers from this die's home");
     mesh_answer_min = 60;
     mesh_answer_max = 160;
@@ -1285,6 +1513,17 @@ module comoe_d2d_tb;
     if (stale_ids.size() == 0)
       fail("far reset: no request was outstanding at the far reset");
     cycles(300);
+
+    // a far reset while a stream to slice 1 is written and read
+    note("far reset: a reset of the far die during a stream to slice 1");
+    drain(2000);
+    slice_stream(1, 32);
+    far_reset = 1'b1;
+    cycles(20);
+    far_reset = 1'b0;
+    wait_link(200);
+    traffic_on(all, 50, 40, 20);
+    cycles(200);
   endtask
 
   // escape-only traffic, then the link down and up through CTRL.LINK_EN
@@ -1292,6 +1531,7 @@ module comoe_d2d_tb;
     int all[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     logic [31:0] value;
 
+    holdback_check = 1'b1;
     note("escape: escape-only traffic both ways");
     traffic_on(all, 50, 50, 100);
     cycles(500);
@@ -1382,6 +1622,106 @@ module comoe_d2d_tb;
     expect_read(REG_LINK_RESTARTS, 32'h0, "LINK_RESTARTS");
     restarts_expected = 0;
     drops_min = 0;
+
+    // LINK_EN cleared while a stream to slice 2 is written and read
+    note("link: LINK_EN cleared during a stream to slice 2");
+    drain(2000);
+    slice_stream(2, 32);
+    write_ok(REG_CTRL, 32'h0);
+    cycles(40);
+    write_ok(REG_CTRL, 32'h1);
+    wait_link(20);
+    traffic_on(all, 50, 50, 20);
+    cycles(200);
+
+    escape_without_adaptive_credits();
+  endtask
+
+  // Escape messages of every class must still go while the far die returns no adaptive credit and the block has
+  // spent all it held on the request and snoop channels.
+  task automatic escape_without_adaptive_credits();
+    int requests[$];
+    int snoops[$];
+    logic [15:0] far_ids[$];
+    int waited;
+    int left;
+    bit spent;
+
+    note("escape: the far die withholds every adaptive credit");
+    drain(2000);
+    far_withhold_adaptive = 1'b1;
+
+    // Ten adaptive requests and ten adaptive snoops per slice: eight spend the credits, two wait for them
+    for (int i = 0; i < 10; i++)
+      for (int s = 0; s < 8; s++) begin
+        void'(mesh_request(line_in_set(s, 20 + i), 1'b0, i % 3 == 0 ? OP_READ : OP_UPGRADE));
+        void'(mesh_snoop(random_line(s), 1'b0));
+      end
+    waited = 0;
+    spent = 1'b0;
+    while (!spent && waited < 1500) begin
+      @(posedge clk);
+      waited++;
+      spent = 1'b1;
+      for (int s = 0; s < 8; s++)
+        for (int c = 0; c < 4; c += 2)
+          if (far.given[s][c] != far.taken[s][c])
+            spent = 1'b0;
+    end
+    if (!spent) begin
+      fail("escape: the block still holds adaptive request or snoop credits after 1500 cycles");
+      far_withhold_adaptive = 1'b0;
+      return;
+    end
+    cycles(20);
+    note($sformatf("escape: no adaptive request or snoop credit left at the block after %0d cycles", waited));
+
+    // escape requests, snoops and answers on every slice
+    for (int s = 0; s < 8; s++) begin
+      requests.push_back(mesh_request(line_in_set(s, 100 + s), 1'b1, s % 2 ? OP_READ : OP_UPGRADE));
+      snoops.push_back(mesh_snoop(random_line(s), 1'b1));
+    end
+    for (int s = 0; s < 8; s += 2) begin
+      automatic message_t m = far.make_request(s, 1'b1, s % 4 ? OP_READ : OP_UPGRADE);
+      far_ids.push_back(txn_of(m.head));
+      far_send(m, 0);
+    end
+    waited = 0;
+    left = 1;
+    while (left > 0 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (requests[i])
+        left += received(requests[i]) ? 0 : 1;
+      foreach (snoops[i])
+        left += received(snoops[i]) ? 0 : 1;
+      foreach (far_ids[i])
+        left += far.requests.exists(int'(far_ids[i])) ? 1 : 0;
+    end
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 4; c += 2)
+        if (far.given[s][c] != far.taken[s][c])
+          fail($sformatf("escape: adaptive credit of %s returned while withheld", chan_name(s, c)));
+    if (left > 0) begin
+      fail($sformatf("escape: %0d of 20 escape messages did not reach the far die in 600 cycles while adaptive credits were withheld",
+                     left));
+      foreach (requests[i])
+        if (!received(requests[i]))
+          $display("  escape request %h to slice %0d not received", requests[i], i);
+      foreach (snoops[i])
+        if (!received(snoops[i]))
+          $display("  escape snoop %h to slice %0d not received", snoops[i], i);
+      foreach (far_ids[i])
+        if (far.requests.exists(int'(far_ids[i])))
+          $display("  far escape request %h not answered", far_ids[i]);
+    end
+    else
+      note($sformatf("escape: 20 escape messages reached the far die in %0d cycles with adaptive credits withheld",
+                     waited));
+
+    // hand the adaptive credits back
+    far_withhold_adaptive = 1'b0;
   endtask
 
   // registers, PHY window and counted errors

@@ -144,6 +144,13 @@ module comoe_far_die (
     lost = queues::clear_tx_expect();
     queues::mark_rx_maybe();
     note($sformatf("far die: link down, %0d expected transmit flits dropped", lost));
+
+    // Count the lost flits that were still in the block. A grant of the last 11 + L cycles was on its way to the
+    // pins, and the block sees the fall up to LINK_SEEN cycles after the PHY, so those flits may go uncounted.
+    if (!block_in_reset && lost > 11 + phy_latency + LINK_SEEN) begin
+      drops_min += lost - 11 - phy_latency - LINK_SEEN;
+      note($sformatf("far die: at least %0d of them were still in the block", lost - 11 - phy_latency - LINK_SEEN));
+    end
   endfunction
 
   // expected form of a far-die flit at the mesh egress
@@ -288,7 +295,7 @@ module comoe_far_die (
       automatic int pair = (owed_pointer + step) % 64;
       automatic int s = pair / 8;
       automatic int c = pair % 8;
-      if (far_owed[s][c] > 0) begin
+      if (far_owed[s][c] > 0 && !(far_withhold_adaptive && c % 2 == 0)) begin
         far_owed[s][c]--;
         given[s][c]++;
         if (found == 0)
@@ -432,6 +439,9 @@ module comoe_far_die (
       rx_packet_kind[c] = kind_of(f) == KIND_BODY ? 3 : 0;
       rx_packet_cycle[c] = cycle;
     end
+
+    if (far_first_flit < 0)
+      far_first_flit = cycle;
 
     // requests are logged by their original id
     if (kind_of(f) == KIND_HEAD && class_of(f) != CLASS_REQ)
@@ -621,7 +631,8 @@ module comoe_far_die (
         end
       end else begin
         current_index = 0;
-        void'(start_message(1'b0, -1));
+        if (!offers_paused)
+          void'(start_message(1'b0, -1));
       end
       if (current_index >= 3)
         current_index = 0;

@@ -264,8 +264,10 @@ module comoe_mesh_stop (
     c = int'(chan_of(m.head));
 
     // late answers and flits sent while the link is down are discarded by the block
-    if (index == 0 && is_far_request_answer(m) && is_late(m))
+    if (index == 0 && is_far_request_answer(m) && is_late(m)) begin
+      late_offered = cycle + 1;
       return;
+    end
     if (state == SEND_DOWN) begin
       drops_min++;
       return;
@@ -310,6 +312,8 @@ module comoe_mesh_stop (
       else
         mesh_in_escape[c / 2]--;
       f = message_flit(m, progress[c]);
+      if (log_offers && progress[c] == 0)
+        offered_at[int'(txn_of(m.head))] = cycle + 1;
       if (acct_on)
         acct_offers.push_back('{at: cycle, slice: line_slice(line_of(m.head)), chan: 3'(c),
                                 data_head: m.count == 2'd3 && progress[c] == 0, last: progress[c] + 1 == int'(m.count)});
@@ -602,7 +606,7 @@ module comoe_mesh_stop (
     // ingress flit
     f = '0;
     valid = 1'b0;
-    if (ready && state != SEND_HOLD)
+    if (ready && state != SEND_HOLD && !(offers_paused && progress.sum() == 0))
       f = send_one(state, valid);
     if (measuring && !valid && queued_flits() > 0)
       mesh_idle_cycles++;

@@ -32,6 +32,8 @@ package comoe_tb_pkg;
   localparam int FAR_ENTRIES = 8;
   localparam int EGRESS_CREDITS = 18;
   localparam int TRAIN_CYCLES = 32;
+  // The block's view of the link follows the PHY's link_up by a few cycles.
+  localparam int LINK_SEEN = 4;
 
   // A message is one head flit, or a head and two data flits.
   typedef struct packed {
@@ -187,6 +189,20 @@ package comoe_tb_pkg;
 
   int far_queued = 0;
   int mesh_queued = 0;
+
+  // both models offer nothing new while set, and keep their backlogs
+  bit offers_paused = 1'b0;
+
+  // far die keeps back the credit returns of the adaptive channels
+  bit far_withhold_adaptive = 1'b0;
+
+  // first message flit at the far die since the last link up, -1 before it, and the last late answer offered
+  longint far_first_flit = -1;
+  longint late_offered = -1;
+
+  // cycle in which each directed message was on mesh_in, by id
+  bit log_offers = 1'b0;
+  longint offered_at[int];
 
   // Open loop: each model keeps its own backlog of new requests and snoops whatever answers it
   // owes, so that answers never crowd out new traffic and neither model waits for the other.
