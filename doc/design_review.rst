@@ -209,9 +209,9 @@ model or flow run that must show the case closed.
      - serious
      - The plan no longer calls this loop short and proposes no earlier
        return. The Credit loops text now counts the loop as the RTL does.
-     - Credit loops section of the specification (corrected). Open: the
-       TX-partition idle words of the transmit-path cycle model, which has no
-       recorded run yet
+     - Credit loops section of the specification (corrected), and the transmit
+       cycle model's TX-partition idle words (run record Throughput: transmit
+       cycle model)
    * - 20
      - The plan counted the escape far-die credits as slack for adaptive
        traffic. An adaptive data flit sent on an escape credit stays in the far
@@ -221,8 +221,10 @@ model or flow run that must show the case closed.
      - serious
      - Escape credits stay reserved for escape flits, as the VN arbiter keeps
        them now. Slack in the far-die loop can only come from a shorter loop.
-     - Open: a case of the transmit-path cycle model with every adaptive
-       far-die credit held and escape traffic still moving
+     - Model case for escape progress with every adaptive credit held
+       (tests/test_tx_cycle.py), and the ``escape_link`` bench phase in which
+       the far die returns no adaptive credit and 20 escape messages must
+       arrive within 600 cycles
    * - 21
      - The plan proposed issuing grants in the order of the ingress picks. An
        escape response picked after an adaptive request without a far-die
@@ -236,8 +238,10 @@ model or flow run that must show the case closed.
        pick to grant that is the same for every slice, class and message, with
        a data message's flits kept together at ingress. Every candidate must
        keep the ordering rules, escape progress and credit safety.
-     - Open: a cycle-model case for each of these rules, then the testbench
-       and a review row for the change that is chosen
+     - Model cases for the ordering rules, escape progress and credit safety
+       (tests/test_tx_cycle.py), and ``test_scoreboard``, in which a third
+       request to one set waits while other slices' requests of its channel
+       pass
    * - 22
      - The plan listed delaying each slice's notices by 7 - k cycles as
        untried. It was simulated on variants A and B of the write-deferral
@@ -247,7 +251,8 @@ model or flow run that must show the case closed.
      - moderate
      - The plan cites that trial and asks for all three delays to be removed
        together, or for a backlog on the transmit side.
-     - Open: the cycle model's figures for each candidate and seed
+     - The candidates' figures per seed and cause in the run record Throughput:
+       transmit cycle model
    * - 23
      - Under the rules of the sustained window a lost transmit word is never
        made up, so one flit per cycle means no idle word in the window, which
@@ -258,8 +263,9 @@ model or flow run that must show the case closed.
        data stream, with the window rules unchanged. The work ends in one of
        two ways: SIGNOFF PASS on both levels, or the goal alone open with the
        bound that the cycle model gives.
-     - Open: workload and data_stream at seeds 1 to 8, and sign-off of both
-       levels
+     - Bench workload at seeds 1 to 8 on the RTL of the change: 1.0000 at L = 4
+       (run record Throughput: transmit cycle model, section Change as built).
+       Open: sign-off of both levels on a layout of the change
    * - 24
      - The backlog that the hold-back builds is never renewed. It is spent
        in any lull of the offered traffic and only a reset or a link fall
@@ -288,9 +294,12 @@ model or flow run that must show the case closed.
        but it costs 16 to 21 words and 16 cycles of latency at every restart
        of the traffic, and those words count unless the window rules change.
        The choice needs the model over every seed and lull length first.
-     - Open: model cases with lulls of 20 and 100 cycles and a period at
-       reduced rate, and a workload phase in the bench that resumes after a
-       lull without a link restart, measured under the same window rules
+     - The re-arm is built (VN arbiter) and modelled: a 100-cycle pause costs
+       25 to 30 words in the restart's start-up and none after it, but 4 at L =
+       4, seed 2. The ``workload`` bench phase with a 100-cycle lull prints its
+       restart's idle words (0 at seeds 1 to 3 and 3 at seed 4 at L = 4). Open:
+       the specification gives no mark for the restart, and a 20-cycle pause,
+       too short to re-arm, loses 1 to 11 words after it in the model
    * - 25
      - The holding registers lengthen the TX-partition loop of data heads
        where it has the least room. A held tail delays its message's notice,
@@ -311,8 +320,9 @@ model or flow run that must show the case closed.
        shows still held. In a model trial that brought slices 4 to 7 to 26
        and 25 idle words (seeds 1 and 3). Otherwise the data-stream bound
        in the specification names slices 4 to 7.
-     - Open: model and bench data stream over slices 4 to 7 and over slices
-       0 to 3 at L = 4, seeds 1 to 8
+     - Open: the ``data_stream`` bench phase over slices 4 to 7 reads 0.9955 to
+       1.0000 at seeds 1 to 4, while the model gives 17 to 43 idle words on
+       slices 4 to 7 against 18 to 31 without holding entries
    * - 26
      - The only bench run of two holding entries (variant B of the
        write-deferral trials) put the data stream at L = 4, seed 1 at 0.9855
@@ -326,8 +336,9 @@ model or flow run that must show the case closed.
        plan now states against a bench build of them, and explain the
        difference at seed 1. Until then the specification gives the data
        stream's figure as a model estimate.
-     - Open: data_stream at L = 4, seeds 1 to 8, on the RTL of the change,
-       with the model's figure for each seed beside it
+     - Closed by the bench on the RTL of the change: the model equals the
+       bench's idle words per seed, and the data stream reads 0.9900 to 0.9940
+       at L = 4, seeds 1 to 8
    * - 27
      - A held flit waits for a cycle in which its slice is not read, and
        nothing limits how long that takes. Six snoops to slice 0 picked in
@@ -349,9 +360,11 @@ model or flow run that must show the case closed.
        Both must be chosen with the model, because a limit of two cycles
        still leaves 2 empty words in the six-snoop burst, and the workload
        must stay without an idle word under the rule chosen.
-     - Open: latency test with bursts of six snoops to slice 0 and seven to
-       slice 1 on consecutive transmit cycles, and the model's longest hold
-       in every run
+     - Bursts of 6, 7 and 8 snoops to slices 0 and 1 leave without an empty
+       grant cycle in the model once the hold-back ends without picks, and the
+       ``latency`` bench phase prints their times (27, 29 and 31 cycles from
+       the first offer to the last flit). Open: the longest hold of a flit is
+       still 6 cycles, and no document bounds the burst time
    * - 28
      - The wait W in the backlog is given as a mean of 6 to 9 cycles, which
        is the backlog's mean size in messages. Measured per message in the
@@ -363,7 +376,8 @@ model or flow run that must show the case closed.
      - minor
      - Give W and the hold as measured per message, and count the
        TX-partition row of the Credit loops table from them.
-     - Open: model figures of W and the hold per slice in the run record
+     - W measured per message in the run record (mean 14.2 to 17.3 cycles, 99th
+       percentile 59 to 77) and the Credit loops section counted again with it
    * - 29
      - The routed slice already stands at 52.0% (7,224 of 13,901 um² of its
        core less the SRAMs, slice-16), the limit. Two holding registers of
@@ -380,8 +394,11 @@ model or flow run that must show the case closed.
        store only the bits that the SRAM word keeps (the read path writes the
        slice and the credit fields back), and derive the new slice height
        and strip length in the floorplan section before the rebuild.
-     - Open: synthesis and placement of the changed slice, utilization and
-       floorplan checks, and the top rebuilt on the new outline
+     - Open: a global placement of the changed slice (``make ci-slice`` at
+       commit 52e3087, a scratch build) reads 39.6% of logic utilization
+       against 37.7% for the design before it, about 54.6% once routed by the
+       ratio of slice-17 (52.0%). The die area is held at 17,800 um2 by the
+       specification, so the cells must shrink elsewhere
    * - 30
      - The hold check is a new term in the arbiter's one-cycle grant loop,
        since the count at the next grant's read depends on the grant issued
@@ -394,8 +411,8 @@ model or flow run that must show the case closed.
        value the grant selects from levels worked out beforehand, as the
        far-die credit flags are, so that the pick only gains the AND that
        the write block has now.
-     - Open: the top's synthesis and flow timing of the change, with the
-       worst paths into the grant register listed
+     - Open: the top's synthesis passes (28,678 cells), and no timing of the
+       change has been run
    * - 31
      - The interface page still promises one flit per cycle for any mix of
        messages at a PHY latency of at most 4, and the PHY pins section and
@@ -407,8 +424,8 @@ model or flow run that must show the case closed.
      - Give the data-stream bound, or the limit that removes it, in the
        interface page and the PHY pins section, and state the hold-back and
        its delay under Link restart and Block reset.
-     - Open: interface page and PHY pins section corrected, and a check of
-       the first flit's cycle after link up in escape_link
+     - The interface page (Link restart, Throughput) and the PHY pins section
+       now state the hold-back and the data-stream rate
 
 Rows 1 to 12 come from the first review, rows 13 to 18 from the second, rows
 19 to 23 from the third, and rows 24 to 31 from the review of the transmit-path
@@ -424,18 +441,19 @@ and passing after. Row 12 is covered by the message model.
 
 These rows are still open:
 
-- rows 5 and 18: the runs pass against the bench's floor of 0.98, but the
-  workload misses the specification's one flit per cycle by a small margin.
+- rows 5 and 18: on the design as built (before commit 8c74707) the runs pass
+  against the bench's floor of 0.98, but the workload misses the
+  specification's one flit per cycle by a small margin.
   The arbiter bids on a credit return from the PHY receive register, so the
   loop is 23 cycles at L = 4. Over the sustained window the workload at
   L = 4 reaches 0.9905 flit per cycle out and 1.0000 in at seed 1, and 0.9885
   to 0.9920 out over seeds 1 to 4. Of the 163 idle transmit words of those
   windows, 146 are grants that the VN arbiter holds back for a TX-buffer write
   in the same slice, because the SRAM is single-port. A scratch build without
-  that hold reached 0.9960 to 0.9970. The fix, a write buffer in
-  ``comoe_tx_buffer`` with the arbiter blocking only when it would overflow,
-  needs a slice and a top rebuild and is not made. The data stream at L = 4
-  reaches 0.9900 to 0.9915.
+  that hold reached 0.9960 to 0.9970. The change of rows 24 to 31 (holding
+  registers and a hold-back) reaches 1.0000 at L = 4, seeds 1 to 8, in the
+  bench, and needs a slice and a top rebuild. The data stream at L = 4
+  reaches 0.9900 to 0.9940.
 - row 6: the top's first grid passes its connection check and was routed
   without a violation (top-09). The grid of top-11 was built by the floorplan
   stage with no via left out, and a global route of top-09's tree database on
@@ -460,18 +478,11 @@ These rows are still open:
   keeps them on M6 and M7, and the tree has not been routed in detail or
   extracted. No run aims a grant and an ingress write at one slice in the same
   cycle on purpose.
-- rows 19 to 23: nothing has been run for them yet. The transmit-path cycle
-  model is still being written, and the workload and data stream have not been
-  run at seeds 1 to 8 against the new bar. Row 19's count is corrected in the specification, and rows 20 to 23 wait
-  for the cycle model's cases and figures and then for the bench and sign-off.
-- rows 24 to 31: open, because nothing has been run for them on the RTL, in
-  the testbench or in the flow. Their figures come from the transmit cycle
-  model on the recorded traces of the design as built, changed as each row
-  says (a lull in the offers, the data stream moved to slices 4 to 7, a burst
-  of snoops to one slice), and the area and timing figures from slice-16 and
-  top-16. The rules proposed in rows 24 and 25 were each tried once in the
-  model, the two-cycle limit of row 27 was worked by hand, and none of them
-  is part of the specification yet.
+- rows 19 to 31: the transmit cycle model, the RTL of the change and the bench
+  phases named in the table have run (commits 8c74707 to ef4c067). The change
+  has not been synthesized into a layout or signed off, so rows 23, 29 and 30
+  stay open until a build of both levels, and rows 24, 25 and 27 stay open
+  with the figures given.
 
 The SRAM wrappers' single-access assertions are checked by the assertion runs
 of the bench (``make sim-assert``), in which none fired.

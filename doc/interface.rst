@@ -309,6 +309,12 @@ answered every request from the far die that it delivered before the restart.
 Those late answers are discarded at the mesh ingress instead of being sent.
 Status bit ``FAR_CLEAR`` shows when none is left.
 
+After the link comes up, after a block reset, and after 16 cycles in which no
+message waited to be sent, the block holds back its first transmit flit for up
+to 24 cycles after the first message is ready, so that it starts with a
+backlog. It stops holding back as soon as the mesh ingress takes nothing for
+two cycles, so a lone message or a short burst leaves without that delay.
+
 Block reset
 ~~~~~~~~~~~
 
@@ -434,6 +440,8 @@ With line addresses spread over four or more slices, the link carries one flit
 per cycle in each direction, and the mesh egress delivers one flit per cycle,
 provided that the PHY's latency from transmit pins to the far die's receive pins
 is at most 4 cycles. For traffic of single-flit messages, 8 cycles are enough.
+A stream of data messages alone reaches at least 0.99 flit per cycle out at a
+latency of 4 cycles.
 Each slice and channel has eight receive-buffer entries on the far die, and the
 far-die credit loop takes 15 + 2L cycles for a PHY latency of L.
 

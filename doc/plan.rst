@@ -424,19 +424,25 @@ slices and at the mesh port. A request grant also needs one of the
 slice's four pending-allocation credits, refunded by ``ntc_pend_refund``. For
 each slice the arbiter counts the flits that the slice will hold in each read
 cycle, from the announced writes and the grants already issued, and issues no
-grant that would raise the count above two. A slice may be granted in
+single grant that would raise the count above two, or that would leave two
+held with a write in the next cycle. A data grant is refused when its reads
+would leave two flits held, because the write after its last read is
+announced too late for the arbiter to see. A slice may be granted in
 back-to-back cycles.
 
-After a reset, and after ``link_active`` has been low, the arbiter issues no
-grant until 16 cycles after the first cycle in which a message is ready. The
-TX buffers then hold a backlog of ready messages, so that a word which one
-slice cannot take, because its far-die credits are short or its holding
-registers are full, goes to another slice's message, and under sustained
-traffic no transmit word is lost. Only a reset or link down arms the hold-back
-again. It adds 16 cycles to the transmit latency of the first message after
-link up, and later messages wait in the backlog for a mean of 6 to 9 cycles
-under the sustained workload (transmit cycle model, run record Throughput:
-transmit cycle model). The specification bounds the receive latency only.
+After a reset, after ``link_active`` has been low, and after 16 cycles in
+which no message was ready, the arbiter holds back its grants until 24 cycles
+after the first cycle in which a message is ready. The TX buffers then hold a
+backlog of ready messages, so that a word which one slice cannot take, because
+its far-die credits are short or its holding registers are full, goes to
+another slice's message, and under sustained traffic no transmit word is lost.
+The hold-back ends at once when ingress steering has picked nothing for two
+cycles (seen on ``ann_valid``), so sporadic traffic and short bursts pay no
+latency. It adds up to 24 cycles to the first message of a restart while
+ingress keeps picking, and under the sustained workload a message waits in the
+backlog for a mean of 14 to 17 cycles from its notice to its grant (99th
+percentile 59 to 77, run record Throughput: transmit cycle model, section
+Change as built). The specification bounds the receive latency only.
 
 Beside its counters, each channel keeps a registered flag that allows a grant,
 and flags that mark a waiting message one credit short (for data also two
@@ -457,9 +463,14 @@ The RX buffer and the TX buffer are single-port ``fakeram7_64x256`` memories.
 All RX-buffer accesses are decided by the PHY end. A TX-buffer read happens
 when a grant arrives. A flit from the ingress bus is written in the cycle in
 which it arrives, unless a read takes the SRAM in that cycle or an older flit
-is still held. It then waits in one of two holding registers (257 bits each,
-the flit and its address), and the oldest held flit is written in the next
-cycle without a read. The arbiter never lets more than two flits be held.
+is still held. It then waits in one of two holding registers, each with a
+valid bit, the 239 bits of the flit that the slice does not fill in itself
+(the slice number and the cleared credit fields are put back at the write)
+and its 6-bit address, and the oldest held flit is written in the next cycle
+without a read. The arbiter never lets more than two flits be held. The two
+registers add 492 flops to each slice, about 5% of its synthesized cell area
+(4,779 against 4,546 um2), which takes the routed slice past its 52%
+(Slice size in the flow guide).
 
 A message in the TX buffer is ready for a grant once its last flit is in the
 SRAM, and the slice then sends one ``ntc_tx`` pulse. A held flit therefore
@@ -583,8 +594,10 @@ PHY pins
      - PHY supply and ground
 
 The PHY's latency L, from ``tx_data`` to the far die's ``rx_data``, must be at
-most 4 cycles for one flit per cycle with any mix of messages over four slices,
-and at most 8 cycles for single-flit messages. The far-die credit loop takes
+most 4 cycles for one flit per cycle with mixed traffic over four slices, and
+at most 8 cycles for single-flit messages. A stream of data messages alone
+reaches 0.99 at L = 4, since two data messages per slice and channel leave
+the far-die loop one cycle of slack. The far-die credit loop takes
 15 + 2L cycles: 10 from grant to the transmit pins, L over the link, 2 to the far
 steering register, 1 into the far transmit register, L back, 1 into the PHY
 receive register, from which the returned credit lets its channel bid, and 1 to
@@ -729,12 +742,15 @@ without a backlog a message that is picked before another can still be
 granted after it and leave a word empty. The arbiter's hold-back after link up
 (PHY end) gives the transmit side that backlog, and the holding registers keep
 a TX-buffer write from holding back a read (Ordering slice). With both, the
-transmit cycle model leaves no idle word in the workload at L = 4 (seeds 1 to
-8) or at L = 8 (seeds 1 to 4). The data stream at L = 4 keeps 13 to 18 idle
-words in the model, bounded by the write against the read of one slice's data
-packets, by the one cycle of slack in the far-die loop and by the TX-partition
-room of data heads (run record Throughput: transmit cycle model). The
-verification page gives the idle cycles of the sustained window by cause.
+bench leaves no idle word in the workload window at L = 4 (seeds 1 to 8) and
+at L = 8 reads 1.0000 at seeds 1, 2 and 4 and 0.9975 at seed 3. The data
+stream at L = 4 keeps 13 to 21 idle words (0.9900 to 0.9940), bounded by the
+write against the read of one slice's data packets, by the one cycle of slack
+in the far-die loop and by the TX-partition room of data heads (run record
+Throughput: transmit cycle model). A restart after a lull of 16 cycles or
+more spends its first words on a new backlog, which falls in the restart's
+start-up. The verification page gives the idle cycles of the sustained window
+by cause.
 
 .. list-table:: Credit loops
    :header-rows: 1
@@ -773,9 +789,10 @@ verification page gives the idle cycles of the sustained window by cause.
        inner end counts the credit back one cycle after the grant
      - 8 per slice and channel, of which 6 usable by data, since a data head
        waits for room for its whole packet
-     - (12 + k + W)/4 for single flits, 6.25 to 7.5 at slice 7 with W of 6
-       to 9; (14 + k + W)/4 for data heads, short of 6 at slice 7 once W
-       exceeds 3
+     - (12 + k + W)/4 for single flits, short of 8 at slice 7 once W
+       exceeds 13 (mean W 14 to 17 under the sustained workload);
+       (14 + k + W)/4 for data heads, short of 6 at slice 7 once W exceeds 3.
+       Ingress then waits for room, which the backlog covers
    * - Pending allocations
      - VN arbiter
      - 7 + k, at most 14 (slice 7)
@@ -820,13 +837,14 @@ head's credit. The head's credit is then counted in cycle t + 13 + k and spent
 again in cycle t + 14 + k, which is 20 and 21 cycles at slice 7. At a quarter
 of the link, 21 cycles need 5.25 credits, within the 6 that data can use. A request's
 notice waits one cycle more for its way reservation. A flit held in a holding
-register delays the notice by up to two cycles, and a message in the backlog
-waits W cycles for its grant (a mean of 6 to 9 under the sustained workload),
-both of which lengthen the loop. Single flits keep within their 8 credits
-(7.5 at slice 7 with W = 9). A stream of data heads to slice 7 alone at a
-quarter of the link would be short of credits once W exceeds 3, but such a
-stream builds no backlog, since its own credits limit it, and the data stream
-keeps its rate in the transmit cycle model.
+register delays the notice while it is held, and a message in the backlog
+waits W cycles for its grant (a mean of 14 to 17 under the sustained
+workload), both of which lengthen the loop. At slice 7 single flits then need
+more than their 8 credits (9.5 with W = 17 and two cycles held), and data
+heads more than their 6 once W exceeds 3, so ingress steering waits for room
+there. That costs no transmit word while the backlog holds messages of other
+slices, which it does in the workload at L = 4 (seeds 1 to 8 in the bench). A
+stream of data messages builds no backlog, since its own credits limit it.
 
 A request grant to slice k spends a pending-allocation credit in cycle g. The
 slice reads the request in cycle g + 1 + k, the word enters the pending buffer

@@ -233,6 +233,54 @@ Runs
        cycle with ``scan_en`` high
      - register map
 
+The transmit-path change (two holding registers in each TX buffer and the
+arbiter's hold-back) added these phases to existing runs, since the bench
+already has the sign-off's largest number of runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added phase
+     - Checks and figures
+   * - ``workload``, L = 4 and 8
+     - a pause of 100 cycles in the offers, once sustained, then the same
+       traffic again on the same link
+     - ``lull_startup_tx_idle_words``, ``lull_tx_idle_words`` over the 1,000
+       cycles after the restart's start-up, ``lull_tx_flits_per_cycle`` and
+       ``lull_rx_flits_per_cycle``, reported only, since the specification
+       gives no mark for a restart
+   * - ``data_stream``, L = 4
+     - the same stream over slices 4 to 7, after a drain, with at most 96 far
+       reads outstanding
+     - ``data_flits_per_cycle_slices_4_7_l4``, reported only
+   * - ``latency``
+     - bursts of six and eight snoops to slice 0 and seven to slice 1
+     - the time from the first offer to the last flit at the transmit pins,
+       reported only, and exactly-once delivery in order
+   * - ``reset_near``, ``reset_far``, ``escape_link``
+     - a reset, a far reset or a ``LINK_EN`` fall during a stream of 32
+       messages to one slice, which leaves two flits held there
+     - no grant before the hold-back can end at any link up (24 cycles after
+       the first pick, or earlier once ingress has picked nothing for two
+       cycles); ``LINK_DROPS`` at least the flits lost at a fall less the
+       11 + L + 4 that may already be past the TX buffer, where the 4 cycles
+       are the bench's allowance for the block's later view of the link
+   * - ``escape_link``
+     - the far die returns no adaptive credit; ten adaptive requests and ten
+       snoops per slice spend every adaptive credit, then eight escape
+       requests, eight escape snoops and four far escape requests follow
+     - all 20 escape messages arrive within 600 cycles, and no adaptive
+       credit comes back
+
+Each new check was seen to fail on a broken copy of the RTL: with the
+hold-back removed (``reset_near``, ``reset_far`` and ``escape_link`` report a
+grant before the hold-back could end), with the TX buffers' flits left out of
+the drop count (``LINK_DROPS`` below the flits left in the block), and with
+escape bids only while the adaptive channel is not waiting for credit (16 of
+20 escape messages late). The figures per seed are in the run record
+Throughput: transmit cycle model.
+
 Decisions where the documents are silent
 ----------------------------------------
 

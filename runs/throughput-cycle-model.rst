@@ -1262,3 +1262,53 @@ of the final traces. The workload at L = 8 was run on the bench at seeds 1 to
 synthesis or timing of the change was run. The notice that ends the hold-back
 adds a 64-input OR of ``msg_ready`` to the D input of one flop, beside the
 existing OR of the message counts.
+
+Bench phases for the review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench phases added for the review (Verification, Runs) ran at seeds 1 to
+4 on the RTL of commit b5137ea with the bench of commit ef4c067, and
+``signoff run signoff/comoe_d2d.toml --only bench`` passed 15 of 15 items on
+it. The lull phase thus also ran in the bench, against what the section above
+says of the model alone.
+
+.. list-table:: Figures of the added phases
+   :header-rows: 1
+
+   * - Seed
+     - Lull, L = 4: start-up / after it (idle words)
+     - Lull, L = 8
+     - Data stream over slices 4 to 7, L = 4
+     - Bursts 6 and 8 to slice 0, 7 to slice 1 (cycles)
+     - 20 escape messages with adaptive credits withheld
+   * - 1
+     - 53 / 0
+     - 58 / 0
+     - 0.9975 (5 idle)
+     - 27, 31, 29
+     - in 82 cycles
+   * - 2
+     - 51 / 0
+     - 58 / 0
+     - 1.0000
+     - 27, 31, 29
+     - in 87 cycles
+   * - 3
+     - 56 / 0
+     - 55 / 7
+     - 0.9955 (9 idle)
+     - 27, 31, 29
+     - in 91 cycles
+   * - 4
+     - 56 / 3
+     - 60 / 0
+     - 1.0000
+     - 27, 31, 29
+     - in 80 cycles
+
+About 35 of the start-up words of the lull are the emptied pipeline after the
+pause, and the rest is the re-armed hold-back. On the RTL of 8c74707, without
+the re-arm, seed 1 gave 33 / 7 at L = 4 and 35 / 9 at L = 8. The bench's data
+stream over slices 4 to 7 loses far fewer words than the model's 17 to 43,
+mostly ``write_held``. The twelve bench runs take about 34 s at seed 1,
+against the 40 s that the design file allows.
