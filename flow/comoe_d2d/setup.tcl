@@ -168,7 +168,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # inner end, and M4 keeps 90% of its tracks; that, a wider spread of the logic
 # and 40% in place of 50% on M2 each left 2 or 3 in another gcell (see the
 # overflow limit below), so M2 stays at 50%.
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.25 M7 0.1}
+# M7 keeps all its tracks: the clean build of 3076015 overflowed 35 units at
+# global route, 21 of them one gated clock's leaf net of the mesh ingress that
+# CUGR ran along a strap column without M7 capacity, because clock nets may
+# only use M6 and M7; with M7 whole the same database overflowed 18 units.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.25 M7 0.0}
 # Repair at global-route parasitics reroutes the nets that it changes with the
 # stock router, which stops on congestion over the slices (GRT-0232, top-04 and
 # again on the new abstracts); with -allow_congestion it left nets half routed
