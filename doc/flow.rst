@@ -223,7 +223,11 @@ and sign-off's, and between builds:
 The spread between builds is the largest change of final hold at FF seen
 between builds of the same inputs (slice-13 and slice-14: +1.2 and +0.3 ps,
 see Rebuilds). The top's ECO places no cell, so its target acts through
-swaps to RVT only, where the path's setup slack allows.
+swaps to RVT only, where the path's setup slack allows. On top-17 the gap between the flow's and sign-off's
+reading of the worst port path was 9.4 ps, not 5.5, so the top's target left
++9.6 ps in the flow and +0.2 ps at sign-off: the reference register moves
+between builds by more than this target allows, and the top's margin is not
+yet held (run record slice-17 and top-17).
 
 Global routing and its repair differ by level. The slice uses the stock router
 and repairs at global-route parasitics, with repair aiming 80 ps above zero

@@ -9,9 +9,9 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![Floorplan of the routed top of run top-16 with the slices of slice-16](runs/pictures/comoe_d2d_floorplan.png)
+![Floorplan of the routed top of run top-17 with the slices of slice-17](runs/pictures/comoe_d2d_floorplan.png)
 
-The routed top of run top-16 with the slices of run slice-16 (commit 1d2174b),
+The routed top of run top-17 with the slices of run slice-17 (commit 3076015),
 drawn by `scripts/floorplan_png.py` from both levels' final databases. The
 strip is split into two rows with north to the right: the inner end, the eight
 slices with their RX, TX and scoreboard SRAMs, the PHY end and the PHY. The
@@ -20,48 +20,55 @@ density.
 
 ## Status
 
-The slice is signed off. The top is not signed off, because its sign-off ends
-SIGNOFF OPEN on one goal, the sustained workload. Both levels were signed off
-from commit 1d2174b with `--record`: the slice (slice-16) gives SIGNOFF PASS
-and the top (top-16, on slice-16's views) gives SIGNOFF OPEN with 28 checks
-passed and the goals open. Flat timing across both levels is met.
+The slice is signed off. The top is not, because its sign-off ends SIGNOFF
+OPEN on one goal, the sustained workload. Both levels were rebuilt from an
+empty build folder on commit 3076015 (runs slice-17 and top-17, run record
+`runs/slice-17-top-17.rst`). The top's first route stopped on global-route
+overflow and went on with M7 given all its tracks (commit 63883d3, also on
+main). Sign-off with `--record`: the slice gives SIGNOFF PASS (28 passed), the
+top SIGNOFF OPEN (28 passed, goals open). Flat timing is met, but with 0.2 ps
+of hold at FF where the flow aims at 2 ps, and the top's clock balance misses
+its 30 ps.
 
-The table gives the specification's targets against what the runs slice-16
-and top-16 measured (builds and sign-off on commit 1d2174b), unless a row
-names another run. `make targets`, `make flat-timing`, `make scan-sim` and
-`make xsim` ran on the same databases with the flat-timing check of the commit
-after it, which changes that check, documents and records, and no stage of the
-flow. Figures that rest on the SRAMs' typical-only views are estimates.
+The main line after that build carries a change of the transmit path (two
+TX-buffer holding registers and a hold-back of grants at the start of
+traffic), which reads 1.0000 flit per cycle out in the bench at PHY latency 4
+over seeds 1 to 8 (run record `runs/throughput-cycle-model.rst`). It has not
+been built into a layout, so no figure below is of it.
+
+The table gives the targets against slice-17 and top-17 (commit 3076015, the
+top's route stage on 63883d3), unless a row names another run. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners (36 items), setup +46.2 ps; flow +46.2 ps at SS | slice-16 (1d2174b) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners (39 items), setup +7.6 ps (`ahb_hready` into `u_inner.u_ahb_slave.pending`); flow +0.5 ps at SS, where the flow also times the reset bypass of mode shift at the functional period | top-16 (1d2174b) |
-| Hold | 8 ps uncertainty, SS and FF | slice +4.1 ps, top +1.4 ps at sign-off (both at FF) | slice-16, top-16 (1d2174b) |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-16's views, mesh +67.5 ps setup and +77.8 ps hold, AHB +58.2 and +108.1 ps | `make handoff`, top-16 (1d2174b) |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` in the sign-off of both levels (1d2174b) |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of both levels (1d2174b) |
-| Sustained workload | 1.0 flit per cycle each way | over the sustained window at PHY latency 4: 0.9905 out, 1.0000 in (seed 1); 0.9885 to 0.9920 out over seeds 1 to 4 (earlier runs of the same RTL); three changes of the TX buffer reached at most 0.9975 in simulation (open) | bench `workload` in the sign-off of both levels (1d2174b); seeds and trials: runs/throughput-write-deferral-trials.rst |
-| Cells | about 174,000 placed over all levels | 359,913 (37,585 top + 8 x 40,291 slice), 2.07 times the plan (open) | `make targets`, slice-16 and top-16 (1d2174b) |
-| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,224 of 13,901 um2) | `make targets`, slice-16 (1d2174b) |
-| Channels | at most 10 um | 5.94 um | `make targets`, top-16 (1d2174b) |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-16 (1d2174b) |
-| Clock balance along the strip | slices and ends within 30 ps | mean register arrivals of the slices and ends within 28.1 ps at SS and 29.0 ps at FF; the route stage's group report reads 26.8 and 25.5 ps | `make targets`, top-16 with slice-16 (1d2174b) |
-| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.4%) | `make targets`, slice-16 and top-16 (1d2174b) |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.11 top), VSS 1.59% (0.38 + 1.20), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels (1d2174b) |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +51.1 ps; flow +44.2 ps at SS | slice-17 (3076015) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +10.7 ps; flow +2.8 ps at SS after 38 swaps to SLVT | top-17 (3076015, 63883d3) |
+| Hold | 8 ps uncertainty, SS and FF | slice +5.3 ps, top +0.2 ps at sign-off (both at FF); the flow aims at 2 ps and missed it at the top | slice-17, top-17 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-17's views, mesh +63.0 ps setup and +89.8 ps hold, AHB +69.9 and +102.2 ps | `make handoff`, top-17 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` in the sign-off of both levels (3076015) |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of both levels (3076015) |
+| Sustained workload | 1.0 flit per cycle each way | 0.9905 out, 1.0000 in at PHY latency 4, seed 1 (open); the transmit-path change on main reads 1.0000 out at seeds 1 to 8 in the bench, not yet built | bench `workload` in the sign-off of both levels (3076015); runs/throughput-cycle-model.rst |
+| Cells | about 174,000 placed over all levels | 359,911 (37,591 top + 8 x 40,290 slice), 2.07 times the plan (open) | `make targets`, slice-17 and top-17 |
+| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,224 of 13,901 um2); the change on main projects about 54.6% (open) | `make targets`, slice-17; `make ci-slice` on 52e3087 |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-17 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-17 |
+| Clock balance along the strip | slices and ends within 30 ps | missed: 40.2 ps at SS and 36.5 ps at FF (top-16: 28.1 and 29.0 ps) | `make targets`, top-17 with slice-17 |
+| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.1%) | `make targets`, slice-17 and top-17 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.11 top), VSS 1.67% (0.38 + 1.28), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels (3076015) |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | met: func SS setup +7.6 ps and hold +22.6 ps, func FF hold +1.4 ps (worst through a slice's pins +15.2 ps), shift SS hold +22.6 ps, shift FF hold +1.4 ps with every clock gate's clock passing; every loaded driver annotated (release 1.1: func FF hold -2.3 ps) | `make flat-timing`, top-16 with slice-16 (1d2174b) |
-| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (7 of 7 items, no short and no open over 46,087 nets, VDDQ among them; the items name no net one by one) | sign-off of top-16 (1d2174b) |
+| Flat timing across levels | met | met: func SS setup +10.7 ps and hold +22.8 ps, func FF hold +0.2 ps; every loaded driver annotated | `make flat-timing`, top-17 with slice-17 |
+| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (no short, no open over 46,060 nets); VDDQ's own net from its pin to the PHY is quoted from sign-off's files in the run record | sign-off of top-17 |
 
 ## Open
 
-- The sustained workload reads 0.9905 flit per cycle out against 1.0. Three
-  changes of the TX buffer were simulated and none reached 1.0.
-- The cell count is 359,913 against about 174,000 (2.07 times). The function
-  alone is 230,164 cells.
-- Sign-off's lvs items name no net one by one, so no line of its report shows
-  VDDQ on its own. They find no short and no open over all 46,087 nets of the
-  top.
+- The sustained workload reads 0.9905 flit per cycle out against 1.0 on the
+  built design. The change on main reaches 1.0000 in the bench but needs
+  about 5% more slice area than the 52% target and the specification's die
+  area leave, and a build of both levels.
+- The cell count is 359,911 against about 174,000 (2.07 times).
+- Top-17 misses the clock balance (40.2 ps at SS) and keeps only 0.2 ps of
+  hold at FF against the flow's 2 ps.
 
 The first two stand in `signoff/pending` with their figures and causes. The
 longer status, what is closed, and releases 1.0 and 1.1 are in
