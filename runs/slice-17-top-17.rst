@@ -114,8 +114,9 @@ passed (8 chains of each level shifted and compared; no control output
 unknown from cycle 3).
 
 Flat timing (``make flat-timing``): func SS setup +10.7 ps (+101.0 ps across
-slice edges) and hold +22.8 ps, func FF hold +0.2 ps, with every loaded
-driver annotated.
+slice edges) and hold +22.8 ps, func FF hold +0.2 ps, shift SS hold +22.8 ps
+and shift FF hold +0.2 ps, all four sessions met with every loaded driver
+annotated.
 
 ``make targets``: 15 passed, 3 failed. The cell count (359,911, 2.07 times
 the plan, pending) and the clock balance at SS (40.2 ps) and FF (36.5 ps)

@@ -57,7 +57,7 @@ rest on the SRAMs' typical-only views are estimates.
 | SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.1%) | `make targets`, slice-17 and top-17 |
 | Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.11 top), VSS 1.67% (0.38 + 1.28), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels (3076015) |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | met: func SS setup +10.7 ps and hold +22.8 ps, func FF hold +0.2 ps; every loaded driver annotated | `make flat-timing`, top-17 with slice-17 |
+| Flat timing across levels | met | met: func SS setup +10.7 ps and hold +22.8 ps, func FF hold +0.2 ps, shift SS hold +22.8 ps, shift FF hold +0.2 ps; every loaded driver annotated | `make flat-timing`, top-17 with slice-17 |
 | LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (no short, no open over 46,060 nets); VDDQ's own net from its pin to the PHY is quoted from sign-off's files in the run record | sign-off of top-17 |
 
 ## Open
