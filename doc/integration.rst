@@ -389,7 +389,8 @@ AHB
 ---
 
 Register accesses take no wait state. An access to the PHY window
-(0x1000 to 0x1FFF) waits until the PHY answers, which it does within 16 cycles.
+(0x1000 to 0x1FFF) takes five wait states more than the PHY takes to answer,
+which it does within 16 cycles, so at most 21.
 While the block is in reset ``ahb_hreadyout`` is low, and a transfer taken then
 is answered once reset ends, so no transfer is lost. The register map is in the
 interface page.
@@ -399,7 +400,8 @@ Reset and link restart
 
 A block reset loses every message in flight in the block, in both directions,
 and the mesh side must time out its own requests. No error response is sent for
-them. While ``rst_n`` is low and for two cycles after it rises, ``mesh_ready``
+them. While ``rst_n`` is low and until the fourth rising edge of ``clk``
+after it rises, ``mesh_ready``
 is low, the mesh port takes no flit, and the PHY is held in reset, so the link
 drops on both dies. The far die sees a link restart. It answers its own
 outstanding requests to its mesh with error responses and discards what it had

@@ -197,6 +197,10 @@ credit in the same way. A flit that arrives without a credit, or while
 credit-return fields of ingress flits are ignored: the block computes the slice
 of every head from its line, and body and tail flits follow their head.
 
+The initial credits come one per cycle from the cycle after ``mesh_ready``
+rises, the four escape credits first. After a block reset the mesh stop does
+not send the rest of a data message whose head it sent before the reset.
+
 Mesh egress
 -----------
 
@@ -206,7 +210,9 @@ after reset. The mesh stop returns each free entry as one pulse of
 ``mesh_out_crd_valid`` with its channel on ``mesh_out_crd_chan``, at most one
 per cycle. It must advertise at least 18 credits for every channel to sustain one
 flit per cycle on one channel, because a data head takes the credits of its
-whole packet at once. For single-flit messages 16 are enough. The ``slice`` field of an egress flit names the slice that
+whole packet at once. For single-flit messages 16 are enough, and at most 127
+are allowed for any channel.
+The ``slice`` field of an egress flit names the slice that
 handled it and its credit-return fields are 0.
 
 The egress credit loop is kept running across a link restart. The mesh stop
@@ -282,7 +288,9 @@ Errors
      - dropped
      - ``ERR_UNEXPECTED``
 
-A dropped data answer is dropped whole, with its body and tail.
+A dropped data answer is dropped whole, with its body and tail. An answer with
+the other epoch counts in ``ERR_STALE`` whatever its way, and one whose id names
+another slice counts in ``ERR_UNEXPECTED`` whatever its epoch.
 
 Link restart
 ~~~~~~~~~~~~
@@ -329,6 +337,9 @@ at the fourth rising edge of ``clk`` after ``rst_n`` rises. In reset:
   idle, as AHB-Lite requires,
 - the PHY is held in reset, so ``link_up`` falls on both dies.
 
+With ``test_mode`` high, ``mesh_ready`` rises at the second rising edge of
+``clk`` after ``rst_n`` rises.
+
 A reset loses all traffic in flight, and the mesh side must time out its own
 requests. If the far home never answers a request that this die delivered before
 a restart, ``FAR_CLEAR`` stays low and the far die gets no request credits until
@@ -338,8 +349,10 @@ AHB-Lite slave
 --------------
 
 The slave takes 32-bit transfers (``ahb_hsize`` 3'b010) at word-aligned
-addresses. Register accesses complete with no wait state. Accesses to the PHY
-window wait until the PHY answers. Any other size, an unaligned address or an
+addresses. Register accesses complete with no wait state. A PHY-window access
+takes five wait states more than the PHY takes to answer (at most 16 cycles
+from ``reg_req`` to ``reg_ack``), so at most 21.
+Any other size, an unaligned address or an
 address outside the map gets a two-cycle ERROR response.
 
 .. list-table:: Register map
@@ -363,7 +376,7 @@ address outside the map gets a two-cycle ERROR response.
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0
+     - 0x00000004
      - bit 0 ``LINK_UP``, bit 1 ``EPOCH``, bit 2 ``FAR_CLEAR``, bit 3 ``FLUSHING``
    * - 0x000C
      - ``ERR_HASH``
@@ -397,7 +410,8 @@ address outside the map gets a two-cycle ERROR response.
      - the PHY's register port, at address ``haddr[11:0]``
 
 Unused bits read as 0. A read of the PHY window returns the PHY's
-``reg_rdata``, and a write passes ``ahb_hwdata``.
+``reg_rdata``, and a write passes ``ahb_hwdata``. A write to ``ID`` or
+``STATUS`` is ignored and gets OKAY. A transfer that gets ERROR has no effect.
 
 Where AHB meets link traffic, the order is free: register reads see counters as
 they stand in the cycle of the data phase. A write that clears a counter in the
