@@ -59,14 +59,14 @@
       "+test=workload +phy_latency=8",
       "+test=data_stream +phy_latency=4",
       "+test=data_stream +phy_latency=7",
+      "+test=mixed_rate +phy_latency=4",
       "+test=latency",
-      "+test=hazard",
-      "+test=scoreboard",
-      "+test=data_packets",
-      "+test=reset_near",
-      "+test=reset_far",
+      "+test=hazard,scoreboard",
+      "+test=data_packets,ingress_credit",
+      "+test=reset_near,reset_entry",
+      "+test=reset_far,restart_cut",
       "+test=escape_link",
-      "+test=ahb"
+      "+test=ahb,ahb_reset,phy_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,7 +29,7 @@ Bench structure
        variables that join the PHY model to the far die
    * - ``tb/models/comoe_phy.sv``
      - PHY model: link training, a delay of L cycles each way, register port
-       with wait states, and a check that its inputs are held low while
+       with wait states, and a check that every input is held low while
        ``scan_en`` is high
    * - ``tb/comoe_far_die.sv``
      - far die at link level: credits, far home, far requests and snoops
@@ -49,7 +49,9 @@ die through variables in the bench package. Its latency L is the plusarg
 leave reset. While ``link_up`` is low both delay lines are emptied and
 ``rx_data`` is the idle flit. The register port answers after
 ``phy_reg_wait`` + 1 cycles, and a register that was never written reads as
-``0x50480000`` plus its address.
+``0x50480000`` plus its address. The PHY model drops a register access when
+its ``rst_n`` falls, except in ``phy_reset``, where the port answers through
+the reset as the specification says.
 
 Reference model and checks
 --------------------------
@@ -85,7 +87,8 @@ Python reference model in ``model/ref``.
        snoop bits [127:0] zero and credit fields zero
    * - mesh stop
      - no egress flit without an egress credit, data packets whole within a
-       channel, no more ingress credits than entries. The mesh stop advertises
+       channel (also across a link restart in ``restart_cut``), no more
+       ingress credits than entries. The mesh stop advertises
        18 egress credits per channel and returns at most one per cycle, two
        cycles after the flit, or in the next cycle in the throughput runs.
    * - mesh stop
@@ -96,8 +99,11 @@ Python reference model in ``model/ref``.
        snoop held by the hazard rule may be overtaken by snoops of other lines
    * - port checker
      - ``mesh_ready`` is low in reset and rises at the fourth clock edge after
-       ``rst_n`` rises, ``ahb_hreadyout`` is low until one edge before that,
-       and the mesh port is quiet in reset
+       ``rst_n`` rises, ``ahb_hreadyout`` is low until one edge before that
+       while a transfer waits (except in the second cycle of an ERROR
+       response), and the mesh port is quiet in reset. A pulse of ``rst_n``
+       between two edges counts as a reset, whose first four edges are left
+       to ``reset_entry``
    * - end of run
      - the bench drains, the far die holds 8 credits for every slice and
        channel, the mesh stop holds all 12 ingress credits, and the error
@@ -111,13 +117,14 @@ an error response or none.
 The mesh stop holds its ingress traffic in the cycles around a change of
 ``link_up``, because the block's own view of the link follows the PHY by a
 few cycles. Flits that it sends while the link is down are counted as lost
-and set the least value of ``LINK_DROPS``. A data packet that a restart cuts
-may leave at ``mesh_out`` without its tail.
+and set the least value of ``LINK_DROPS``. Outside ``restart_cut``, a data
+packet that a restart cuts may leave at ``mesh_out`` without its tail.
 
 The AHB bus has a default slave, so ``ahb_hready`` is high except in a data
 phase of this slave, where it follows ``ahb_hreadyout``. A transfer issued
 during reset therefore has its address phase taken in reset and waits in its
-data phase.
+data phase. In ``ahb_reset`` the idle bus keeps ``ahb_hsel`` high, and the data
+phase of an IDLE transfer then also follows this slave's ``ahb_hreadyout``.
 
 Runs
 ----
@@ -156,6 +163,14 @@ Runs
      - the same at L = 7
      - ``data_flits_per_cycle_l7``, reported only; idle cycles by cause
      - three-flit messages
+   * - ``+test=mixed_rate +phy_latency=4``
+     - both directions over slices 0, 2, 5 and 7 with each message's slice
+       drawn at random, requests 40%, half of all answers data, 5% escape;
+       then far snoops answered with data alone on random slices
+     - ``mixed_tx_flits_per_cycle`` and ``mixed_rx_flits_per_cycle`` at least
+       1.0, ``mixed_data_tx_flits_per_cycle`` at least 0.99, over 2,000-cycle
+       windows (``+rate_window``, ``+rotate_slices`` change them)
+     - throughput target for any mix over four slices; a listed miss
    * - ``+test=latency``
      - one message per slice and channel, 16 cycles apart; six snoops to one
        slice and four to slices 7 to 4 on consecutive mesh cycles; then a
@@ -166,7 +181,7 @@ Runs
        snoop leaves before the answer of its way's request
      - latency target, back-to-back grants, the partial tags of all 2,048
        ways
-   * - ``+test=hazard``
+   * - ``+test=hazard,scoreboard``, first part
      - ``HQ_DEPTH`` + 11 held requests on slice 0, ``HQ_DEPTH`` - 5 snoops on
        them, then
        eight adaptive and eight escape snoops back to back; then an answer
@@ -181,7 +196,7 @@ Runs
        each vc and within 400 cycles of the answer; egress credits with
        returns stopped
      - review findings 1, 10 and 11
-   * - ``+test=scoreboard``
+   * - ``+test=hazard,scoreboard``, second part
      - three requests to one set with the answers held, escape behind two
        adaptive and the reverse; two requests for the last free way on both
        vcs; eight answers back to back to slices 5, 6 and 2 in turn while
@@ -189,20 +204,20 @@ Runs
      - the third request waits and later ones of its channel wait behind it,
        other vcs and slices do not; exactly one of the two takes the way
      - review finding 2, second review cases 1 and 2
-   * - ``+test=data_packets``
+   * - ``+test=data_packets,ingress_credit``
      - a data answer followed by requests; data on one channel from two slices;
        other channels between data flits on the link; buffered packets on
        all eight slices with egress credits held back
      - 13 cycles for every flit of the uncontended part, packets whole at
        ``mesh_out``
      - review finding 3
-   * - ``+test=reset_near``
+   * - ``+test=reset_near,reset_entry``
      - reset of this die in mid-traffic, an AHB transfer issued during the
        reset, a mesh flit as soon as the first credit returns
      - the transfer completes after reset with the right data, ``EPOCH`` is 0,
        traffic resumes with all checks
      - review finding 4, second review case 5
-   * - ``+test=reset_far``
+   * - ``+test=reset_far,restart_cut``
      - reset of the far die in mid-traffic, with this die's home answering
        slowly; answers with the old epoch afterwards
      - error responses, late answers never reach the far die, request credits
@@ -221,7 +236,7 @@ Runs
        ``LINK_DROPS`` at least the flits sent while the link was down, and 0
        after the clearing writes
      - escape channels, link restart, the scoreboard walk of every set group
-   * - ``+test=ahb``
+   * - ``+test=ahb,ahb_reset,phy_reset``
      - every register, writes to read-only registers, the PHY window with 0 to
        14 wait states, ERROR cases, back-to-back transfers, a wrong slice, two
        stale and three unexpected answers; ``scan_en`` high for two cycles
@@ -229,8 +244,7 @@ Runs
        cycle
      - read values, two-cycle ERROR with no PHY access, PHY port held until
        ``reg_ack``, ``ERR_HASH``, ``ERR_STALE`` and ``ERR_UNEXPECTED``, clear
-       on write; the PHY's ``rst_n``, ``reg_req`` and ``tx_data`` low in every
-       cycle with ``scan_en`` high
+       on write; every PHY input low in every cycle with ``scan_en`` high
      - register map
 
 The transmit-path change (two holding registers in each TX buffer and the
@@ -281,6 +295,39 @@ escape bids only while the adaptive channel is not waiting for credit (16 of
 20 escape messages late). The figures per seed are in the run record
 Throughput: transmit cycle model.
 
+The tests below share runs with the earlier ones, as the table of runs shows.
+``+test`` takes several names separated by commas. Each test after the first
+starts from a reset of the block and ends with its own end checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives and checks
+   * - ``ingress_credit``
+     - one message at a time on every channel, link up and down, each credit
+       pulse 2 cycles after its flit; then adaptive snoops from a mesh stop
+       that spends each credit 6 cycles after its pulse, at least 0.99 flit
+       per cycle (``ingress_flits_per_cycle_lag6``)
+   * - ``reset_entry``
+     - ``rst_n`` falls in mid-traffic, for 6, 3 and 1 cycles and as pulses
+       between two edges; ``mesh_ready`` low from the first rising edge after
+       the fall and high from the fourth after the rise
+   * - ``restart_cut``
+     - far data messages cut by the far die going down with the head on
+       ``rx_data`` (L = 1 to 4) and by ``LINK_EN`` cleared before the tail,
+       and a data answer cut the same way; data packets whole per channel at
+       ``mesh_out`` and exactly one answer per request
+   * - ``ahb_reset``
+     - an ERROR response cut by ``rst_n`` gives 1/0 then 1/1 on
+       ``ahb_hresp``/``ahb_hreadyout``, an IDLE transfer in reset a zero wait
+       state OKAY, a NONSEQ read in reset waits for the end of reset
+   * - ``phy_reset``
+     - 24 PHY window accesses with ``reg_ack`` 9 to 16 cycles after
+       ``reg_req`` and ``rst_n`` low for 1 to 3 cycles from 0 to 3 cycles
+       after it; the access held until ``reg_ack``, one request per access
+       and the transfer answered after the reset with that access's result
+
 Decisions where the documents are silent
 ----------------------------------------
 
@@ -297,6 +344,12 @@ Decisions where the documents are silent
   during its lookup.
 - A burst to different slices may leave in any order, but on consecutive
   transmit cycles once all its messages are written at once.
+- In shift, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are held low, as
+  ``reg_req`` is. The specification says only that every PHY input is held.
+- A reset loses a flit that the mesh stop offered in its first cycle, and it
+  clears ``LINK_DROPS`` as well, so ``reset_entry`` judges ``mesh_ready``
+  alone. The mesh stop clears its ingress credits while ``mesh_ready`` is low,
+  and the end checks count them once the initial credits are back.
 
 Not checked
 -----------
@@ -833,7 +886,7 @@ now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
      - ``comoe_phy_if``, ``reg_req`` not held low while ``scan_en`` is high
      - caught by ``ahb``. The run raises ``scan_en`` for two cycles while a PHY
        window read waits, and the PHY model fails any cycle of ``scan_en`` in
-       which its ``rst_n``, ``reg_req`` or ``tx_data`` is not low
+       which one of its inputs is not low
    * - top 0
      - ``comoe_mesh_ingress``, the room for a data head of one slice counts a
        grant to another slice as a returned credit
@@ -971,9 +1024,12 @@ shifts a 64-bit pseudo-random burst followed by zeros into every chain, and
 compares each ``scan_out[i]`` with its input delayed by the chain's length. The
 output is inverted when the length is odd, because SDFH has only QN. The burst
 keeps the logic behind the chains quiet for most of the run, which is what
-makes the event-driven run short. At the top, the PHY's ``rst_n``, ``reg_req``
-and ``tx_data`` must also stay low in every cycle of the shift, which is how the
-plan holds the PHY's inputs in ``shift``.
+makes the event-driven run short. At the top, every PHY input (``rst_n``,
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` and ``tx_data``, 303
+bits) must also stay low in every cycle of the shift, which is how the plan
+holds the PHY's inputs in ``shift``. The runs in the table below held only
+``rst_n``, ``reg_req`` and ``tx_data``. The check of every input has not been
+run on a netlist yet.
 
 The cell models are written by Yosys from the kit's TT Liberty files of the
 three threshold voltages. The clock gate uses ``tests/models/icg_model.sv``,
@@ -1046,10 +1102,9 @@ The check was seen to fail on three inputs:
 - a copy of the slice netlist with the SI pin of one flop moved to an undriven
   net, which gave ``net scan_cut has no driver``, 692 flops on no chain, and
   ``chain 6: 498 flops, 757 of 757 bits wrong from cycle 498 (output x)``,
-- the top with ``u_phy/reg_addr`` named as a pin to hold low. The plan holds
-  only the PHY's reset, register request and transmit data in shift, so the
-  register address follows its flops, and the run reports ``held: 12 bits not
-  all low in 10505 of 10506 cycles, FAIL``.
+- the top with ``u_phy/reg_addr`` held, on a design that drove it from its
+  flops in shift: ``held: 12 bits not all low in 10505 of 10506 cycles,
+  FAIL``.
 
 Not covered: the capture cycle (``scan_en`` low), any timing of the shift, and
 the SRAMs' and PHY's own pins, which are black boxes here.

@@ -24,6 +24,8 @@ module comoe_ahb_master (
   int        data_waits = 0;
   longint    address_cycle = 0;
   bit        error_first = 1'b0;
+  // an idle bus that keeps this slave selected with IDLE transfers
+  bit        select_idle = 1'b0;
 
   initial begin
     hsel = 1'b0;
@@ -66,7 +68,7 @@ module comoe_ahb_master (
         hwrite <= address_xfer.write;
         hsize <= address_xfer.size;
       end else begin
-        hsel <= 1'b0;
+        hsel <= select_idle;
         htrans <= 2'b00;
       end
       error_first = 1'b0;

@@ -44,14 +44,19 @@ module comoe_d2d_tb;
   logic         ahb_hresp;
   logic [7:0]   scan_out;
 
-  // The bus's default slave keeps HREADY high unless this slave owns the data phase.
+  // The bus's default slave keeps HREADY high unless this slave owns the data phase. The data phase of an IDLE
+  // transfer with ahb_hsel high goes to this slave only while ahb_route_idle is set.
   logic ahb_data_phase = 1'b0;
+  logic ahb_idle_phase = 1'b0;
+  bit   ahb_route_idle = 1'b0;
 
   always @(posedge clk)
-    if (ahb_hready)
+    if (ahb_hready) begin
       ahb_data_phase <= ahb_hsel && ahb_htrans[1];
+      ahb_idle_phase <= ahb_route_idle && ahb_hsel && !ahb_htrans[1];
+    end
 
-  assign ahb_hready = ahb_data_phase ? ahb_hreadyout === 1'b1 : 1'b1;
+  assign ahb_hready = ahb_data_phase || ahb_idle_phase ? ahb_hreadyout === 1'b1 : 1'b1;
 
   comoe_d2d dut (
     .clk                (clk),
@@ -119,7 +124,9 @@ module comoe_d2d_tb;
     .mesh_ready        (mesh_ready),
     .mesh_out_valid    (mesh_out_valid),
     .mesh_in_crd_valid (mesh_in_crd_valid),
-    .ahb_hreadyout     (ahb_hreadyout)
+    .ahb_waiting       (ahb_data_phase),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp)
   );
 
   // clock and cycle count
@@ -138,6 +145,38 @@ module comoe_d2d_tb;
     fail($sformatf("watchdog: %s did not finish in %0d cycles", test, max_cycles));
     finish_run();
   end
+
+  // answer heads to this die's requests at the mesh egress, by original id
+  int answers_out[int];
+
+  always @(posedge clk)
+    if (mesh_ready === 1'b1 && mesh_out_valid === 1'b1 && kind_of(mesh_out_flit) == KIND_HEAD
+        && is_answer(mesh_out_flit) && !answers_snoop(mesh_out_flit)) begin
+      automatic int id = int'(txn_of(mesh_out_flit));
+      if (answers_out.exists(id))
+        answers_out[id] = answers_out[id] + 1;
+      else
+        answers_out[id] = 1;
+    end
+
+  // ingress offers and credit pulses, by the cycle in which they are on the port
+  typedef struct packed {
+    longint     at;
+    logic [2:0] chan;
+    logic       shared;
+  } port_event_t;
+
+  bit          ingress_watch = 1'b0;
+  port_event_t ingress_offers[$];
+  port_event_t ingress_credits[$];
+
+  always @(negedge clk)
+    if (ingress_watch) begin
+      if (mesh_in_valid === 1'b1)
+        ingress_offers.push_back('{at: cycle, chan: chan_of(mesh_in_flit), shared: !vc_of(mesh_in_flit)});
+      if (mesh_in_crd_valid === 1'b1)
+        ingress_credits.push_back('{at: cycle, chan: mesh_in_crd_chan, shared: mesh_in_crd_shared === 1'b1});
+    end
 
   // First grant after each link up against the hold-back. Picks are read from the ingress credits, two cycles
   // after each pick. A message picked at t is ready no earlier than t + 8, and the hold-back keeps its grant 16
@@ -220,12 +259,17 @@ module comoe_d2d_tb;
     rst_n = 1'b0;
     repeat (length) @(negedge clk);
     rst_n = 1'b1;
+    reset_counts();
+  endtask
+
+  // a reset clears the counters that the end checks compare
+  function automatic void reset_counts();
     exp_err_hash = 0;
     exp_err_stale = 0;
     exp_err_unexpected = 0;
     drops_min = 0;
     stale_slack = 0;
-  endtask
+  endfunction
 
   task automatic wait_link(int settle);
     int guard;
@@ -892,6 +936,129 @@ module comoe_d2d_tb;
       note($sformatf("data stream: %.4f data flits per cycle over slices 4 to 7", data_rate));
       check_fed(1'b0, 1'b1, "data stream over slices 4 to 7");
     end
+  endtask
+
+  // Mixed traffic of both dies with each message's slice drawn at random from four, held to the interface
+  // page's rates over the sustained window. The far die returns each credit 3 cycles after its flit, and the
+  // mesh stop sends on an ingress credit in the next cycle and returns each egress credit in the cycle after
+  // its flit. +rotate_slices takes the slices in rotation instead, and +rate_window sets the window.
+  int rate_window = 2000;
+  localparam int RATE_BACKLOG = 24;
+
+  // Far snoops answered with data keep their backlog at the mesh stop, as answers, and the far die's own may
+  // stay short of its level while its outstanding snoops are capped.
+  function automatic bit rate_open(int slices[$], bit single_row);
+    if (single_row)
+      return sustained(slices);
+    foreach (slices[i])
+      if (!tx_slice_seen[slices[i]] || !rx_slice_seen[slices[i]])
+        return 1'b0;
+    return mesh_queued >= 3 * RATE_BACKLOG && far.initial_credits_done() && mesh.initial_credits_done();
+  endfunction
+
+  task automatic rate_phase(string what, int slices[$], bit single_row, output real tx_rate, output real rx_rate);
+    longint opened;
+    longint closed;
+    int waited;
+
+    accounting_on(1'b1);
+    if (single_row) begin
+      traffic_on(slices, 40, 100, 5);
+    end else begin
+      far_slices = slices;
+      far_req_pct = 0;
+      far_snp_pct = 100;
+      far_escape_pct = 0;
+    end
+
+    // open the window as the workload does; answers alone have their backlog at the mesh stop
+    waited = 0;
+    while (!rate_open(slices, single_row) && waited < OPEN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!rate_open(slices, single_row)) begin
+      fail($sformatf("%s: the sustained window did not open within %0d cycles of the traffic (backlogs %0d and %0d, %0d flits queued at the mesh stop)",
+                     what, OPEN_LIMIT, mesh_new_queued, far_new_queued, mesh_queued));
+      tx_rate = 0.0;
+      rx_rate = 0.0;
+      traffic_off();
+      acct_on = 1'b0;
+      return;
+    end
+    opened = cycle;
+    note($sformatf("%s: sustained window opens in cycle %0d, %0d cycles after the first offered message", what,
+                   opened, opened - first_offer()));
+    measure_window(rate_window, tx_rate, rx_rate);
+    traffic_off();
+    closed = cycle;
+    note($sformatf("%s: %0d flits sent and %0d delivered in %0d cycles", what, tx_msg_flits, rx_msg_flits,
+                   rate_window));
+    idle_counts(what, opened, closed);
+    acct_on = 1'b0;
+    check_fed(single_row, 1'b1, what);
+  endtask
+
+  task automatic test_mixed_rate();
+    real tx_rate;
+    real rx_rate;
+    int four[$] = '{0, 2, 5, 7};
+    int waited;
+
+    void'($value$plusargs("rate_window=%d", rate_window));
+    random_slices = !$test$plusargs("rotate_slices");
+    note($sformatf("mixed rate: slices 0, 2, 5 and 7 %0s, PHY latency %0d, window %0d cycles",
+                   random_slices ? "drawn at random" : "in rotation", phy_latency, rate_window));
+
+    // set both models to the rates of the row
+    fastest_models();
+    open_loop = 1'b1;
+    mesh_spread_sets = 1'b1;
+    mesh_read_pct = 50;
+    far_read_pct = 50;
+    mesh_snoop_data_pct = 50;
+    far_snoop_data_pct = 50;
+    mesh_backlog = RATE_BACKLOG;
+    far_backlog = RATE_BACKLOG;
+    far_answer_min = 8;
+    far_answer_max = 30;
+    mesh_answer_min = 4;
+    mesh_answer_max = 20;
+
+    // start from a link at rest with every initial credit handed over
+    waited = 0;
+    while (!(far.initial_credits_done() && mesh.initial_credits_done()) && waited < OPEN_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= OPEN_LIMIT)
+      fail("mixed rate: the initial credits were not all handed over");
+
+    // requests 40% and snoops 60% of new messages both ways, half of all answers data, 5% escape
+    rate_phase("mixed rate", four, 1'b1, tx_rate, rx_rate);
+    $display("FIGURE mixed_tx_flits_per_cycle%s %.4f", suffix(), tx_rate);
+    $display("FIGURE mixed_rx_flits_per_cycle%s %.4f", suffix(), rx_rate);
+    if (phy_latency <= 4 && (tx_rate < 1.0 || rx_rate < 1.0))
+      fail($sformatf("mixed rate below one flit per cycle at PHY latency %0d: %.4f out, %.4f in", phy_latency,
+                     tx_rate, rx_rate));
+
+    // snoops of the far die alone, each answered with data on channel 6
+    drain(6000);
+    cycles(60);
+    note("mixed rate: far snoops answered with data alone");
+    mesh_slices.delete();
+    mesh_backlog = 0;
+    mesh_snoop_data_pct = 100;
+    // Cap the far snoops, as every one brings three flits back, so that the backlog drains after the window.
+    far_max_outstanding = 96;
+    rate_phase("data answers", four, 1'b0, tx_rate, rx_rate);
+    $display("FIGURE mixed_data_tx_flits_per_cycle%s %.4f", suffix(), tx_rate);
+    if (phy_latency <= 4 && tx_rate < 0.99)
+      fail($sformatf("data answers below 0.99 flit per cycle at PHY latency %0d: %.4f out", phy_latency, tx_rate));
+
+    open_loop = 1'b0;
+    mesh_spread_sets = 1'b0;
+    random_slices = 1'b0;
   endtask
 
   // uncontended latency on every slice and channel, and back-to-back grants
@@ -1882,32 +2049,575 @@ module comoe_d2d_tb;
     wait_link(300);
   endtask
 
-  // test selection
+  // A link restart that cuts a data message: data packets whole at the mesh egress, one answer per request
+  localparam int RESUME = 600;
+
+  // cycles for the initial credits of a new link, two per flit, before the end checks count them
+  localparam int HANDOVER = 300;
+
+  task automatic relink(int latency);
+    write_ok(REG_CTRL, 32'h0);
+    cycles(10);
+    phy_latency = latency;
+    write_ok(REG_CTRL, 32'h1);
+    wait_link(20);
+  endtask
+
+  // wait for a data flit of one kind on the far die's transmit pins
+  task automatic wait_far_flit(logic [1:0] kind, logic vc, int limit, output bit seen);
+    int waited;
+    waited = 0;
+    seen = 1'b0;
+    while (!seen && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      seen = kind_of(far_tx_data) == kind && class_of(far_tx_data) == CLASS_DAT && vc_of(far_tx_data) == vc;
+    end
+    if (!seen)
+      fail($sformatf("restart cut: no data flit of kind %0d from the far die on vc %0d within %0d cycles", kind, vc,
+                     limit));
+  endtask
+
+  // wait until the mesh stop has taken an answer for each of its snoops
+  task automatic wait_snoop_answers(int ids[$], int limit);
+    int waited;
+    int left;
+    waited = 0;
+    left = ids.size();
+    while (left > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (ids[i])
+        if (mesh.snoops.exists(ids[i]))
+          left++;
+    end
+    if (left > 0)
+      fail($sformatf("restart cut: %0d of %0d snoops of this die got no answer in %0d cycles", left, ids.size(), limit));
+  endtask
+
+  function automatic void check_answers(int id);
+    int count;
+    count = 0;
+    if (answers_out.exists(id))
+      count = answers_out[id];
+    if (count != 1)
+      fail($sformatf("restart cut: request %h got %0d answers at the mesh egress, want exactly one", id, count));
+  endfunction
+
+  task automatic test_restart_cut();
+    int saved_latency = phy_latency;
+    int requests[$];
+    int snoops[$];
+    logic [45:0] line;
+    bit seen;
+    int id;
+
+    traffic_off();
+    strict_packets = 1'b1;
+    far_snoop_data = 1'b1;
+    far_interleave_pct = 0;
+    far_answer_min = 10;
+    far_answer_max = 12;
+    answers_out.delete();
+
+    // far die down with the head of its snoop answer on rx_data
+    for (int latency = 1; latency <= 4; latency++) begin
+      automatic int slice = latency + 1;
+      automatic logic vc = 1'(latency % 2);
+      note($sformatf("restart cut: far die down with a data head on rx_data, PHY latency %0d, slice %0d channel %0d",
+                     latency, slice, {CLASS_DAT, vc}));
+      relink(latency);
+      void'(mesh_snoop(random_line(slice), vc));
+      wait_far_flit(KIND_HEAD, vc, 300, seen);
+      if (!seen)
+        continue;
+      repeat (phy_latency) @(negedge clk);
+      far_reset = 1'b1;
+      cycles(20);
+      far_reset = 1'b0;
+      wait_link(20);
+      cycles(RESUME);
+      snoops.delete();
+      for (int i = 0; i < 4; i++)
+        snoops.push_back(mesh_snoop(random_line(slice), vc));
+      wait_snoop_answers(snoops, 1000);
+      drain(2000);
+      void'(mesh.open_packets());
+    end
+
+    // LINK_EN cleared between body and tail, with other channels' flits after the body
+    note($sformatf("restart cut: LINK_EN cleared between body and tail of a far snoop answer, PHY latency %0d",
+                   phy_latency));
+    far_tail_hold = 1'b1;
+    void'(mesh_snoop(random_line(6), 1'b0));
+    wait_far_flit(KIND_HEAD, 1'b0, 300, seen);
+    wait_far_flit(KIND_BODY, 1'b0, 10, seen);
+    far_slices = '{7};
+    far_req_pct = 0;
+    far_escape_pct = 0;
+    far_snp_pct = 100;
+    cycles(phy_latency + 6);
+    far_snp_pct = 0;
+    write_ok(REG_CTRL, 32'h0);
+    cycles(20);
+    far_tail_hold = 1'b0;
+    write_ok(REG_CTRL, 32'h1);
+    wait_link(20);
+    cycles(RESUME);
+    snoops.delete();
+    for (int i = 0; i < 4; i++)
+      snoops.push_back(mesh_snoop(random_line(6), 1'b0));
+    wait_snoop_answers(snoops, 1000);
+    drain(2000);
+    void'(mesh.open_packets());
+
+    // a data answer to a request of this die cut between body and tail
+    note($sformatf("restart cut: LINK_EN cleared between body and tail of a data answer, PHY latency %0d",
+                   phy_latency));
+    line = line_in_set(3, 70);
+    far_hold_line[line] = 1'b1;
+    id = mesh_request(line, 1'b1, OP_READ);
+    wait_received(id, 300);
+    far_tail_hold = 1'b1;
+    far_release(line, 0);
+    wait_far_flit(KIND_HEAD, 1'b1, 300, seen);
+    wait_far_flit(KIND_BODY, 1'b1, 10, seen);
+    cycles(phy_latency + 16);
+    write_ok(REG_CTRL, 32'h0);
+    cycles(20);
+    far_tail_hold = 1'b0;
+    far_hold_line.delete(line);
+    write_ok(REG_CTRL, 32'h1);
+    wait_link(20);
+    cycles(100);
+    for (int i = 0; i < 4; i++)
+      requests.push_back(mesh_request(line_in_set(3, 71 + i), 1'b1, OP_READ));
+    drain(2000);
+    void'(mesh.open_packets());
+    check_answers(id);
+    foreach (requests[i])
+      check_answers(requests[i]);
+
+    strict_packets = 1'b0;
+    far_snoop_data = 1'b0;
+    relink(saved_latency);
+    cycles(HANDOVER);
+  endtask
+
+  // Ingress credit two cycles after its flit, and the shared pool against a mesh stop that spends late
+  localparam int STREAM = 600;
+
+  function automatic void check_credit_delays(string what);
+    port_event_t credits[$];
+    int judged;
+    credits = ingress_credits;
+    judged = 0;
+    foreach (ingress_offers[i]) begin
+      automatic port_event_t offer = ingress_offers[i];
+      automatic int found = -1;
+      foreach (credits[j])
+        if (found < 0 && credits[j].shared == offer.shared && (offer.shared || credits[j].chan == offer.chan))
+          found = j;
+      if (found < 0) begin
+        fail($sformatf("ingress credit, %s: no credit for the flit on channel %0d offered in cycle %0d", what,
+                       offer.chan, offer.at));
+        continue;
+      end
+      judged++;
+      if (credits[found].at - offer.at != 2)
+        fail($sformatf("ingress credit, %s: flit on channel %0d offered in cycle %0d, its credit pulse %0d cycles later, want 2",
+                       what, offer.chan, offer.at, credits[found].at - offer.at));
+      credits.delete(found);
+    end
+    if (credits.size() > 0)
+      fail($sformatf("ingress credit, %s: %0d credit pulses without a flit", what, credits.size()));
+    note($sformatf("ingress credit, %s: %0d flits judged", what, judged));
+    ingress_offers.delete();
+    ingress_credits.delete();
+  endfunction
+
+  task automatic test_ingress_credit();
+    int all[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int starved;
+    real rate;
+
+    traffic_off();
+    mesh_answer_min = 8;
+    mesh_answer_max = 8;
+    mesh_snoop_data_pct = 0;
+    ingress_offers.delete();
+    ingress_credits.delete();
+    ingress_watch = 1'b1;
+
+    // channels 0 to 3 from the mesh, 4 to 7 as this die's home answers far requests
+    note("ingress credit: one message at a time on every channel, link up");
+    for (int vc = 0; vc < 2; vc++) begin
+      void'(mesh_request(line_in_set(1 + vc, 90), 1'(vc), OP_UPGRADE));
+      wait_directed(200);
+      cycles(30);
+      void'(mesh_snoop(random_line(2 + vc), 1'(vc)));
+      wait_directed(200);
+      cycles(30);
+      far_send(far.make_request(3 + vc, 1'(vc), OP_UPGRADE), 0);
+      wait_directed(200);
+      cycles(60);
+      far_send(far.make_request(5 + vc, 1'(vc), OP_READ), 0);
+      wait_directed(200);
+      cycles(60);
+    end
+    check_credit_delays("link up");
+
+    // with the link down every message is discarded, data too
+    note("ingress credit: one message at a time on every channel, link down");
+    write_ok(REG_CTRL, 32'h0);
+    cycles(20);
+    ingress_offers.delete();
+    ingress_credits.delete();
+    mesh_down_data = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      automatic logic [45:0] line = random_line(c);
+      automatic logic [1:0] cls = 2'(c / 2);
+      automatic logic [3:0] opcode = c < 2 ? OP_UPGRADE : (c < 4 ? OP_SNOOP : (c < 6 ? OP_SNP_DONE : OP_SNP_DATA));
+      automatic flit_t head = head_flit(cls, 1'(c % 2), 3'd0, opcode, 16'(30000 + c), line, random_payload());
+      mesh_directed.push_back(cls == CLASS_DAT ? data_message(head) : single_message(head));
+      wait_directed(200);
+      cycles(20);
+    end
+    mesh_down_data = 1'b0;
+    check_credit_delays("link down");
+    write_ok(REG_CTRL, 32'h1);
+    wait_link(HANDOVER);
+
+    // adaptive snoops over eight slices, each credit spent 6 cycles after its pulse
+    note("ingress credit: adaptive stream, each credit spent 6 cycles after its pulse");
+    mesh_in_credit_lag = 6;
+    mesh_slices = all;
+    mesh_req_pct = 0;
+    mesh_snp_pct = 100;
+    mesh_escape_pct = 0;
+    mesh_backlog = 24;
+    far_answer_min = 4;
+    far_answer_max = 8;
+    cycles(300);
+    ingress_offers.delete();
+    starved = 0;
+    repeat (STREAM) begin
+      @(posedge clk);
+      if (mesh_queued == 0)
+        starved++;
+    end
+    rate = real'(ingress_offers.size()) / real'(STREAM);
+    traffic_off();
+    ingress_watch = 1'b0;
+    ingress_offers.delete();
+    ingress_credits.delete();
+    $display("FIGURE ingress_flits_per_cycle_lag6 %.4f", rate);
+    note($sformatf("ingress credit: %0d adaptive flits in %0d cycles, %.4f flit per cycle", int'(rate * STREAM),
+                   STREAM, rate));
+    if (starved > 0)
+      fail($sformatf("ingress credit: the mesh stop had nothing queued in %0d cycles of the window", starved));
+    if (rate < 0.99)
+      fail($sformatf("ingress credit: adaptive stream at %.4f flit per cycle with credits spent 6 cycles after their pulse, want 1",
+                     rate));
+    drain(2000);
+    mesh_in_credit_lag = 1;
+    mesh_snoop_data_pct = 25;
+    mesh_answer_min = 4;
+    mesh_answer_max = 20;
+  endtask
+
+  // AHB at a block reset: a cut ERROR response, IDLE transfers and a NONSEQ transfer in reset
+  task automatic test_ahb_reset();
+    int lengths[2] = '{4, 1};
+    transfer_t list[$];
+    result_t out[$];
+    longint rise;
+    int held;
+    int idle_phases;
+
+    foreach (lengths[k]) begin
+      automatic string phases = "";
+      note($sformatf("AHB reset: rst_n falls in the first ERROR cycle and stays low for %0d cycles", lengths[k]));
+      list.delete();
+      list.push_back('{write: 1'b1, addr: 16'h0040, size: 3'b010, wdata: 32'h0bad_0040});
+      fork
+        ahb.run(list, out);
+        begin
+          automatic int waited = 0;
+          @(negedge clk);
+          while (!(ahb_data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0) && waited < 20) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (waited >= 20)
+            fail("AHB reset: no ERROR response to a write outside the map");
+          rst_n = 1'b0;
+          fork
+            begin
+              repeat (lengths[k]) @(negedge clk);
+              rst_n = 1'b1;
+            end
+            begin
+              phases = $sformatf("%b/%b", ahb_hresp, ahb_hreadyout);
+              for (int i = 0; i < 20 && ahb_hreadyout !== 1'b1; i++) begin
+                @(negedge clk);
+                phases = {phases, $sformatf(" %b/%b", ahb_hresp, ahb_hreadyout)};
+              end
+            end
+          join
+        end
+      join
+      reset_counts();
+      note($sformatf("AHB reset: HRESP/HREADYOUT per cycle from the first ERROR cycle: %s", phases));
+      if (phases != "1/0 1/1")
+        fail($sformatf("AHB reset: ERROR response cut by a reset of %0d cycles gave HRESP/HREADYOUT %s, want 1/0 1/1",
+                       lengths[k], phases));
+      if (!out[0].error)
+        fail("AHB reset: the write outside the map was not answered with ERROR");
+      wait_link(40);
+    end
+
+    // the idle bus keeps the block selected through a reset
+    note("AHB reset: IDLE transfers with ahb_hsel high during a reset");
+    ahb.select_idle = 1'b1;
+    ahb_route_idle = 1'b1;
+    cycles(2);
+    @(negedge clk);
+    rst_n = 1'b0;
+    held = 0;
+    idle_phases = 0;
+    for (int i = 0; i < 12; i++) begin
+      @(negedge clk);
+      if (ahb_idle_phase === 1'b1) begin
+        idle_phases++;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          held++;
+      end
+      if (i == 5)
+        rst_n = 1'b1;
+    end
+    reset_counts();
+    ahb.select_idle = 1'b0;
+    ahb_route_idle = 1'b0;
+    cycles(2);
+    if (idle_phases == 0)
+      fail("AHB reset: no IDLE data phase reached the slave");
+    else if (held > 0)
+      fail($sformatf("AHB reset: IDLE transfer held in %0d of %0d cycles during and after a reset, want a zero wait state OKAY",
+                     held, idle_phases));
+    wait_link(40);
+
+    // a read issued during reset waits for its end
+    note("AHB reset: a NONSEQ read issued during a reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(2);
+    list.delete();
+    list.push_back('{write: 1'b0, addr: REG_ID, size: 3'b010, wdata: 32'h0});
+    list.push_back('{write: 1'b0, addr: REG_CTRL, size: 3'b010, wdata: 32'h0});
+    fork
+      ahb.run(list, out);
+      begin
+        cycles(5);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rise = cycle;
+        reset_counts();
+      end
+    join
+    if (out[0].error || out[0].rdata !== ID_VALUE || out[1].error || out[1].rdata !== 32'h1)
+      fail($sformatf("AHB reset: reads issued during reset returned %h and %h, want %h and 1", out[0].rdata,
+                     out[1].rdata, ID_VALUE));
+    if (out[0].done < rise + 3)
+      fail($sformatf("AHB reset: read issued during reset answered %0d edges after rst_n rose, before the slave left reset",
+                     out[0].done - rise + 1));
+    wait_link(HANDOVER);
+  endtask
+
+  // PHY window accesses cut by a reset of the block
+  task automatic test_phy_reset();
+    transfer_t list[$];
+    result_t out[$];
+
+    note("PHY reset: PHY window accesses with a reset of the block 0 to 3 cycles after reg_req rises");
+    phy_reg_through_reset = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      automatic int offset = i % 4;
+      automatic int length = 1 + (i / 4) % 3;
+      automatic int delay = 9 + (5 * i) % 8;
+      automatic bit write = i >= 12;
+      automatic logic [11:0] addr = 12'h800 + 12'(4 * i);
+      automatic logic [31:0] data = $urandom();
+      automatic logic [31:0] want = write ? data : 32'h5048_0000 | 32'(addr);
+      automatic int rises = phy_req_rises;
+      automatic int log_size = phy_reg_log.size();
+      automatic longint rise = 0;
+      automatic string what = $sformatf("of %h with reg_ack %0d cycles after reg_req and rst_n low %0d cycles after it for %0d",
+                                        addr, delay, offset, length);
+      if (write)
+        what = {"write ", what};
+      else
+        what = {"read ", what};
+      phy_reg_wait = delay - 2;
+      list.delete();
+      list.push_back('{write: write, addr: PHY_WINDOW | 16'(addr), size: 3'b010, wdata: data});
+      fork
+        ahb.run(list, out);
+        begin
+          automatic int waited = 0;
+          @(negedge clk);
+          while (!phy_reg_req_level && waited < 40) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (waited >= 40)
+            fail($sformatf("PHY reset: no reg_req for the %s", what));
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (length) @(negedge clk);
+          rst_n = 1'b1;
+          rise = cycle;
+        end
+      join
+      reset_counts();
+      cycles(4);
+      if (phy_req_rises - rises != 1)
+        fail($sformatf("PHY reset: reg_req rose %0d times for one %s", phy_req_rises - rises, what));
+      if (phy_reg_log.size() - log_size != 1)
+        fail($sformatf("PHY reset: the PHY completed %0d accesses for one %s", phy_reg_log.size() - log_size, what));
+      else if (phy_reg_log[log_size] != {write, addr, want})
+        fail($sformatf("PHY reset: the PHY completed another access than the %s", what));
+      if (out[0].error)
+        fail($sformatf("PHY reset: %s answered with ERROR", what));
+      else if (!write && out[0].rdata !== want)
+        fail($sformatf("PHY reset: %s returned %h, want %h", what, out[0].rdata, want));
+      if (out[0].done < rise + 3)
+        fail($sformatf("PHY reset: %s answered before the slave left reset", what));
+      cycles(10);
+    end
+    phy_reg_through_reset = 1'b0;
+    phy_reg_wait = 2;
+    wait_link(HANDOVER);
+  endtask
+
+  // mesh_ready at reset entry, for a long reset and for pulses between two edges
+  task automatic test_reset_entry();
+    int all[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    real fall_at[5] = '{0.45, 0.25, 0.2, 0.6, 0.9};
+    real low_for[5] = '{6.0, 1.0, 0.4, 0.2, 3.0};
+    int offered;
+
+    offered = 0;
+    for (int k = 0; k < 5; k++) begin
+      automatic int edges = 0;
+      automatic int bad = 0;
+      automatic int first_bad = -1;
+      automatic bit lost = 1'b0;
+      note($sformatf("reset entry: rst_n low from %.2f of a cycle after an edge for %.2f cycles, mesh stop sending",
+                     fall_at[k], low_for[k]));
+      traffic_on(all, 50, 50, 20);
+      cycles(150);
+      fork
+        begin
+          @(posedge clk);
+          #(period_ns * fall_at[k]);
+          rst_n = 1'b0;
+          #(period_ns * low_for[k]);
+          rst_n = 1'b1;
+        end
+        // judged between edges, from the first rising edge after the fall
+        begin
+          @(negedge rst_n);
+          for (int e = 1; e < 24 && edges < 4; e++) begin
+            @(posedge clk);
+            if (rst_n === 1'b1)
+              edges++;
+            @(negedge clk);
+            if (edges < 4 && mesh_ready !== 1'b0) begin
+              bad++;
+              if (first_bad < 0)
+                first_bad = e;
+              if (mesh_in_valid === 1'b1)
+                lost = 1'b1;
+            end else if (edges == 4 && mesh_ready !== 1'b1) begin
+              fail($sformatf("reset entry: mesh_ready not high after the fourth rising edge after rst_n rose, case %0d", k));
+            end
+          end
+        end
+      join
+      reset_counts();
+      offered += lost;
+      if (bad > 0 && lost)
+        fail($sformatf("reset entry: mesh_ready high after %0d rising edges in reset, from rising edge %0d after rst_n fell (rst_n low from %.2f of a cycle for %.2f), with a flit offered then",
+                       bad, first_bad, fall_at[k], low_for[k]));
+      else if (bad > 0)
+        fail($sformatf("reset entry: mesh_ready high after %0d rising edges in reset, from rising edge %0d after rst_n fell (rst_n low from %.2f of a cycle for %.2f)",
+                       bad, first_bad, fall_at[k], low_for[k]));
+      wait_link(20);
+      cycles(50);
+    end
+    traffic_off();
+    note($sformatf("reset entry: %0d resets with a flit offered while mesh_ready was high in reset", offered));
+    cycles(HANDOVER);
+  endtask
+
+  // Test selection. +test takes one name or several separated by commas, which run in turn, each from a reset
+  // of the block and with its own end checks.
   initial begin
-    void'($value$plusargs("test=%s", test));
+    string names;
+    string list[$];
+    int start;
+
+    names = test;
+    void'($value$plusargs("test=%s", names));
     void'($value$plusargs("phy_latency=%d", phy_latency));
-    note($sformatf("test %s, PHY latency %0d", test, phy_latency));
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    note($sformatf("test %s, PHY latency %0d", names, phy_latency));
     rst_n = 1'b0;
     cycles(12);
     reset_block(2);
     wait_link(40);
     note("link up");
 
-    case (test)
-      "workload":     test_workload();
-      "data_stream":  test_data_stream();
-      "latency":      test_latency();
-      "hazard":       test_hazard();
-      "scoreboard":   test_scoreboard();
-      "data_packets": test_data_packets();
-      "reset_near":   test_reset_near();
-      "reset_far":    test_reset_far();
-      "escape_link":  test_escape_link();
-      "ahb":          test_ahb();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (list[i]) begin
+      test = list[i];
+      if (i > 0) begin
+        note($sformatf("test %s: from a reset of the block", test));
+        holdback_check = 1'b0;
+        reset_block(2);
+        wait_link(40);
+      end
 
-    end_checks();
+      case (test)
+        "workload":       test_workload();
+        "data_stream":    test_data_stream();
+        "mixed_rate":     test_mixed_rate();
+        "latency":        test_latency();
+        "hazard":         test_hazard();
+        "scoreboard":     test_scoreboard();
+        "data_packets":   test_data_packets();
+        "reset_near":     test_reset_near();
+        "reset_far":      test_reset_far();
+        "escape_link":    test_escape_link();
+        "ahb":            test_ahb();
+        "restart_cut":    test_restart_cut();
+        "ingress_credit": test_ingress_credit();
+        "ahb_reset":      test_ahb_reset();
+        "phy_reset":      test_phy_reset();
+        "reset_entry":    test_reset_entry();
+        default:          fail($sformatf("unknown test %s", test));
+      endcase
+
+      end_checks();
+      note($sformatf("test %s: %0d errors so far", test, errors));
+    end
+    test = names;
     finish_run();
   end
 

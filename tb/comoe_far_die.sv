@@ -216,7 +216,10 @@ module comoe_far_die (
     flit_t head;
     logic [165:0] payload;
 
-    slice = far_slices[slice_turn % far_slices.size()];
+    if (random_slices)
+      slice = far_slices[$urandom_range(far_slices.size() - 1)];
+    else
+      slice = far_slices[slice_turn % far_slices.size()];
     vc = chance(far_escape_pct);
 
     if (chance(far_req_pct)) begin
@@ -507,7 +510,11 @@ module comoe_far_die (
     int id;
     flit_t head;
     id = int'(txn_of(f));
-    if (class_of(f) == CLASS_SNP) begin
+    // draw only when data answers are asked for, so that other runs keep their sequences
+    if (class_of(f) == CLASS_SNP && (far_snoop_data || (far_snoop_data_pct > 0 && chance(far_snoop_data_pct)))) begin
+      head = head_flit(CLASS_DAT, vc_of(f), slice_of(f), OP_SNP_DATA, txn_of(f), line_of(f), random_payload());
+      timed.push_back('{due: cycle + pick(far_answer_min, far_answer_max), msg: data_message(head)});
+    end else if (class_of(f) == CLASS_SNP) begin
       head = head_flit(CLASS_RSP, vc_of(f), slice_of(f), OP_SNP_DONE, txn_of(f), line_of(f), random_payload());
       timed.push_back('{due: cycle + pick(far_answer_min, far_answer_max), msg: single_message(head)});
     end else if (!answers_snoop(f)) begin
@@ -622,7 +629,10 @@ module comoe_far_die (
     // send
     outgoing = '0;
     if (up) begin
-      if (current_index > 0 && current_index < 3) begin
+      if (current_index == 2 && far_tail_hold) begin
+        // tail held back: other channels' single flits, else idle
+        void'(start_message(1'b1, current_chan));
+      end else if (current_index > 0 && current_index < 3) begin
         if (!interleaved && chance(far_interleave_pct) && start_message(1'b1, current_chan)) begin
           interleaved = 1'b1;
         end else begin

@@ -26,6 +26,14 @@ module comoe_mesh_stop (
     int     chan;
   } free_t;
 
+  // an ingress credit not yet usable, chan 8 for the shared pool
+  typedef struct packed {
+    longint due;
+    int     chan;
+  } lagged_t;
+
+  lagged_t  lagged[$];
+
   message_t outq [8][$];
   int       progress [8];
   timed_t   timed[$];
@@ -106,6 +114,22 @@ module comoe_mesh_stop (
     return total;
   endfunction
 
+  // channels whose data packet has left at the mesh egress without its tail, reported and then closed
+  function automatic int open_packets();
+    int open;
+    open = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (out_packet[c] == 2)
+        fail($sformatf("mesh stop: data packet on channel %0d left at the mesh egress without its body and tail", c));
+      if (out_packet[c] == 3)
+        fail($sformatf("mesh stop: data packet on channel %0d left at the mesh egress without its tail", c));
+      if (out_packet[c] != 0)
+        open++;
+      out_packet[c] = 0;
+    end
+    return open;
+  endfunction
+
   // every initial egress credit has been driven on mesh_out_crd
   function automatic bit initial_credits_done();
     for (int c = 0; c < 8; c++)
@@ -127,6 +151,7 @@ module comoe_mesh_stop (
     for (int i = 0; i < 4; i++)
       mesh_in_escape[i] = 0;
     mesh_in_shared = 0;
+    lagged.delete();
     timed.delete();
     frees.delete();
     mesh_reqs.delete();
@@ -210,7 +235,10 @@ module comoe_mesh_stop (
     logic [165:0] payload;
     int id;
 
-    slice = mesh_slices[slice_turn % mesh_slices.size()];
+    if (random_slices)
+      slice = mesh_slices[$urandom_range(mesh_slices.size() - 1)];
+    else
+      slice = mesh_slices[slice_turn % mesh_slices.size()];
     vc = chance(mesh_escape_pct);
     line = random_line(slice);
 
@@ -300,7 +328,7 @@ module comoe_mesh_stop (
         continue;
       m = outq[c][0];
       if (progress[c] == 0) begin
-        if (state == SEND_DOWN && (m.count != 1 || is_far_request_answer(m)))
+        if (state == SEND_DOWN && ((m.count != 1 && !mesh_down_data) || is_far_request_answer(m)))
           continue;
         outq[c][0].gen = is_far_request_answer(m) ? m.gen : link_gen;
         m = outq[c][0];
@@ -378,7 +406,10 @@ module comoe_mesh_stop (
     if (kind_of(f) == KIND_IDLE)
       fail("mesh stop: idle flit at the mesh egress");
     else if (kind_of(f) == KIND_HEAD) begin
-      if (out_packet[c] != 0 && packet_stamp[c] < last_fall)
+      if (out_packet[c] != 0 && packet_stamp[c] <= last_fall && strict_packets)
+        fail($sformatf("mesh stop: head on channel %0d before the tail of a data packet that the link restart in cycle %0d cut, %s",
+                       c, last_fall, flit_text(f)));
+      else if (out_packet[c] != 0 && packet_stamp[c] < last_fall)
         note($sformatf("mesh stop: data packet on channel %0d cut by the link restart", c));
       else if (out_packet[c] != 0)
         fail($sformatf("mesh stop: head on channel %0d inside a data packet", c));
@@ -553,8 +584,13 @@ module comoe_mesh_stop (
     if (credit_driven && ready)
       mesh_held_credits[credit_chan]++;
 
-    // ingress credits
-    if (ready && mesh_in_crd_valid === 1'b1) begin
+    // ingress credits, kept back from the sends when the run sets a lag
+    if (ready && mesh_in_crd_valid === 1'b1 && mesh_in_credit_lag > 1) begin
+      if (mesh_in_crd_shared === 1'b1)
+        lagged.push_back('{due: cycle + mesh_in_credit_lag - 1, chan: 8});
+      else
+        lagged.push_back('{due: cycle + mesh_in_credit_lag - 1, chan: int'(mesh_in_crd_chan)});
+    end else if (ready && mesh_in_crd_valid === 1'b1) begin
       if (acct_on)
         acct_ingress_credits.push_back('{at: cycle, shared: mesh_in_crd_shared === 1'b1, chan: mesh_in_crd_chan});
       if (mesh_in_crd_shared === 1'b1) begin
@@ -601,6 +637,19 @@ module comoe_mesh_stop (
           expired.push_back(id);
       foreach (expired[i])
         mesh_reqs.delete(expired[i]);
+    end
+
+    // lagged ingress credits that are due
+    while (lagged.size() > 0 && lagged[0].due <= cycle) begin
+      automatic lagged_t entry = lagged.pop_front();
+      if (entry.chan == 8)
+        mesh_in_shared++;
+      else if (entry.chan % 2 == 1)
+        mesh_in_escape[entry.chan / 2]++;
+      else
+        fail($sformatf("mesh stop: escape credit for adaptive channel %0d", entry.chan));
+      if (mesh_in_shared > 8 || (entry.chan < 8 && mesh_in_escape[entry.chan / 2] > 1))
+        fail("mesh stop: more ingress credits than entries");
     end
 
     // ingress flit

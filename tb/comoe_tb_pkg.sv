@@ -157,6 +157,7 @@ package comoe_tb_pkg;
   int far_answer_min = 8;
   int far_answer_max = 30;
   int far_interleave_pct = 0;
+  int far_snoop_data_pct = 0;
   int far_slices[$];
   bit far_hold_all = 1'b0;
   bit far_hold_line[logic [45:0]];
@@ -196,6 +197,20 @@ package comoe_tb_pkg;
   // far die keeps back the credit returns of the adaptive channels
   bit far_withhold_adaptive = 1'b0;
 
+  // restart and reset runs: far snoop answers as data, the far die's tail held back, data packets judged whole at
+  // the mesh egress across a restart, ingress credits spent a set number of cycles after their pulse, data messages
+  // offered while the link is down, and a PHY register port that keeps its access while its rst_n is low
+  bit far_snoop_data = 1'b0;
+  bit far_tail_hold = 1'b0;
+  bit strict_packets = 1'b0;
+  int mesh_in_credit_lag = 1;
+  bit mesh_down_data = 1'b0;
+  bit phy_reg_through_reset = 1'b0;
+
+  // PHY register request as the PHY model sees it: the pin's level and its rises at clock edges
+  bit phy_reg_req_level = 1'b0;
+  int phy_req_rises = 0;
+
   // first message flit at the far die since the last link up, -1 before it, and the last late answer offered
   longint far_first_flit = -1;
   longint late_offered = -1;
@@ -208,6 +223,9 @@ package comoe_tb_pkg;
   // owes, so that answers never crowd out new traffic and neither model waits for the other.
   bit open_loop = 1'b0;
   bit mesh_spread_sets = 1'b0;
+
+  // both models draw each new message's slice at random from their list, instead of in rotation
+  bit random_slices = 1'b0;
 
   // AHB transfers
   typedef struct packed {

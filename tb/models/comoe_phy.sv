@@ -32,6 +32,8 @@ module comoe_phy (
   logic        held_write;
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
+  bit          held_broken = 1'b0;
+  bit          req_was = 1'b0;
 
   initial begin
     rx_data = '0;
@@ -97,17 +99,28 @@ module comoe_phy (
 
   // inputs held in scan shift
   always @(posedge clk) begin
-    if (scan_shift && (rst_n !== 1'b0 || reg_req !== 1'b0 || tx_data !== '0))
-      fail($sformatf("PHY inputs not held while scan_en is high: rst_n %b, reg_req %b, tx_data %0s", rst_n, reg_req,
-                     tx_data == '0 ? "zero" : "not zero"));
+    if (scan_shift && (rst_n !== 1'b0 || reg_req !== 1'b0 || tx_data !== '0 || reg_write !== 1'b0
+                       || reg_addr !== '0 || reg_wdata !== '0))
+      fail($sformatf("PHY inputs not held while scan_en is high: rst_n %b, reg_req %b, reg_write %b, reg_addr %h, reg_wdata %h, tx_data %0s",
+                     rst_n, reg_req, reg_write, reg_addr, reg_wdata, tx_data == '0 ? "zero" : "not zero"));
+  end
+
+  // register request level and rises
+  always @(reg_req)
+    phy_reg_req_level = reg_req === 1'b1;
+
+  always @(posedge clk) begin
+    if (reg_req === 1'b1 && !req_was)
+      phy_req_rises++;
+    req_was = reg_req === 1'b1;
   end
 
   // register port
   always @(posedge clk) begin
     reg_ack <= 1'b0;
     // Until the block's reset has reached its PHY interface after power-up, the register port is not judged.
-    // A PHY held in reset drops the access that it holds.
-    if (cycle < POWER_UP_EDGES || rst_n !== 1'b1)
+    // A PHY held in reset drops the access that it holds, unless the run asks for the port to answer through it.
+    if (cycle < POWER_UP_EDGES || (rst_n !== 1'b1 && !phy_reg_through_reset))
       reg_state = 0;
     else case (reg_state)
       0: begin
@@ -115,14 +128,18 @@ module comoe_phy (
           held_write = reg_write;
           held_addr = reg_addr;
           held_wdata = reg_wdata;
+          held_broken = 1'b0;
           reg_count = phy_reg_wait < 0 ? 0 : (phy_reg_wait > 14 ? 14 : phy_reg_wait);
           reg_state = 1;
         end
       end
       1, 2: begin
-        if (reg_req !== 1'b1 || reg_write !== held_write || reg_addr !== held_addr
-            || (held_write && reg_wdata !== held_wdata))
-          fail("PHY register access changed before reg_ack");
+        if (!held_broken && (reg_req !== 1'b1 || reg_write !== held_write || reg_addr !== held_addr
+                             || (held_write && reg_wdata !== held_wdata))) begin
+          fail($sformatf("PHY register access changed before reg_ack: held write %b address %h, now reg_req %b reg_write %b reg_addr %h (rst_n %b)",
+                         held_write, held_addr, reg_req, reg_write, reg_addr, rst_n));
+          held_broken = 1'b1;
+        end
         if (reg_state == 2) begin
           reg_state = 3;
         end else if (reg_count == 0) begin
