@@ -390,20 +390,20 @@ AHB
 
 Register accesses take no wait state. An access to the PHY window
 (0x1000 to 0x1FFF) takes five wait states more than the PHY takes to answer,
-which it does within 16 cycles, so at most 21.
-While the block is in reset ``ahb_hreadyout`` is low, and a transfer taken then
-is answered once reset ends, so no transfer is lost. The register map is in the
-interface page.
+which it does within 16 cycles, so at most 21. A transfer that meets a block
+reset waits with ``ahb_hreadyout`` low and is answered once reset ends, so no
+transfer is lost, while IDLE transfers still get OKAY with no wait state. The
+register map is in the interface page.
 
 Reset and link restart
 ----------------------
 
 A block reset loses every message in flight in the block, in both directions,
 and the mesh side must time out its own requests. No error response is sent for
-them. While ``rst_n`` is low and until the fourth rising edge of ``clk``
-after it rises, ``mesh_ready``
-is low, the mesh port takes no flit, and the PHY is held in reset, so the link
-drops on both dies. The far die sees a link restart. It answers its own
+them. From the first rising edge of ``clk`` after ``rst_n`` falls until the
+fourth after it rises, ``mesh_ready`` is low, the mesh port takes no flit, and
+the PHY is held in reset, so the link drops on both dies. The far die sees a
+link restart. It answers its own
 outstanding requests to its mesh with error responses and discards what it had
 queued.
 
@@ -425,8 +425,7 @@ through ``scan_in[i]`` to ``scan_out[i]`` of every slice from 0 to 7, then
 through its stripe of the top's own flops in both ends, and returns to the south
 edge over the channel repeaters. Every flop is on a chain except the reset
 synchronizer's two, which assert asynchronously. The PHY is off the chains,
-and while ``scan_en`` is high its inputs are held: the idle flit on
-``tx_data``, ``reg_req`` low and its ``rst_n`` low.
+and while ``scan_en`` is high every PHY input is held low.
 
 .. list-table::
    :header-rows: 1

@@ -176,7 +176,10 @@ Every port is driven as by ``BUFx4_ASAP7_75t_R`` and loaded with 3 fF.
      - core supply, ground, PHY supply (0.7 V, its own bumps)
 
 The PHY (``comoe_phy``) sits inside the block. Its pins are not ports of
-``comoe_d2d`` but its behaviour is seen through the link.
+``comoe_d2d`` but its behaviour is seen through the link. The PHY is off the
+scan chains, so while ``scan_en`` is high every PHY input is held low (its
+``rst_n``, ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``, and the
+idle flit on ``tx_data``).
 
 Mesh ingress
 ------------
@@ -189,17 +192,20 @@ flit only when it holds a credit for it:
 - an escape flit spends one credit of its own channel.
 
 The ingress buffer has 12 entries: one for each escape channel and eight shared
-by the four adaptive channels. After ``mesh_ready`` rises, the block returns the
-initial credits, four escape credits and eight shared ones, at most one per
-cycle on ``mesh_in_crd_*``. Every flit that leaves the ingress buffer returns its
-credit in the same way. A flit that arrives without a credit, or while
+by the four adaptive channels. The block returns at most one credit per cycle
+on ``mesh_in_crd_*``, escape credits ahead of shared ones. The initial credits
+(the four escape credits, then eight shared ones) start in the cycle after
+``mesh_ready`` rises. Every flit that leaves the ingress buffer, sent or
+discarded, returns its credit in the cycle after ingress steering picks it, so
+a flit offered in cycle 0 and picked at once has its credit on
+``mesh_in_crd_*`` in cycle 2. A credit comes later only while initial credits
+are still due. A flit that arrives without a credit, or while
 ``mesh_ready`` is low, is lost and its behaviour is undefined. The ``slice`` and
 credit-return fields of ingress flits are ignored: the block computes the slice
 of every head from its line, and body and tail flits follow their head.
 
-The initial credits come one per cycle from the cycle after ``mesh_ready``
-rises, the four escape credits first. After a block reset the mesh stop does
-not send the rest of a data message whose head it sent before the reset.
+After a block reset the mesh stop does not send the rest of a data message
+whose head it sent before the reset.
 
 Mesh egress
 -----------
@@ -326,19 +332,25 @@ two cycles, so a lone message or a short burst leaves without that delay.
 Block reset
 ~~~~~~~~~~~
 
-The block is in reset while ``rst_n`` is low and until ``mesh_ready`` rises,
-at the fourth rising edge of ``clk`` after ``rst_n`` rises. In reset:
+The block enters reset at the first rising edge of ``clk`` after ``rst_n``
+falls and stays in reset until ``mesh_ready`` rises, at the fourth rising edge
+after ``rst_n`` rises (the second with ``test_mode`` high). With ``test_mode``
+low, a pulse of ``rst_n`` between two edges resets the block too. From the edge
+that starts the reset:
 
 - ``mesh_ready`` is low, the mesh ingress accepts no flit, and the block sends no
   flit and returns no credit,
-- ``ahb_hreadyout`` is low; a transfer whose address phase is taken during reset
-  is answered once reset ends (the AHB slave leaves reset one edge before
-  ``mesh_ready`` rises). ``ahb_hready`` must be driven high while the bus is
-  idle, as AHB-Lite requires,
+- a NONSEQ or SEQ transfer to the slave waits with ``ahb_hreadyout`` low and is
+  answered once reset ends (the AHB slave leaves reset one edge before
+  ``mesh_ready`` rises). This holds for a transfer whose data phase has begun
+  and for one whose address phase is taken in reset. IDLE and BUSY transfers
+  get a zero wait state OKAY, and an ERROR response that has begun ends in its
+  second cycle. ``ahb_hready`` must be driven high while the bus is idle, as
+  AHB-Lite requires,
+- a PHY window access that has started goes on through the reset and is held
+  at the PHY's register port until the PHY answers, and its transfer is
+  answered with that result, so the PHY sees each access once,
 - the PHY is held in reset, so ``link_up`` falls on both dies.
-
-With ``test_mode`` high, ``mesh_ready`` rises at the second rising edge of
-``clk`` after ``rst_n`` rises.
 
 A reset loses all traffic in flight, and the mesh side must time out its own
 requests. If the far home never answers a request that this die delivered before

@@ -352,8 +352,12 @@ PHY end
 ~~~~~~~
 
 The PHY interface registers ``rx_data`` and drives ``tx_data`` from the
-transmit register. While ``scan_en`` is high every PHY input is held: the idle
-flit on ``tx_data``, ``reg_req`` low and ``rst_n`` low.
+transmit register. While ``scan_en`` is high every PHY input is held low: the
+idle flit on ``tx_data``, ``rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``
+and ``reg_wdata``. The register request and its answer are not reset, so that
+an access started before a block reset is held until ``reg_ack`` and answered
+after it. After power-up the PHY can therefore see one register access of
+unknown content, which ends within 16 cycles.
 
 RX steering decodes each header, tracks data packets per channel and extracts
 the two credit returns. For each message flit it checks the hash of the head's

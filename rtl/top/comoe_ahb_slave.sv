@@ -48,6 +48,7 @@ module comoe_ahb_slave (
   localparam logic [1:0] STATE_START = 2'd0;
   localparam logic [1:0] STATE_ERROR = 2'd1;
   localparam logic [1:0] STATE_WAIT = 2'd2;
+  localparam logic [1:0] STATE_ANSWERED = 2'd3;
 
   logic        capture;
   logic        pending;
@@ -98,29 +99,37 @@ module comoe_ahb_slave (
   assign window_access = addr[15:12] == 4'h1;
   assign legal = size == 3'b010 && addr[1:0] == 2'b00 && (register_access || window_access);
 
-  // data phase
+  // Data phase. In reset a transfer waits and IDLE or BUSY gets OKAY. An
+  // ERROR response whose first cycle came before reset still ends in its
+  // second, because AHB-Lite allows no wait state between the two.
   always_comb begin
     ahb_hreadyout = 1'b1;
     ahb_hresp = 1'b0;
-    if (rst) begin
-      ahb_hreadyout = 1'b0;
-    end else if (pending) begin
+    if (pending) begin
       if (!legal) begin
         ahb_hreadyout = state == STATE_ERROR;
-        ahb_hresp = 1'b1;
+        ahb_hresp = state == STATE_ERROR || !rst;
+      end else if (rst) begin
+        ahb_hreadyout = 1'b0;
       end else if (window_access) begin
-        ahb_hreadyout = state == STATE_WAIT && win_ack;
+        ahb_hreadyout = (state == STATE_WAIT && win_ack) || state == STATE_ANSWERED;
       end
     end
   end
 
-  assign done = !rst && pending && ahb_hreadyout;
+  assign done = pending && ahb_hreadyout;
 
+  // A PHY access starts only out of reset and is kept through one, and an
+  // answer that comes in reset is held for the data phase after it.
   always_ff @(posedge clk) begin
-    if (rst || !pending || done) begin
+    if (!pending || done) begin
       state <= STATE_START;
     end else if (state == STATE_START) begin
-      state <= legal ? STATE_WAIT : STATE_ERROR;
+      if (!rst) begin
+        state <= legal ? STATE_WAIT : STATE_ERROR;
+      end
+    end else if (state == STATE_WAIT && win_ack) begin
+      state <= STATE_ANSWERED;
     end
   end
 

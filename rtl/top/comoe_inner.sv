@@ -79,6 +79,7 @@ module comoe_inner (
 );
 
   logic            rst;
+  logic            port_rst;
   logic [7:0]      txc_ret_valid_q;
   logic [7:0][2:0] txc_ret_chan_q;
   logic            gnt_valid_q;
@@ -110,8 +111,12 @@ module comoe_inner (
     rst <= !rst_sync_n;
   end
 
+  // Clear the mesh port registers from the synchronizer at the edge that
+  // raises rst, so that the port is quiet in the first cycle of rst too.
+  assign port_rst = rst || !rst_sync_n;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       mesh_ready <= 1'b0;
     end else begin
       mesh_ready <= 1'b1;
@@ -143,6 +148,7 @@ module comoe_inner (
   comoe_mesh_ingress u_mesh_ingress (
     .clk                (clk),
     .rst                (rst),
+    .port_rst           (port_rst),
     .test_mode          (test_mode),
     .mesh_ready         (mesh_ready),
     .link_active        (link_active_q),
@@ -169,7 +175,7 @@ module comoe_inner (
   // mesh egress
   comoe_mesh_egress u_mesh_egress (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (port_rst),
     .egb_valid          (egb_valid),
     .egb_flit           (egb_flit),
     .egb_rvalid         (egb_rvalid),

@@ -3,6 +3,7 @@
 module comoe_mesh_ingress (
   input  logic            clk,
   input  logic            rst,
+  input  logic            port_rst,
   input  logic            test_mode,
   input  logic            mesh_ready,
   input  logic            link_active,
@@ -136,6 +137,13 @@ module comoe_mesh_ingress (
 
   logic [3:0]              owed_escape;
   logic [3:0]              owed_shared;
+  logic [3:0]              escape_due;
+  logic                    shared_pick;
+  logic                    credit_valid;
+  logic [2:0]              credit_chan;
+  logic                    credit_shared;
+  logic [3:0]              escape_next;
+  logic [3:0]              shared_next;
   logic                    link_was_active;
   logic [4:0]              restore_timer;
   logic [9:0]              tx_total;
@@ -554,45 +562,53 @@ module comoe_mesh_ingress (
     end
   end
 
-  // mesh ingress credits, initial ones from reset, one per cycle
+  // Return one ingress credit per cycle, escape ones first, with this
+  // cycle's pick already counted, so that a credit leaves in the cycle after
+  // its pick. An escape entry is never picked while its credit is owed.
+  assign escape_due = owed_escape | {pick_onehot[7], pick_onehot[5], pick_onehot[3], pick_onehot[1]};
+  assign shared_pick = |(pick_onehot & 8'h55);
+
+  always_comb begin
+    credit_valid = 1'b0;
+    credit_chan = '0;
+    credit_shared = 1'b0;
+    escape_next = escape_due;
+    shared_next = owed_shared + 4'(shared_pick);
+    if (escape_due != '0) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (escape_due[k]) begin
+          credit_chan = {2'(k), 1'b1};
+        end
+      end
+      escape_next = escape_due & (escape_due - 4'd1);
+      credit_valid = 1'b1;
+    end else if (owed_shared != '0 || shared_pick) begin
+      shared_next = shared_pick ? owed_shared : owed_shared - 4'd1;
+      credit_valid = 1'b1;
+      credit_shared = 1'b1;
+    end
+  end
+
+  // initial credits from reset
   always_ff @(posedge clk) begin
     if (rst) begin
       owed_escape <= '1;
       owed_shared <= 4'd8;
-      mesh_in_crd_valid <= 1'b0;
-      mesh_in_crd_chan <= '0;
-      mesh_in_crd_shared <= 1'b0;
     end else if (mesh_ready) begin
-      logic [3:0] escape_next;
-      logic [3:0] shared_next;
-      escape_next = owed_escape;
-      shared_next = owed_shared;
-      mesh_in_crd_valid <= 1'b0;
-      mesh_in_crd_chan <= '0;
-      mesh_in_crd_shared <= 1'b0;
-      if (owed_escape != '0) begin
-        for (int k = 3; k >= 0; k--) begin
-          if (owed_escape[k]) begin
-            mesh_in_crd_chan <= {2'(k), 1'b1};
-          end
-        end
-        escape_next = owed_escape & (owed_escape - 4'd1);
-        mesh_in_crd_valid <= 1'b1;
-      end else if (owed_shared != '0) begin
-        shared_next = owed_shared - 4'd1;
-        mesh_in_crd_valid <= 1'b1;
-        mesh_in_crd_shared <= 1'b1;
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (pick_onehot[2*k + 1]) begin
-          escape_next[k] = 1'b1;
-        end
-      end
-      if (|(pick_onehot & 8'h55)) begin
-        shared_next = shared_next + 4'd1;
-      end
       owed_escape <= escape_next;
       owed_shared <= shared_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst || !mesh_ready) begin
+      mesh_in_crd_valid <= 1'b0;
+      mesh_in_crd_chan <= '0;
+      mesh_in_crd_shared <= 1'b0;
+    end else begin
+      mesh_in_crd_valid <= credit_valid;
+      mesh_in_crd_chan <= credit_chan;
+      mesh_in_crd_shared <= credit_shared;
     end
   end
 
@@ -636,6 +652,8 @@ module comoe_mesh_ingress (
         end
       end
       assert (owed_shared <= 4'd8) else $error("shared ingress credits over eight");
+      assert (!(|(owed_escape & {pick_onehot[7], pick_onehot[5], pick_onehot[3], pick_onehot[1]})))
+        else $error("escape entry picked while its credit was owed");
       assert (!(arrive && !in_vc && !free_found)) else $error("adaptive flit arrived without a free entry");
       assert (!(arrive && in_vc && entry_valid[{2'b00, in_class}])) else $error("escape flit arrived into a full entry");
       assert (!(arrive && in_vc && stage_valid[0] && stage_entry == {2'b00, in_class}))

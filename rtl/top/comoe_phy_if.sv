@@ -68,11 +68,11 @@ module comoe_phy_if (
     end
   end
 
-  // register window request, held until reg_ack
+  // Hold a register window request until reg_ack, through a block reset
+  // too, because the PHY's port keeps working while its rst_n is low and
+  // the AHB slave keeps the transfer pending.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      req_register <= 1'b0;
-    end else if (req_register) begin
+    if (req_register) begin
       req_register <= !phy_reg_ack;
     end else begin
       req_register <= win_start;
@@ -89,11 +89,7 @@ module comoe_phy_if (
 
   // register window answer
   always_ff @(posedge clk) begin
-    if (rst) begin
-      win_ack <= 1'b0;
-    end else begin
-      win_ack <= req_register && phy_reg_ack;
-    end
+    win_ack <= req_register && phy_reg_ack;
   end
 
   always_ff @(posedge clk) begin
@@ -107,8 +103,8 @@ module comoe_phy_if (
   assign phy_tx_data = scan_en ? '0 : tx_register;
   assign phy_rst_n = rst_n_register && !scan_en;
   assign phy_reg_req = req_register && !scan_en;
-  assign phy_reg_write = write_register;
-  assign phy_reg_addr = addr_register;
-  assign phy_reg_wdata = wdata_register;
+  assign phy_reg_write = write_register && !scan_en;
+  assign phy_reg_addr = scan_en ? '0 : addr_register;
+  assign phy_reg_wdata = scan_en ? '0 : wdata_register;
 
 endmodule
