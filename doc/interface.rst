@@ -48,8 +48,10 @@ adaptive) to 7 (data escape). Request, snoop and response messages are a single
 head flit. A data message is a head, a body and a tail flit, in that order.
 Within one channel no other flit comes between the head and the tail of a data
 message, on the link and at the mesh port. Flits of other channels may come
-between them. An idle flit (``kind`` 0) carries no message and has class, vc and
-slice set to 0, but it may carry credit returns.
+between them. A data message from the far die leaves at the mesh egress only
+once its tail has been received, so the mesh port never sees a data message
+without its tail. An idle flit (``kind`` 0) carries no message and has class,
+vc and slice set to 0, but it may carry credit returns.
 
 .. list-table:: Head body
    :header-rows: 1
@@ -249,9 +251,13 @@ snoop that it has sent to this die, for example with a retry response on a
 conflict. Without this, a snoop that waits behind a local request can deadlock
 the link.
 
-Uncontended, a head received on the PHY's receive pins leaves at the mesh egress
-13 cycles later, whichever slice and channel it uses. Body and tail flits take
-the same path.
+Uncontended, a flit received on the PHY's receive pins leaves at the mesh
+egress 15 cycles later, whichever slice and channel it uses. This holds for a
+data message whose head, body and tail are received in three consecutive
+cycles, as this design sends them. A data message received with other flits
+between its own waits in the receive buffer for its tail. Its head then leaves
+16 cycles after the tail is received, and the body and tail follow in the next
+two cycles.
 
 Ordering
 ~~~~~~~~
@@ -312,6 +318,10 @@ link. When it falls:
   buffers, hazard queue) are discarded, and each discarded flit is counted in
   ``LINK_DROPS``. Requests
   among them get no answer, and the mesh side must time them out.
+- A data message from the far die whose tail had not been received is
+  discarded whole with its flits counted in ``LINK_DROPS``, and none of them
+  leaves at the mesh egress. If it answered a request of this die, that request
+  gets the error response above as its only answer.
 - While the link is down, flits that arrive at the mesh ingress are discarded and
   counted in ``LINK_DROPS``, and their credits are returned as usual.
 - The epoch toggles, so an answer to a request from before the restart is

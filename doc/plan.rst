@@ -254,24 +254,26 @@ RX path
      - PHY ``rx_data`` pins
    * - 1
      - PHY receive register
-   * - 2
+   * - 2, 3
+     - RX lookahead registers, steered in cycle 3
+   * - 4
      - RX steering register, driving the RX bus into slice 7
-   * - 10 - k
-     - slice k's RX-bus input register
-   * - 11 - k
-     - lookup stage 1 (L1)
    * - 12 - k
-     - lookup stage 2 (L2), inserted into the egress slot
+     - slice k's RX-bus input register
    * - 13 - k
+     - lookup stage 1 (L1)
+   * - 14 - k
+     - lookup stage 2 (L2), inserted into the egress slot
+   * - 15 - k
      - slice k-1's egress-bus input register (slice 0 inserts into the inner
        end's register)
-   * - 13
+   * - 15
      - mesh egress output register, ``mesh_out_*``
 
 Every RX flit takes this path, so each steering cycle maps to exactly one egress
 slot 11 cycles later, whichever slice uses it. An egress grant in the same word
 reaches slice ``gslice`` in the same cycle as a flit would. For a grant of
-``gsrc`` 0 the slice addresses the RX-buffer SRAM in cycle 10 - k, so the read
+``gsrc`` 0 the slice addresses the RX-buffer SRAM in cycle 12 - k, so the read
 flit is available in L1, and passes the rest of the path like a bypassing one.
 
 In L1 the slice compares a snoop's set and partial tag with the valid ways of
@@ -359,12 +361,22 @@ an access started before a block reset is held until ``reg_ack`` and answered
 after it. After power-up the PHY can therefore see one register access of
 unknown content, which ends within 16 cycles.
 
-RX steering decodes each header, tracks data packets per channel and extracts
-the two credit returns. For each message flit it checks the hash of the head's
-line against its ``slice`` field, counts a mismatch, and uses the header's slice.
-It then decides whether the flit bypasses:
+The VN arbiter takes the two credit returns of each flit from the PHY receive
+register. RX steering delays every flit by two cycles in its lookahead
+registers, with the ``link_up`` value that it was received with, and steers it
+from the second of them. A data head is then steered while its next two words
+are in view. The link state that drives ``link_active`` and the flush is the
+one received with the steered word, so every flit received while ``link_up``
+was high is steered before ``link_active`` falls.
+
+Steering decodes each header and tracks data packets per channel. For each
+message flit it checks the hash of the head's line against its ``slice``
+field, counts a mismatch, and uses the header's slice. It then decides whether
+the flit bypasses:
 
 - the RX-buffer channel of that slice is empty and no read of it is in flight,
+- for a data head, its body and tail of the same vc are the next two words,
+  received with ``link_up`` high, so the packet is whole,
 - the egress scheduler holds a mesh egress credit for the channel (three for a
   data head, which reserves them for the whole packet),
 - for a snoop, a hazard-queue reservation is taken from the slice's pool,
@@ -372,9 +384,14 @@ It then decides whether the flit bypasses:
 - for a single-flit message, the egress scheduler does not need the word's slot
   for the only other slice that has something to send (below).
 
-Body and tail flits follow their head's decision. A flit that does not bypass is
+Body and tail flits follow their head's decision, and a bypassing packet holds
+its channel against reads until its tail. A flit that does not bypass is
 written into its slice's RX buffer, and keeps its far-die credit until it is
-read. A bypassing flit returns its far-die credit at once.
+read. A buffered data packet is read only once its tail has been written, so a
+restart that cuts it discards it whole from the RX buffer. A bypassing flit
+puts its far-die credit into the count owed in the cycle after it is steered,
+and the credit is on the PHY transmit pins 5 cycles after the flit was on the
+receive pins.
 
 The egress scheduler owns the mesh egress credits, per channel. Every word whose
 flit does not bypass has a free egress slot, which the scheduler gives to one
@@ -597,19 +614,19 @@ PHY pins
      - supply
      - PHY supply and ground
 
-The PHY's latency L, from ``tx_data`` to the far die's ``rx_data``, must be at
-most 4 cycles for one flit per cycle with mixed traffic over four slices, and
-at most 8 cycles for single-flit messages. A stream of data messages alone
-reaches 0.99 at L = 4, since two data messages per slice and channel leave
-the far-die loop one cycle of slack. The far-die credit loop takes
-15 + 2L cycles: 10 from grant to the transmit pins, L over the link, 2 to the far
-steering register, 1 into the far transmit register, L back, 1 into the PHY
-receive register, from which the returned credit lets its channel bid, and 1 to
-the next grant. With eight credits per slice
-and channel, four slices carry one flit per cycle only while the loop is at most
-32 cycles (L at most 8). A data message needs three credits at once, so a slice
-can start its third message of a channel only after the first credit of its
-first one has returned, which takes a loop of at most 24 cycles (L at most 4).
+The far-die credit loop takes 17 + 2L cycles for a PHY latency L, from
+``tx_data`` to the far die's ``rx_data``: 10 from grant to the transmit pins, L
+over the link, 4 to the far die's count of owed credits (its receive register,
+two lookahead registers and the cycle after steering), 1 into the far transmit
+register, L back, 1 into the PHY receive register, from which the returned
+credit lets its channel bid, and 1 to the next grant. With eight credits per
+slice and channel, four slices carry one flit per cycle only while the loop is
+at most 32 cycles (L at most 7). A data message needs three credits at once, so
+a slice can start its third message of a channel only after the first credit
+of its first one has returned, which takes a loop of at most 24 cycles (L at
+most 3). These counts hold against a far die of this design. A far die that
+returns each credit 3 cycles after the flit reached its ``rx_data`` shortens
+the loop by 2 cycles.
 
 Sizes and budgets
 -----------------
@@ -631,8 +648,8 @@ RX latency
 
    * - Stages
      - Cycles
-   * - PHY receive register, RX steering register
-     - 2
+   * - PHY receive register, two lookahead registers, RX steering register
+     - 4
    * - RX-bus input registers of slices 7 down to k
      - 8 - k
    * - Lookup stages L1 and L2
@@ -642,9 +659,9 @@ RX latency
    * - Mesh egress output register
      - 1
    * - Total
-     - 13
+     - 15
 
-The total does not depend on k. The limit is 16 cycles, which leaves 3 cycles.
+The total does not depend on k. The limit is 16 cycles, which leaves 1 cycle.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -666,9 +683,9 @@ The far-die loop is counted stage by stage as follows.
      - 10
    * - Link to the far die's ``rx_data``
      - L
-   * - Far PHY receive register and steering register, where a bypassing flit
-       releases its credit into the count owed
-     - 2
+   * - Far PHY receive register, two lookahead registers and steering
+       register, where a bypassing flit releases its credit into the count owed
+     - 4
    * - Far TX assembly into its PHY transmit register
      - 1
    * - Link back
@@ -678,15 +695,20 @@ The far-die loop is counted stage by stage as follows.
    * - Next grant register
      - 1
    * - Total
-     - 15 + 2L
+     - 17 + 2L
+
+A flit read out of the far RX buffer releases its credit in the cycle after its
+read grant, so a buffered flit's loop is longer by its wait in the buffer. The
+read of a buffered data packet starts at the earliest in the cycle after its
+tail is steered.
 
 With four slices on one channel, each slice and channel carries a quarter of the
 link. Eight credits then cover a round trip of 4 x 8 = 32 cycles, so single-flit
-traffic runs at one flit per cycle for L up to 8 and at 32/(15 + 2L) above. A
+traffic runs at one flit per cycle for L up to 7 and at 32/(17 + 2L) above. A
 data message takes three credits at its grant, so a slice holds at most two data
 messages of a channel in flight, which is 6 flits per round trip. Four slices
 then carry 24 flits per round trip, which is one flit per cycle only while
-15 + 2L is at most 24 (L up to 4).
+17 + 2L is at most 24 (L up to 3).
 
 .. list-table:: Far-die loop against the PHY latency, four slices, one channel
    :header-rows: 1
@@ -695,30 +717,31 @@ then carry 24 flits per round trip, which is one flit per cycle only while
      - Round trip
      - Single-flit messages (flit per cycle)
      - Data messages (flit per cycle)
-   * - 4
+   * - 3
      - 23
      - 1.00
      - 1.00
-   * - 5
+   * - 4
      - 25
      - 1.00
      - 0.96
-   * - 7
+   * - 6
      - 29
      - 1.00
      - 0.83
-   * - 8
+   * - 7
      - 31
      - 1.00
      - 0.77
-   * - 9
+   * - 8
      - 33
      - 0.97
      - 0.73
 
-The figures come from the reference model's ``rate`` command. At both limits of
-the PHY latency the round trip is one cycle shorter than the credits cover (31
-cycles at L = 8, 23 at L = 4). That cycle absorbs a grant that comes one cycle
+The figures come from the reference model's ``rate`` command, which counts the
+loop as 15 + 2L, run at L + 1 for the same round trip. At both limits of the
+PHY latency the round trip is one cycle shorter than the credits cover (31
+cycles at L = 7, 23 at L = 3). That cycle absorbs a grant that comes one cycle
 late while its channel waits for credits, and one more cycle of PHY latency
 shows a loss.
 
@@ -766,9 +789,9 @@ by cause.
      - Needed for one flit per cycle
    * - Far-die RX buffers
      - VN arbiter
-     - 15 + 2L
+     - 17 + 2L
      - 8 per slice and channel
-     - L at most 4, or 8 for single-flit messages (above)
+     - L at most 3, or 7 for single-flit messages (above)
    * - Hazard-queue reservations
      - PHY end
      - 14 - k, at most 14 (slice 0)
@@ -803,19 +826,19 @@ by cause.
      - 4 per slice
      - 4 per slice for request grants at a quarter of the link, met (below)
 
-The hazard-queue reservation is taken in the steering register (cycle 2) and
-refunded when the lookup finds no hazard. The result is in L2 in cycle 12 - k,
-the refund notice in cycle 13 - k, the PHY end register in cycle 14 - k and the
-reservation count in cycle 15 - k, so the steering register can spend it again
-in cycle 16 - k. A snoop that waits in the hazard queue keeps its reservation
+The hazard-queue reservation is taken in the steering register (cycle 4) and
+refunded when the lookup finds no hazard. The result is in L2 in cycle 14 - k,
+the refund notice in cycle 15 - k, the PHY end register in cycle 16 - k and the
+reservation count in cycle 17 - k, so the steering register can spend it again
+in cycle 18 - k. A snoop that waits in the hazard queue keeps its reservation
 until its release grant, so that part of the pool is sized by the hazards and
 not by this loop.
 
-The mesh egress credit is spent in the steering register (cycle 2) and the flit
-leaves in cycle 13. The fastest mesh stop returns the credit in cycle 14. The
-inner end registers it in cycle 15, the PHY end in cycle 16 and the egress
-scheduler counts it in cycle 17, so the next steering register can spend it in
-cycle 18. A data head reserves three credits at once, and its tail's credit
+The mesh egress credit is spent in the steering register (cycle 4) and the flit
+leaves in cycle 15. The fastest mesh stop returns the credit in cycle 16. The
+inner end registers it in cycle 17, the PHY end in cycle 18 and the egress
+scheduler counts it in cycle 19, so the next steering register can spend it in
+cycle 20. A data head reserves three credits at once, and its tail's credit
 comes back two cycles after its head's, so a stream of data messages on one
 channel needs two more credits than the round trip. The interface page asks
 the mesh stop for at least 16 credits per channel, which covers single-flit

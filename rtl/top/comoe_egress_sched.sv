@@ -13,10 +13,16 @@ module comoe_egress_sched
   input  logic [2:0]      st_slice,
   input  logic [2:0]      st_chan,
   input  logic            st_head,
+  input  logic            st_tail,
+  input  logic            st_whole,
   input  logic            st_bypass,
   input  logic [1:0]      bypass_hold,
-  input  logic [1:0][1:0] bypass_left,
   output logic            bypass_ok,
+
+  // data packets whose tail has not arrived
+  input  logic [1:0]      open_valid,
+  input  logic [1:0][2:0] open_slice,
+  input  logic [1:0]      open_body,
 
   // egress grant of the same word
   output logic            grant_valid,
@@ -117,7 +123,7 @@ module comoe_egress_sched
   logic                     finishing;
   logic                     finish_vc;
   logic [2:0]               finish_count;
-  logic [1:0]               cut_refund [2];
+  logic [1:0]               open_flits [2];
 
   logic                     proposal_read;
   logic                     proposal_release;
@@ -201,10 +207,12 @@ module comoe_egress_sched
   // a slice's RX buffer cannot read it.
   assign lend_slot = choice_ok[0] && !choice_valid[1] && st_slice != choice_slice[0];
 
+  // A data head bypasses only with its body and tail in view. Any other data
+  // packet is read out of the RX buffer once its tail is there.
   always_comb begin
     bypass_ok = occupancy[st_slice][st_chan] == '0 && !in_flight;
     if (st_data) begin
-      bypass_ok = bypass_ok && credit_three[st_chan] && !read_hold[st_chan[0]];
+      bypass_ok = bypass_ok && st_whole && credit_three[st_chan] && !read_hold[st_chan[0]];
     end else begin
       bypass_ok = bypass_ok && credit_one[st_chan] && !lend_slot;
     end
@@ -291,7 +299,8 @@ module comoe_egress_sched
 
   // Finish a data packet whose head was read before the link fell, one flit
   // per cycle, ahead of every proposal. The link is down, so no flit takes
-  // these slots, and the slice refunds the slot of a flit that never arrived.
+  // these slots, and the packet is whole in the RX buffer, since its read
+  // started only after its tail was written.
   assign finishing = !link_active && read_hold != '0;
   assign finish_vc = !read_hold[0];
 
@@ -338,14 +347,6 @@ module comoe_egress_sched
     end
   end
 
-  // A data packet that bypassed its RX buffer and was cut by the link fall
-  // never fills the slots that its head reserved, so refund them here.
-  always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      cut_refund[v] = (flush_start && bypass_hold[v]) ? bypass_left[v] : 2'd0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int c = 0; c < 8; c++) begin
@@ -357,9 +358,6 @@ module comoe_egress_sched
         base = mesh_credit[c]
                + 7'(crd_valid && crd_chan == 3'(c))
                + 7'(rf_valid && rf_chan == 3'(c));
-        if (c >= 6) begin
-          base = base + 7'(cut_refund[c - 6]);
-        end
         case (consume[c])
           3'd1: mesh_credit[c] <= base - 7'd1;
           3'd3: mesh_credit[c] <= base - 7'd3;
@@ -526,14 +524,33 @@ module comoe_egress_sched
     end
   end
 
+  // Count the flits of a packet still open on the link, unless its tail is
+  // written by this word, so that no read starts on a packet without its tail.
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      if (!open_valid[v] || (st_valid && st_tail && st_chan == {CLASS_DATA, 1'(v)})) begin
+        open_flits[v] = 2'd0;
+      end else if (open_body[v]) begin
+        open_flits[v] = 2'd2;
+      end else begin
+        open_flits[v] = 2'd1;
+      end
+    end
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_candidate
     always_comb begin
       for (int c = 0; c < 8; c++) begin
-        logic left;
+        logic [3:0] waiting;
+        logic       left;
+        waiting = occupancy[s][c];
+        if (c >= 6 && open_slice[c % 2] == 3'(s)) begin
+          waiting = waiting - 4'(open_flits[c % 2]);
+        end
         if (taken[s][c]) begin
-          left = occupancy[s][c] > 4'd1;
+          left = waiting > 4'd1;
         end else begin
-          left = occupancy[s][c] != '0;
+          left = waiting != '0;
         end
         read_candidate[s][c] = link_active && left;
         case (2'(c >> 1))

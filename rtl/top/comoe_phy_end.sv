@@ -94,6 +94,7 @@ module comoe_phy_end (
 
   logic [255:0]    rx_flit;
   logic            rx_link_up;
+  logic            steer_link_up;
   logic            rx_link_up_prev;
   logic [255:0]    tx_flit;
   logic [5:0]      flush_timer;
@@ -104,10 +105,14 @@ module comoe_phy_end (
   logic [2:0]      st_slice;
   logic [2:0]      st_chan;
   logic            st_head;
+  logic            st_tail;
+  logic            st_whole;
   logic            st_bypass;
   logic [1:0]      bypass_hold;
-  logic [1:0][1:0] bypass_left;
   logic            bypass_ok;
+  logic [1:0]      open_valid;
+  logic [1:0][2:0] open_slice;
+  logic [1:0]      open_body;
   logic            grant_valid;
   logic [2:0]      grant_slice;
   logic [1:0]      grant_src;
@@ -184,7 +189,9 @@ module comoe_phy_end (
     .win_rdata     (win_rdata)
   );
 
-  // link state and flush window
+  // Run the link state on the link state of the steered word, two cycles
+  // behind the receive register, so that steering sees each word as it was
+  // received.
   always_ff @(posedge clk) begin
     if (rst) begin
       link_active <= 1'b0;
@@ -194,9 +201,9 @@ module comoe_phy_end (
       rx_link_up_prev <= 1'b0;
       link_fall <= 1'b0;
     end else begin
-      link_active <= rx_link_up && flush_timer == '0;
-      flush_start <= link_active && !rx_link_up;
-      if (link_active && !rx_link_up) begin
+      link_active <= steer_link_up && flush_timer == '0;
+      flush_start <= link_active && !steer_link_up;
+      if (link_active && !steer_link_up) begin
         flush_timer <= FLUSH_CYCLES;
         status_epoch <= !status_epoch;
       end else if (flush_timer != '0) begin
@@ -221,34 +228,39 @@ module comoe_phy_end (
 
   // RX steering
   comoe_rx_steer u_rx_steer (
-    .clk         (clk),
-    .rst         (rst),
-    .link_active (link_active),
-    .flush_start (flush_start),
-    .rx_flit     (rx_flit),
-    .rx_link_up  (rx_link_up),
-    .st_valid    (st_valid),
-    .st_slice    (st_slice),
-    .st_chan     (st_chan),
-    .st_head     (st_head),
-    .st_bypass   (st_bypass),
-    .bypass_hold (bypass_hold),
-    .bypass_left (bypass_left),
-    .bypass_ok   (bypass_ok),
-    .grant_valid (grant_valid),
-    .grant_slice (grant_slice),
-    .grant_src   (grant_src),
-    .grant_chan  (grant_chan),
-    .rxb_fvalid  (rxb_fvalid),
-    .rxb_fslice  (rxb_fslice),
-    .rxb_fbuf    (rxb_fbuf),
-    .rxb_flit    (rxb_flit),
-    .rxb_gvalid  (rxb_gvalid),
-    .rxb_gslice  (rxb_gslice),
-    .rxb_gsrc    (rxb_gsrc),
-    .rxb_gchan   (rxb_gchan),
-    .hash_error  (hash_error),
-    .lost        (lost)
+    .clk           (clk),
+    .rst           (rst),
+    .link_active   (link_active),
+    .flush_start   (flush_start),
+    .rx_flit       (rx_flit),
+    .rx_link_up    (rx_link_up),
+    .steer_link_up (steer_link_up),
+    .st_valid      (st_valid),
+    .st_slice      (st_slice),
+    .st_chan       (st_chan),
+    .st_head       (st_head),
+    .st_tail       (st_tail),
+    .st_whole      (st_whole),
+    .st_bypass     (st_bypass),
+    .bypass_hold   (bypass_hold),
+    .bypass_ok     (bypass_ok),
+    .open_valid    (open_valid),
+    .open_slice    (open_slice),
+    .open_body     (open_body),
+    .grant_valid   (grant_valid),
+    .grant_slice   (grant_slice),
+    .grant_src     (grant_src),
+    .grant_chan    (grant_chan),
+    .rxb_fvalid    (rxb_fvalid),
+    .rxb_fslice    (rxb_fslice),
+    .rxb_fbuf      (rxb_fbuf),
+    .rxb_flit      (rxb_flit),
+    .rxb_gvalid    (rxb_gvalid),
+    .rxb_gslice    (rxb_gslice),
+    .rxb_gsrc      (rxb_gsrc),
+    .rxb_gchan     (rxb_gchan),
+    .hash_error    (hash_error),
+    .lost          (lost)
   );
 
   // egress scheduler
@@ -261,10 +273,14 @@ module comoe_phy_end (
     .st_slice         (st_slice),
     .st_chan          (st_chan),
     .st_head          (st_head),
+    .st_tail          (st_tail),
+    .st_whole         (st_whole),
     .st_bypass        (st_bypass),
     .bypass_hold      (bypass_hold),
-    .bypass_left      (bypass_left),
     .bypass_ok        (bypass_ok),
+    .open_valid       (open_valid),
+    .open_slice       (open_slice),
+    .open_body        (open_body),
     .grant_valid      (grant_valid),
     .grant_slice      (grant_slice),
     .grant_src        (grant_src),

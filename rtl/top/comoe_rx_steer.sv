@@ -9,16 +9,23 @@ module comoe_rx_steer (
   // receive register
   input  logic [255:0] rx_flit,
   input  logic         rx_link_up,
+  output logic         steer_link_up,
 
   // decision shared with the egress scheduler
   output logic         st_valid,
   output logic [2:0]   st_slice,
   output logic [2:0]   st_chan,
   output logic         st_head,
+  output logic         st_tail,
+  output logic         st_whole,
   output logic         st_bypass,
   output logic [1:0]   bypass_hold,
-  output logic [1:0][1:0] bypass_left,
   input  logic         bypass_ok,
+
+  // data packets whose tail has not arrived, per vc
+  output logic [1:0]   open_valid,
+  output logic [1:0][2:0] open_slice,
+  output logic [1:0]   open_body,
 
   // egress grant of the same word
   input  logic         grant_valid,
@@ -42,9 +49,14 @@ module comoe_rx_steer (
 );
 
   localparam logic [1:0] KIND_HEAD = 2'd1;
+  localparam logic [1:0] KIND_BODY = 2'd2;
   localparam logic [1:0] KIND_TAIL = 2'd3;
   localparam logic [1:0] CLASS_SNOOP = 2'd1;
   localparam logic [1:0] CLASS_DATA = 2'd3;
+
+  logic [255:0] next_flit;
+  logic         next_link_up;
+  logic [255:0] steer_flit;
 
   logic [1:0]   kind;
   logic [1:0]   class_field;
@@ -62,28 +74,57 @@ module comoe_rx_steer (
   logic [1:0]   packet_body;
   logic [2:0]   packet_slice [2];
 
-  // header fields
-  assign kind = rx_flit[255:254];
-  assign class_field = rx_flit[253:252];
-  assign vc = rx_flit[251];
-  assign header_slice = rx_flit[250:248];
-  assign line = rx_flit[211:166];
+  // Delay every word two cycles, with the link state of its arrival, so
+  // that a data head is steered while its body and tail are in view.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_link_up <= 1'b0;
+      steer_link_up <= 1'b0;
+    end else begin
+      next_link_up <= rx_link_up;
+      steer_link_up <= next_link_up;
+    end
+  end
 
-  assign accept = rx_link_up && link_active;
+  always_ff @(posedge clk) begin
+    next_flit <= rx_flit;
+    steer_flit <= next_flit;
+  end
+
+  // header fields
+  assign kind = steer_flit[255:254];
+  assign class_field = steer_flit[253:252];
+  assign vc = steer_flit[251];
+  assign header_slice = steer_flit[250:248];
+  assign line = steer_flit[211:166];
+
+  assign accept = steer_link_up && link_active;
   assign message = kind != 2'd0;
   assign data_flit = class_field == CLASS_DATA;
 
+  // A data head is whole when its body and tail are the next two words, both
+  // received with the link up. The link state is taken from the steered
+  // word, so both are then steered before any flush.
+  assign st_whole = next_link_up && rx_link_up
+                    && next_flit[255:251] == {KIND_BODY, CLASS_DATA, vc}
+                    && rx_flit[255:251] == {KIND_TAIL, CLASS_DATA, vc};
+
   // body and tail follow their head
   assign st_head = kind == KIND_HEAD;
+  assign st_tail = kind == KIND_TAIL;
   assign st_valid = accept && message && (st_head || (data_flit && packet_active[vc]));
   assign st_slice = st_head ? header_slice : packet_slice[vc];
   assign st_chan = {class_field, vc};
   assign st_bypass = st_head ? bypass_ok : packet_bypass[vc];
   assign bypass_hold = packet_active & packet_bypass;
-  assign bypass_left[0] = packet_body[0] ? 2'd1 : 2'd2;
-  assign bypass_left[1] = packet_body[1] ? 2'd1 : 2'd2;
 
-  // track data packets per vc
+  assign open_valid = packet_active & ~packet_bypass;
+  assign open_slice[0] = packet_slice[0];
+  assign open_slice[1] = packet_slice[1];
+  assign open_body = packet_body;
+
+  // Track data packets per vc. A restart forgets a packet cut short, and the
+  // flush drops its flits from the RX buffer.
   always_ff @(posedge clk) begin
     if (rst || flush_start) begin
       packet_active <= '0;
@@ -94,7 +135,7 @@ module comoe_rx_steer (
         packet_active[vc] <= 1'b1;
         packet_bypass[vc] <= bypass_ok;
         packet_body[vc] <= 1'b0;
-      end else if (kind == KIND_TAIL) begin
+      end else if (st_tail) begin
         packet_active[vc] <= 1'b0;
       end else begin
         packet_body[vc] <= 1'b1;
@@ -119,7 +160,7 @@ module comoe_rx_steer (
 
   // A snoop carries only payload bits [165:128].
   always_comb begin
-    flit_out = rx_flit;
+    flit_out = steer_flit;
     if (st_head && class_field == CLASS_SNOOP) begin
       flit_out[127:0] = '0;
     end

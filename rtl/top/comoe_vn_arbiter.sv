@@ -287,9 +287,11 @@ module comoe_vn_arbiter #(
         end
       end
 
-      // messages ready in the TX buffers
+      // Clear the counts as soon as the link falls, with the far-die credits,
+      // because link_active falls only once the received words before the
+      // fall have been steered, and every fall flushes the TX buffers.
       always_ff @(posedge clk) begin
-        if (rst || !link_active) begin
+        if (rst || !link_active || !rx_link_up) begin
           msg_count[s][c] <= '0;
         end else if (granted[s][c]) begin
           msg_count[s][c] <= count_base - 4'd1;
