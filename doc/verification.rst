@@ -86,6 +86,8 @@ Python reference model in ``model/ref``.
        slice and channel, with answers carrying the original ``txn_id``,
        snoop bits [127:0] zero and credit fields zero
    * - mesh stop
+     - a far-die data head leaves only after its tail was on the receive pins
+   * - mesh stop
      - no egress flit without an egress credit, data packets whole within a
        channel (also across a link restart in ``restart_cut``), no more
        ingress credits than entries. The mesh stop advertises
@@ -176,7 +178,7 @@ Runs
        slice and four to slices 7 to 4 on consecutive mesh cycles; then a
        held request on every scoreboard way of every slice, each with its own
        partial tag, met by a same-line snoop, 24 ways per slice at a time
-     - every flit 13 cycles from receive pins to ``mesh_out``,
+     - every flit 15 cycles from receive pins to ``mesh_out``,
        ``rx_latency_cycles``; each burst on consecutive transmit cycles; no
        snoop leaves before the answer of its way's request
      - latency target, back-to-back grants, the partial tags of all 2,048
@@ -206,10 +208,14 @@ Runs
      - review finding 2, second review cases 1 and 2
    * - ``+test=data_packets,ingress_credit``
      - a data answer followed by requests; data on one channel from two slices;
-       other channels between data flits on the link; buffered packets on
-       all eight slices with egress credits held back
-     - 13 cycles for every flit of the uncontended part, packets whole at
-       ``mesh_out``
+       two snoops between the flits of a data answer on the link with nothing
+       after it; other channels between data flits on the link with a backlog
+       of snoops behind them; buffered packets on all eight slices with egress
+       credits held back
+     - in the first four parts, 15 cycles for every single flit and every
+       back-to-back data message, and a data head 16 cycles after its tail
+       was received with body and tail in the next two cycles; packets whole
+       at ``mesh_out``
      - review finding 3
    * - ``+test=reset_near,reset_entry``
      - reset of this die in mid-traffic, an AHB transfer issued during the
@@ -346,6 +352,16 @@ Decisions where the documents are silent
   transmit cycles once all its messages are written at once.
 - In shift, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are held low, as
   ``reg_req`` is. The specification says only that every PHY input is held.
+- The latency figures hold only for uncontended flits, which the interface
+  page does not define. The bench gives every expected far-die flit its egress
+  cycle from those figures and judges a flit only when no other flit claims
+  that cycle and no flit displaced by an earlier clash is still waiting. A
+  contended flit is judged on order and completeness alone. In the fourth
+  part of ``data_packets`` the snoops behind the data answer claim its egress
+  cycles, so the answer and those snoops are contended there (7 flits in
+  ``signoff run --only bench`` on this revision), while the two snoops
+  between its flits are held to 15 cycles. The third part has nothing behind
+  the answer, and there every flit must meet its figure.
 - A reset loses a flit that the mesh stop offered in its first cycle, and it
   clears ``LINK_DROPS`` as well, so ``reset_entry`` judges ``mesh_ready``
   alone. The mesh stop clears its ingress credits while ``mesh_ready`` is low,

@@ -1087,6 +1087,7 @@ module comoe_d2d_tb;
     cycles(50);
 
     latency_strict = 1'b1;
+    latency_unjudged = 0;
     for (int s = 0; s < 8; s++)
       for (int vc = 0; vc < 2; vc++) begin
         far_send(far.make_request(s, 1'(vc), OP_UPGRADE), 16);
@@ -1100,6 +1101,8 @@ module comoe_d2d_tb;
     $display("FIGURE rx_latency_cycles %0d", worst_latency);
     if (worst_latency != RX_LATENCY)
       fail($sformatf("worst uncontended latency %0d, want %0d", worst_latency, RX_LATENCY));
+    if (latency_unjudged > 0)
+      fail($sformatf("latency: %0d flits met another flit's egress cycle, want none", latency_unjudged));
     drain(1000);
 
     // Six snoops to one slice, then four to slices 7 down to 4. The ingress bus reaches slice k
@@ -1490,20 +1493,21 @@ module comoe_d2d_tb;
     end
   endtask
 
-  // data packets: order within a channel and the 13-cycle path
+  // data packets: order within a channel and the RX path
   task automatic test_data_packets();
     logic [45:0] lines[$];
     int three[$] = '{1, 3, 6};
 
     note("data packets: a data answer followed by requests");
     latency_strict = 1'b1;
-    for (int i = 0; i < 4; i++) begin
+    latency_unjudged = 0;
+    for (int i = 0; i < 5; i++) begin
       automatic logic [45:0] line = line_in_set(i < 2 ? 2 : 5, 30 + i);
       lines.push_back(line);
       far_hold_line[line] = 1'b1;
       void'(mesh_request(line, 1'b0, OP_READ));
     end
-    wait_held(4, 500);
+    wait_held(5, 500);
     far_release(lines[0], 30);
     far_send(far.make_request(2, 1'b0, OP_UPGRADE), 0);
     far_send(far.make_request(2, 1'b1, OP_UPGRADE), 0);
@@ -1516,18 +1520,30 @@ module comoe_d2d_tb;
     wait_directed(300);
     cycles(40);
 
-    // another channel's flits between the data flits on the link
-    note("data packets: other channels between data flits on the link");
+    // Queue the two snoops with the release, so that the answer's head goes first and they fill the gaps.
+    note("data packets: two snoops between the flits of a data answer on the link, nothing after it");
     far_interleave_pct = 100;
+    far_release(lines[3], 0);
+    far.queue_message(far.make_snoop(random_line(1), 1'b0, 3'd1));
+    far.queue_message(far.make_snoop(random_line(3), 1'b1, 3'd3));
+    wait_directed(300);
+    cycles(40);
+    if (latency_unjudged > 0)
+      fail($sformatf("data packets: %0d flits met another flit's egress cycle, want none", latency_unjudged));
+
+    // another channel's flits between the data flits on the link, and a backlog behind them
+    note("data packets: other channels between data flits on the link");
     far_slices = three;
     far_snp_pct = 100;
     far_backlog = 4;
     far_gap = 0;
-    far_release(lines[3], 0);
+    far_release(lines[4], 0);
     cycles(6);
     far_snp_pct = 0;
     wait_directed(300);
     cycles(40);
+    note($sformatf("data packets: %0d flits met another flit's egress cycle and were judged on order alone",
+                   latency_unjudged));
     latency_strict = 1'b0;
     far_interleave_pct = 0;
     drain(1000);

@@ -397,9 +397,11 @@ module comoe_far_die (
 
   function automatic void emit(message_t m, int index);
     outgoing = message_flit(m, index);
-    if (m.drop == DROP_NONE)
+    if (m.drop == DROP_NONE) begin
       rx_expect[slice_of(m.head)][chan_of(m.head)].push_back(
         '{flit: egress_form(m, index), stamp: cycle + 1 + phy_latency, maybe: 1'b0, orig_id: m.orig_id});
+      queues::claim_egress(slice_of(m.head), chan_of(m.head));
+    end
     if (m.count == 3)
       current_index = index + 1;
   endfunction

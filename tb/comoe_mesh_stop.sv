@@ -56,6 +56,7 @@ module comoe_mesh_stop (
   int       out_packet [8];
   longint   packet_stamp [8];
   int       answer_tail [8];
+  longint   packet_due_at [8];
 
   typedef enum int {SEND_HOLD, SEND_UP, SEND_DOWN} send_state_t;
 
@@ -70,6 +71,7 @@ module comoe_mesh_stop (
       out_packet[c] = 0;
       packet_stamp[c] = 0;
       answer_tail[c] = -1;
+      packet_due_at[c] = 0;
       mesh_held_credits[c] = 0;
     end
     for (int i = 0; i < 4; i++)
@@ -461,13 +463,30 @@ module comoe_mesh_stop (
       return;
     end
 
+    // data head only after its tail
+    if (kind_of(f) == KIND_HEAD && class_of(f) == CLASS_DAT) begin
+      automatic bit tail_in = rx_expect[s][c].size() >= 2;
+      if (tail_in)
+        tail_in = kind_of(rx_expect[s][c][1].flit) == KIND_TAIL && rx_expect[s][c][1].stamp < cycle;
+      if (!tail_in)
+        fail($sformatf("mesh stop: %s left before its tail was received", flit_text(f)));
+      else
+        packet_due_at[c] = queues::packet_due(item.stamp, rx_expect[s][c][0].stamp, rx_expect[s][c][1].stamp);
+    end
+
     // latency from the PHY receive pins
     begin
       automatic int latency = int'(cycle - item.stamp);
+      automatic longint due = item.stamp + RX_LATENCY;
+      if (class_of(f) == CLASS_DAT)
+        due = packet_due_at[c] + (kind_of(f) == KIND_HEAD ? 0 : (kind_of(f) == KIND_BODY ? 1 : 2));
       if (latency > worst_latency)
         worst_latency = latency;
-      if (latency_strict && latency != RX_LATENCY)
-        fail($sformatf("mesh stop: %s took %0d cycles from the receive pins", flit_text(f), latency));
+      if (latency_strict && queues::contended(due, cycle))
+        latency_unjudged++;
+      else if (latency_strict && cycle != due)
+        fail($sformatf("mesh stop: %s left %0d cycles after the receive pins, want %0d", flit_text(f), latency,
+                       due - item.stamp));
     end
 
     if (kind_of(f) == KIND_TAIL && answer_tail[c] >= 0) begin
@@ -543,6 +562,9 @@ module comoe_mesh_stop (
     automatic send_state_t state = send_state();
     automatic bit valid;
     automatic flit_t f;
+
+    // settle this cycle's egress claims
+    queues::settle_egress(cycle);
 
     // reset of the block
     if (!ready) begin

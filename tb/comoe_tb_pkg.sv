@@ -28,7 +28,9 @@ package comoe_tb_pkg;
   // The hazard-queue depth is the design's own sizing constant, read from its package.
   localparam int HQ_DEPTH = comoe_pkg::HQ_DEPTH;
 
-  localparam int RX_LATENCY = 13;
+  localparam int RX_LATENCY = 15;
+  // A data message received with other flits between its own leaves from this many cycles after its tail.
+  localparam int RX_TAIL_WAIT = 16;
   localparam int FAR_ENTRIES = 8;
   localparam int EGRESS_CREDITS = 18;
   localparam int TRAIN_CYCLES = 32;
@@ -108,6 +110,12 @@ package comoe_tb_pkg;
   expect_t tx_expect [8][8][$];
   expect_t rx_expect [8][8][$];
 
+  // Egress cycles that the expected flits claim when uncontended, and the cycles in which a claim met another one
+  // or a backlog of displaced flits. Only a flit with a cycle of its own is held to its figure.
+  int egress_claims [longint];
+  bit egress_contended [longint];
+  int egress_backlog = 0;
+
   // requests of this die, keyed by original id
   typedef struct packed {
     logic [45:0] line;
@@ -138,6 +146,7 @@ package comoe_tb_pkg;
   // figures
   int worst_latency = 0;
   bit latency_strict = 1'b0;
+  int latency_unjudged = 0;
   int far_idle_cycles = 0;
   int mesh_idle_cycles = 0;
   int far_empty_cycles = 0;
@@ -500,6 +509,59 @@ package comoe_tb_pkg;
             rx_expect[s][c][i].maybe = 1'b1;
     endfunction
 
+    // Return the egress cycle of a data head: 15 cycles after its receipt when the three flits came back to back,
+    // else 16 cycles after the tail.
+    static function longint packet_due(longint head, longint body, longint tail);
+      if (body == head + 1 && tail == head + 2)
+        return head + RX_LATENCY;
+      return tail + RX_TAIL_WAIT;
+    endfunction
+
+    // Claim the egress cycles of the flit just expected on slice s, channel c. A data message claims its three
+    // cycles once its tail is expected.
+    static function void claim_egress(int s, int c);
+      automatic int n = rx_expect[s][c].size();
+      automatic expect_t last = rx_expect[s][c][n - 1];
+      automatic longint due;
+      if (class_of(last.flit) != CLASS_DAT) begin
+        count_claim(last.stamp + RX_LATENCY);
+      end else if (kind_of(last.flit) == KIND_TAIL && n >= 3) begin
+        due = packet_due(rx_expect[s][c][n - 3].stamp, rx_expect[s][c][n - 2].stamp, last.stamp);
+        for (int i = 0; i < 3; i++)
+          count_claim(due + i);
+      end
+    endfunction
+
+    static function void count_claim(longint at);
+      if (egress_claims.exists(at))
+        egress_claims[at]++;
+      else
+        egress_claims[at] = 1;
+    endfunction
+
+    // Settle the claims on egress cycle e: it is contended when two flits claim it or displaced flits still wait.
+    static function void settle_egress(longint e);
+      automatic int claims = 0;
+      if (egress_claims.exists(e))
+        claims = egress_claims[e];
+      egress_contended[e] = claims > 1 || egress_backlog > 0;
+      egress_backlog = (egress_backlog + claims > 1) ? egress_backlog + claims - 1 : 0;
+      egress_claims.delete(e);
+      egress_contended.delete(e - 4096);
+    endfunction
+
+    // A flit due in a cycle still to come is contended only if another flit claims that cycle.
+    static function bit contended(longint due, longint now);
+      if (due > now) begin
+        if (!egress_claims.exists(due))
+          return 1'b0;
+        return egress_claims[due] > 1;
+      end
+      if (!egress_contended.exists(due))
+        return 1'b0;
+      return egress_contended[due];
+    endfunction
+
     static function int drop_rx_maybe();
       int dropped;
       dropped = 0;
@@ -558,7 +620,7 @@ package comoe_tb_pkg;
   //   a credit return sent by the far die at edge X lets a grant go at X + L + 2,
   //   a TX-partition credit that a grant at g returns can be spent by a pick at g + 3 (the inner end registers the
   //   grant and counts the credit one cycle later),
-  //   a word sent by the far die at edge X leaves at mesh_out, when it bypasses, at X + L + 14,
+  //   a word sent by the far die at edge X leaves at mesh_out, when it bypasses, at X + L + 16,
   //   an egress credit driven by the mesh stop at edge Z can be spent on a flit leaving at Z + 16.
   class acct;
 
@@ -835,7 +897,7 @@ package comoe_tb_pkg;
         end
       end
       for (longint e = from; e < to; e++) begin
-        automatic longint x = e - phy_latency - 14;
+        automatic longint x = e - phy_latency - 1 - RX_LATENCY;
         automatic bit waiting = 1'b0;
         automatic bit credited = 1'b0;
         automatic bit free = 1'b0;
