@@ -472,14 +472,26 @@ Where two requests meet
 Throughput
 ----------
 
-With line addresses spread over four or more slices, the link carries one flit
-per cycle in each direction, and the mesh egress delivers one flit per cycle,
-provided that the PHY's latency from transmit pins to the far die's receive pins
-is at most 4 cycles. For traffic of single-flit messages, 8 cycles are enough.
-A stream of data messages alone reaches at least 0.99 flit per cycle out at a
-latency of 4 cycles.
-Each slice and channel has eight receive-buffer entries on the far die, and the
-far-die credit loop takes 15 + 2L cycles for a PHY latency of L.
+With line addresses spread evenly over four or more slices, the link carries
+one flit per cycle in each direction, and the mesh egress delivers one flit per
+cycle, provided that the PHY's latency L from transmit pins to the far die's
+receive pins is at most 4 cycles and the far die returns each credit 3 cycles
+after the flit reached its ``rx_data``. For traffic of single-flit messages,
+L = 8 is enough. A stream of data messages alone then reaches at least 0.99
+flit per cycle out at L = 4.
+
+Each slice and channel has eight receive-buffer entries on the far die. The
+far-die credit loop takes 15 + 2L cycles against such a far die and 17 + 2L
+against a far die of this design, which returns a credit 5 cycles after the
+flit reached its ``rx_data``. Between two dies of this design, single-flit
+traffic keeps one flit per cycle up to L = 7 and data messages up to L = 3
+(0.96 flit per cycle at L = 4).
+
+When each message's slice is drawn at random, a slice can be sent data messages
+faster than its eight credits per channel return. Its flits then hold the
+shared mesh ingress entries and the rate out falls. At L = 4, with half of all
+answers data, the rate out is 0.99 to 1.0, and for data messages alone it is
+0.68 to 0.74. The receive side stays at one flit per cycle.
 
 These are sustained rates. They hold over a window that starts once both dies
 have handed over all their initial credits and the mesh stop its egress
