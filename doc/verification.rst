@@ -286,6 +286,10 @@ already has the sign-off's largest number of runs:
        cycles); ``LINK_DROPS`` at least the flits lost at a fall less the
        11 + L + 4 that may already be past the TX buffer, where the 4 cycles
        are the bench's allowance for the block's later view of the link
+   * - ``hazard``
+     - on every slice, ``HQ_DEPTH`` / 2 same-line snoop pairs with each
+       follower in a lower queue entry than its leader, all released at once
+     - every follower leaves after its leader
    * - ``escape_link``
      - the far die returns no adaptive credit; ten adaptive requests and ten
        snoops per slice spend every adaptive credit, then eight escape
@@ -298,7 +302,10 @@ hold-back removed (``reset_near``, ``reset_far`` and ``escape_link`` report a
 grant before the hold-back could end), with the TX buffers' flits left out of
 the drop count (``LINK_DROPS`` below the flits left in the block), and with
 escape bids only while the adaptive channel is not waiting for credit (16 of
-20 escape messages late). The figures per seed are in the run record
+20 escape messages late). The hazard pairs fail with the follower mark of
+entry 15 cleared in the cycle after its write (``follower 00008269 in entry 15
+left before its leader 000081e9 on slice 1``), and they add about 2,500 cycles
+to the ``hazard`` run. The figures per seed are in the run record
 Throughput: transmit cycle model.
 
 The tests below share runs with the earlier ones, as the table of runs shows.
@@ -912,10 +919,11 @@ now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
        write on the ingress bus, and the documents give no TX latency to check
    * - top 25
      - ``comoe_mesh_ingress``, bit 1 of shared entry 8's slice reads as 0
-       against the slice of an open data packet
-     - survives. A flit of another slice can pass into an open packet on the
-       ingress bus. Every flit still reaches its own slice's TX buffer in
-       order, and the link order between slices is free, so no port shows it
+       against ``packet_slice[1]``, the open packet of the snoop class
+     - survives, and changes nothing that a legal input can reach. The
+       compare matters only while ``packet_open[1]`` is set, which takes a
+       snoop-class flit that is not a head, and snoops are single head flits
+       at the mesh port. The proof drives such a flit, so it cannot close
    * - top 26
      - ``comoe_egress_sched``, bit 3 of a proposal's source in the logic of
        its channel
@@ -934,7 +942,9 @@ now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
    * - top 92
      - ``comoe_hazard_queue`` of slice 1, a follower is freed by the leave of
        another entry instead of its leader's
-     - survives, not answered in this revision
+     - caught by ``hazard`` (the same mutant is number 93 in a later draw).
+       The follower in entry 15 loses its wait in the cycle after its write,
+       so with its leader in entry 31 it leaves first once both ways retire
    * - top 100
      - ``comoe_egress_sched``, an error grant counts down the other vc's error
        responses

@@ -1363,6 +1363,113 @@ module comoe_d2d_tb;
             fail($sformatf("hazard: same-line snoop %h left before %h on slice %0d", order[vc][i], order[vc][i - 1],
                            slice));
     end
+
+    follower_below_leader();
+  endtask
+
+  // Chains whose second snoop sits in a lower queue entry than the first, on every slice. The queue writes the
+  // lowest free entry, so fillers take the low half, leaders the high half, and once the fillers have left each
+  // follower takes the entry of the filler with its index. Leader and follower then become ready at the same retire.
+  task automatic follower_below_leader();
+    int half;
+    logic [45:0] fillers [8][$];
+    logic [45:0] chains [8][$];
+    int leaders [8][$];
+    int followers [8][$];
+    int waited;
+    int left;
+
+    half = HQ_DEPTH / 2;
+    note($sformatf("hazard: %0d same-line pairs per slice with the follower in the lower entry", half));
+    drain(2000);
+
+    // hold a filler line and a chain line per pair
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < half; j++) begin
+        fillers[s].push_back(line_in_set(s, 96 - half + j));
+        chains[s].push_back(line_in_set(s, 96 + j));
+        far_hold_line[fillers[s][j]] = 1'b1;
+        far_hold_line[chains[s][j]] = 1'b1;
+        void'(mesh_request(fillers[s][j], 1'b0, OP_UPGRADE));
+        void'(mesh_request(chains[s][j], 1'b0, OP_UPGRADE));
+      end
+    wait_held(16 * half, 4000);
+
+    // Fill the low half, then the high half with the leaders. Four escape pairs keep the adaptive pool within
+    // HQ_DEPTH - 4 when every entry is taken.
+    for (int j = 0; j < half; j++)
+      for (int s = 0; s < 8; s++)
+        far_send(far.make_snoop(fillers[s][j], 1'(j >= half - 2), 3'(s)), 0);
+    wait_directed(1500);
+    cycles(100);
+    for (int j = 0; j < half; j++)
+      for (int s = 0; s < 8; s++) begin
+        automatic message_t snoop = far.make_snoop(chains[s][j], 1'(j >= half - 2), 3'(s));
+        leaders[s].push_back(int'(txn_of(snoop.head)));
+        far_send(snoop, 0);
+      end
+    wait_directed(1500);
+    cycles(100);
+    if (queues::pending_rx() != 16 * half)
+      fail($sformatf("hazard: %0d snoops left before their answers, want none", 16 * half - queues::pending_rx()));
+
+    // empty the low half
+    for (int s = 0; s < 8; s++)
+      foreach (fillers[s][j])
+        far_hold_line.delete(fillers[s][j]);
+    waited = 0;
+    while (queues::pending_rx() > 8 * half && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(100);
+
+    // followers one entry at a time, in entry order
+    for (int j = 0; j < half; j++) begin
+      for (int s = 0; s < 8; s++) begin
+        automatic message_t snoop = far.make_snoop(chains[s][j], 1'(j >= half - 2), 3'(s));
+        followers[s].push_back(int'(txn_of(snoop.head)));
+        far_send(snoop, 0);
+      end
+      wait_directed(300);
+      cycles(20);
+    end
+    cycles(100);
+    if (queues::pending_rx() != 16 * half)
+      fail($sformatf("hazard: %0d chained snoops left before their answers, want none",
+                     16 * half - queues::pending_rx()));
+
+    // release every chain at once; each follower must leave after its leader
+    for (int s = 0; s < 8; s++)
+      foreach (chains[s][j])
+        far_hold_line.delete(chains[s][j]);
+    waited = 0;
+    left = 1;
+    while (left > 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      for (int s = 0; s < 8; s++)
+        foreach (followers[s][j])
+          left += delivered_at.exists(followers[s][j]) ? 0 : 1;
+    end
+    if (left > 0)
+      fail($sformatf("hazard: %0d followers still queued %0d cycles after their answers were released", left, waited));
+    left = 0;
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < half; j++)
+        if (!delivered_at.exists(leaders[s][j]) || !delivered_at.exists(followers[s][j])) begin
+          fail($sformatf("hazard: snoop pair %0d of slice %0d incomplete", j, s));
+          left++;
+        end
+        else if (delivered_at[followers[s][j]] <= delivered_at[leaders[s][j]]) begin
+          fail($sformatf("hazard: follower %h in entry %0d left before its leader %h on slice %0d", followers[s][j], j,
+                         leaders[s][j], s));
+          left++;
+        end
+    if (left == 0)
+      note($sformatf("hazard: %0d pairs left in order, the last %0d cycles after the release", 8 * half, waited));
+    drain(3000);
   endtask
 
   // scoreboard sets
