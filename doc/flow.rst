@@ -243,6 +243,14 @@ slice starts detailed routing from -35 ps at global route
 (``route_setup_floor``). Below the floor the stage saves ``5_route.global.odb``
 and stops.
 
+The slice's global route keeps 40% of M2, 20% of M3 and 25% of M4 to M6 in
+reserve (``layer_adjustments``). With 50%, 30% and 30% on M2 to M4, the slice
+of slice-18, whose transmit-path holding registers add about 5% of cell area,
+needed 22 of the router's 50 extra iterations, and its incremental route after
+repair had not ended after 100 minutes. With the present reserve the first
+route needed 10 and the detailed router ended without a violation after its
+sixth iteration.
+
 The top uses CUGR, since the stock router left M7 over the slices unused.
 Repair at global-route parasitics reroutes each changed net with the stock
 router, which stops on congestion over the slices (GRT-0232), so the top

@@ -94,11 +94,6 @@ set clock_upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
   ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 
 # global route
-# With the transmit path's holding registers (about 5% more cell area), the
-# global route with M2 at 0.5, M3 at 0.3 and M4 at 0.3 needed 22 of its 50
-# extra iterations, and the incremental route after repair had not ended after
-# 100 minutes. With the capacity below, the first route needed 10 and the
-# detailed router took the rest.
 set layer_adjustments {M2 0.4 M3 0.2 M4 0.25 M5 0.25 M6 0.25}
 # On slice-10 the second repair at global route left one endpoint at -25.1 ps
 # (TNS -25.1 ps). The threshold-voltage ECO after routing moves the cells of
