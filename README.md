@@ -137,6 +137,11 @@ each with its reason:
 | The TX assembly's next walk positions are named `walk_second` and `walk_third` | Bit 0 of both equals `walk_position[0]`, and Yosys keeps the alphabetically first of equal public names, so the flop of `walk_position[0]` was named `third_position[0]` and sign-off's comparison of the top with the RTL could not pair it (8 registers, rehearsal of top-12's flow). A synthesis of the top with the new names (scratch run on the final slice-12 views) names the flop `walk_position[0]`. The change renames wires only. The release run's comparison still finds the same 8 registers, so the name was not their cause. | dd18762 |
 | The TX assembly's `request_due` is derived from the walk mode (`walk_mode == WALK_OTHERS`) in place of a register of its own | The register held the same value as `walk_mode[0]` from reset in every cycle, and synthesis merged the two into one flop named `request_due`. Sign-off's comparison starts the RTL's two registers from independent states, so the walk's next positions and the two credit fields that they fill differed: the 8 registers of top-13 (sign-off rtl). A synthesis of the TX assembly alone showed the merge (14 flops, none for `walk_mode[0]`); after the change it keeps all 14 registers under their RTL names, and the top's bench, mutants and coverage pass. Sign-off's rtl comparison of top-14 finds no register different. | d58a08c |
 | The TX buffer has two holding entries: a flit that meets a grant's read waits there and is written in a later cycle without a read, and its message's notice follows the SRAM write. The VN arbiter counts the flits that each slice will hold at its grants' read cycles, in place of refusing every grant that meets an announced write, and holds back its grants for 24 cycles after the first ready message after reset, link up or 16 cycles without a ready message, ending the hold-back once ingress has picked nothing for two cycles. The walk's `write_first` bypass, dead once the walk follows the SRAM writes, is removed (`tests/formal/tx_buffer_equiv.py` proves the walk set equal wherever it is read) | Most idle transmit words of the sustained workload were grants refused for a TX-buffer write, and the rest came from pick-to-grant delays that differ by slice, class and interleave, which no backlog covered (0.9885 to 0.9920 out at PHY latency 4, seeds 1 to 4, run record Throughput trials: write deferral in the TX buffer). The transmit cycle model found the two holding entries and a backlog at the start of traffic to remove them (run record Throughput: transmit cycle model). With the change the bench's workload window reads 1.0000 out at L = 4, seeds 1 to 8, and at L = 8 1.0000 at seeds 1, 2 and 4 and 0.9975 at seed 3; the data stream reads 0.9900 to 0.9940 (bench `+verilator+seed+N`, section Change as built of that record). A data grant whose reads leave two flits held is refused, because the write after its last read is announced too late for the arbiter to see; with the looser rule the data stream fell below its floor at seeds 1, 7 and 8. Not yet synthesized into a layout: the slice's cell area grows about 5% (open in `signoff/pending`) | 8c74707, b5137ea |
+| The mesh ingress returns a pick's credit in the pick's own cycle, choosing from the owed counts with that cycle's pick added | The specification's Credit loops section puts a credit on `mesh_in_crd_*` in cycle 2 for a flit offered in cycle 0; the block gave cycle 3, and a mesh stop that spends credits 6 cycles after their pulse ran at 0.889 flit per cycle (bench `ingress_credit`, which fails on the earlier RTL) | 4aef48f |
+| `mesh_ready`, the ingress credit register and the egress output registers clear from the synchronizer at the first edge after `rst_n` falls | The ingress cleared its entries one cycle before `mesh_ready` fell, so a flit offered then was lost without a count (bench `reset_entry`) | 4aef48f |
+| The AHB slave ends a started ERROR response in its second cycle and gives IDLE and BUSY transfers a zero-wait OKAY in reset, holding `ahb_hreadyout` low only for a pending transfer | AMBA 3 AHB-Lite's two-cycle ERROR response and zero-wait OKAY to IDLE; a reset split the ERROR response and stalled an idle bus (bench `ahb_reset`) | 4aef48f |
+| The PHY register request and its answer are kept across a block reset, and `reg_write`, `reg_addr` and `reg_wdata` are held low in shift | The specification's PHY pins hold an access until `reg_ack`, also in reset, and the requirements hold every PHY input in shift; a reset dropped the access and raised it again (bench `phy_reset`), and three inputs followed scan flops in shift | 4aef48f |
+| RX steering looks two words ahead: a data head bypasses only when its body and tail follow in the next two cycles, other data packets are read from the RX buffer once their tail is written, and a restart drops a packet whose tail never came | A link restart that cut a far-die data message left it open at the mesh egress, and an answer cut so was answered twice (bench `restart_cut`). Every flit now takes 15 cycles from the receive pins (13 before), and the far-die loop between two dies of this design is 17 + 2L | 3f70ba0 |
 
 ## Documents
 
