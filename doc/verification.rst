@@ -254,8 +254,9 @@ Runs
      - register map
 
 The transmit-path change (two holding registers in each TX buffer and the
-arbiter's hold-back) added these phases to existing runs, since the bench
-already has the sign-off's largest number of runs:
+arbiter's hold-back) and the answers to surviving mutants added these phases to
+existing runs, since the bench already has the sign-off's largest number of
+runs:
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +297,24 @@ already has the sign-off's largest number of runs:
        requests, eight escape snoops and four far escape requests follow
      - all 20 escape messages arrive within 600 cycles, and no adaptive
        credit comes back
+   * - ``escape_link``
+     - after the flush of the 56 held requests, one far snoop per slice and
+       vc, 16 cycles apart
+     - every snoop leaves 15 cycles after the receive pins, with no egress
+       cycle shared
+   * - ``latency``
+     - ten trials on slice 0: a data answer whose tail the far die holds
+       back, then a whole data answer on the same channel 1 to 10 words
+       after the read of the first answer's tail
+     - a head that comes 1 to 8 words after that read does not bypass (it
+       leaves later than 15 cycles after the receive pins), and one trial
+       puts it exactly 8 words after
+   * - ``escape_link``
+     - on every slice, with five adaptive and two escape data credits left at
+       the block, two adaptive and two escape data answers, of which one
+       adaptive answer goes and the rest wait; the far die then returns the
+       credits of both data channels in the same flits, one slice at a time
+     - each slice's four answers reach the far die on alternating vcs
 
 Each new check was seen to fail on a broken copy of the RTL: with the
 hold-back removed (``reset_near``, ``reset_far`` and ``escape_link`` report a
@@ -307,6 +326,18 @@ entry 15 cleared in the cycle after its write (``follower 00008269 in entry 15
 left before its leader 000081e9 on slice 1``), and they add about 2,500 cycles
 to the ``hazard`` run. The figures per seed are in the run record
 Throughput: transmit cycle model.
+
+The three later rows were each seen to fail on a copy of the RTL with one
+surviving mutant applied by hand, and to pass on the unchanged RTL. With the
+vc 0 error count of slice 1 counted down by vc 1 grants, the snoops after the
+flush leave late (``snoop ... slice 0 ... left 17 cycles after the receive
+pins, want 15``, on seven slices). With the read of the eighth word back left
+out of the bypass check, the trial at eight words fails (``data head of slice 0
+bypassed 8 words after a read of its channel, which is still in flight``). With
+slice 5's data class always preferring the adaptive vc, slice 5 sends ``vcs 0
+0 1 1`` (``slice 5 sent data answers 0 and 1 on vc 0 in turn while the other vc
+waited``). The phases add about 1,300 cycles to ``escape_link`` and 1,000 to
+``latency``. The sign-off's mutant check has not been run on this bench yet.
 
 The tests below share runs with the earlier ones, as the table of runs shows.
 ``+test`` takes several names separated by commas. Each test after the first
@@ -355,6 +386,11 @@ Decisions where the documents are silent
   caches still owe, because the block has forgotten the requests.
 - A snoop must leave within 32 cycles of a same-line answer that overtook it
   during its lookup.
+- A read is in flight from the word that carries its grant until the grant
+  reaches the slice's RX-bus input register, which for slice 0 is 9 cycles
+  after that word is steered (RX path table). A head of slice 0 steered 1 to 8
+  words after a read of its own channel therefore may not bypass. The bench
+  judges this on slice 0 only, where the window is longest.
 - A burst to different slices may leave in any order, but on consecutive
   transmit cycles once all its messages are written at once.
 - In shift, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are held low, as
@@ -946,25 +982,31 @@ now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
        The follower in entry 15 loses its wait in the cycle after its write,
        so with its leader in entry 31 it leaves first once both ways retire
    * - top 100
-     - ``comoe_egress_sched``, an error grant counts down the other vc's error
-       responses
-     - survives, not answered in this revision. The link-fall flush now holds
-       unequal numbers of requests on the two vcs of each slice, which did not
-       catch it
+     - ``comoe_egress_sched``, an error grant of slice 1 on vc 1 also counts
+       down the vc 0 error responses, and one on vc 0 counts down none
+     - caught by ``escape_link`` (number 102 in the later draw). The flush of
+       the held requests gives slice 1 four error responses on vc 0 and three
+       on vc 1, so the vc 0 count stays at one after the last of them. Its
+       grants find nothing and their slots are refunded, so no stray response
+       leaves, but while one is due a single flit for another slice gives up
+       its slot, and the far snoops sent after the flush leave 17 cycles after
+       the receive pins instead of 15
    * - top 107 (control)
-     - ``comoe_egress_sched``, the bypass check never finds a message of the
-       same slice and channel among the reads in flight (``in_flight`` held
-       at 0)
-     - survives, not answered (sign-off of release 1.1 and of top-16). A
-       bypass could then overtake a buffered message of its own channel that
-       is still being read; it needs a channel whose buffer drains its last
-       entry in the cycles in which the next head of that slice and channel
-       arrives
+     - ``comoe_egress_sched``, the bypass check leaves out the read granted
+       eight words back (entry 7 of the reads in flight)
+     - caught by ``latency`` (number 109 in the later draw). A bypass cannot
+       overtake that read, because each word's egress slot leaves 11 cycles
+       after it is steered, so the order at ``mesh_out`` is kept. A head
+       steered eight words after a read of its channel bypasses instead, and
+       the plan allows that only once the read has reached its slice. In the
+       trial at eight words the second data head left 15 cycles after the
+       receive pins, against 18 without the mutant
    * - top 109
      - ``comoe_vn_arbiter``, slice 5's data class always prefers the adaptive
        vc when both vcs have a message
-     - survives, not answered in this revision. It needs escape data on slice
-       5 behind a steady adaptive data stream with a bound on its wait
+     - caught by ``escape_link`` (number 110 in the later draw). Slice 5 sends
+       its second adaptive data answer before the escape answer that gained
+       its credits in the same cycles
    * - slice 19
      - ``comoe_hazard_queue``, entry 20 never leaves
      - caught by ``hazard``. The second storm now adds four escape hazard

@@ -1150,6 +1150,72 @@ module comoe_d2d_tb;
         far_hold_line.delete(held[i]);
       drain(1500);
     end
+
+    bypass_behind_read();
+  endtask
+
+  // A read granted with one word reaches slice 0 nine cycles after that word is steered, so the next eight words
+  // find it in flight. A whole data packet of slice 0 whose head comes in those words must then be written into the
+  // RX buffer, and it leaves later than 15 cycles after the receive pins. Each trial holds the tail of a first packet,
+  // which is read out once its tail arrives, and sends a second packet on the same channel a few cycles later.
+  task automatic bypass_behind_read();
+    logic [45:0] lines[$];
+    int trials = 10;
+    bit behind_last = 1'b0;
+
+    note("latency: a whole data packet on slice 0 right behind the read of a buffered one");
+    for (int i = 0; i < 2 * trials; i++) begin
+      lines.push_back(line_in_set(0, 40 + i));
+      far_hold_line[lines[i]] = 1'b1;
+      void'(mesh_request(lines[i], 1'b0, OP_READ));
+    end
+    wait_held(2 * trials, 1000);
+
+    for (int t = 0; t < trials; t++) begin
+      automatic egress_entry_t first_tail;
+      automatic egress_entry_t second_head;
+      automatic int found = 0;
+      automatic int words;
+
+      egress_log.delete();
+      log_egress = 1'b1;
+      far_tail_hold = 1'b1;
+      far_release(lines[2 * t], 0);
+      cycles(20);
+      far_tail_hold = 1'b0;
+      cycles(4 + t);
+      far_release(lines[2 * t + 1], 0);
+      wait_directed(300);
+      cycles(60);
+      log_egress = 1'b0;
+
+      // the channel carries the two packets alone, in order
+      foreach (egress_log[i])
+        if (egress_log[i].slice == 3'd0 && egress_log[i].chan == 3'd6) begin
+          if (found == 2)
+            first_tail = egress_log[i];
+          if (found == 3)
+            second_head = egress_log[i];
+          found++;
+        end
+      if (found != 6) begin
+        fail($sformatf("latency: trial %0d left %0d data flits of slice 0 at mesh_out, want 6", t, found));
+        continue;
+      end
+
+      // words between the first tail's read, whose slot leaves at mesh_out 15 cycles after its word, and the head
+      words = int'(second_head.stamp - (first_tail.at - RX_LATENCY));
+      note($sformatf("latency: trial %0d, second head %0d words after the first tail's read, %0d cycles to mesh_out",
+                     t, words, second_head.at - second_head.stamp));
+      if (words >= 1 && words <= 8 && second_head.at == second_head.stamp + RX_LATENCY)
+        fail($sformatf("latency: data head of slice 0 bypassed %0d words after a read of its channel, which is still in flight",
+                       words));
+      if (words == 8)
+        behind_last = 1'b1;
+    end
+    if (!behind_last)
+      fail("latency: no trial put a head eight words after the read, the last word that finds it in flight");
+    drain(1000);
   endtask
 
   // Span of a burst from its first offer at mesh_in to its last flit on the transmit pins
@@ -1867,6 +1933,20 @@ module comoe_d2d_tb;
       drain(2000);
     end
 
+    // The flush has sent all its error responses, so nothing is left to contend with a new flit.
+    note("link: one far snoop per slice and vc after the flush, each 15 cycles to mesh_out");
+    latency_strict = 1'b1;
+    latency_unjudged = 0;
+    for (int s = 0; s < 8; s++)
+      for (int vc = 0; vc < 2; vc++)
+        far_send(far.make_snoop(random_line(s), 1'(vc), 3'(s)), 16);
+    wait_directed(1000);
+    cycles(40);
+    latency_strict = 1'b0;
+    if (latency_unjudged > 0)
+      fail($sformatf("link: %0d snoops after the flush met another flit's egress cycle, want none", latency_unjudged));
+    drain(1000);
+
     // Mostly data answers on the receive side, so that the fall can cut a bypassing packet.
     note("link: CTRL.LINK_EN cleared in mid-traffic");
     traffic_on(all, 50, 50, 15);
@@ -1925,6 +2005,124 @@ module comoe_d2d_tb;
     cycles(200);
 
     escape_without_adaptive_credits();
+    data_vcs_alternate();
+  endtask
+
+  // A far read request, which this die's home answers with data. Its id may have logged an arrival before.
+  function automatic int far_read(int s, logic vc);
+    message_t m;
+    m = far.make_request(s, vc, OP_READ);
+    far_send(m, 0);
+    far_arrival.delete(int'(txn_of(m.head)));
+    return int'(txn_of(m.head));
+  endfunction
+
+  task automatic wait_answered(int ids[$], int limit, string what);
+    int waited;
+    int left;
+    waited = 0;
+    left = ids.size();
+    while (left > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (ids[i])
+        left += far.requests.exists(ids[i]) ? 1 : 0;
+    end
+    if (left > 0)
+      fail($sformatf("%s: %0d of %0d far reads not answered in %0d cycles", what, left, ids.size(), limit));
+  endtask
+
+  // Within a slice's data class the two vcs take turns while both have a message and far-die credits. Every slice
+  // keeps five adaptive and two escape data credits, so that of two adaptive and two escape data answers one
+  // adaptive answer goes and the rest wait. The far die then returns both channels' credits in the same flits, one
+  // slice at a time, and the escape answers must take every other turn.
+  task automatic data_vcs_alternate();
+    int spend[$];
+    int waiting [8][$];
+    bit vc_of_id [int];
+    int waited;
+
+    note("alternation: data answers on both vcs of each slice, waiting for far-die credits");
+    drain(2000);
+    for (int s = 0; s < 8; s++) begin
+      far_withhold[s][6] = 1'b1;
+      far_withhold[s][7] = 1'b1;
+    end
+
+    // one adaptive and two escape answers spend the credits
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 3; i++)
+        spend.push_back(far_read(s, 1'(i > 0)));
+    wait_answered(spend, 800, "alternation");
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 4; i++) begin
+        waiting[s].push_back(far_read(s, 1'(i % 2)));
+        vc_of_id[waiting[s][i]] = 1'(i % 2);
+      end
+    wait_directed(600);
+    waited = 0;
+    while ((mesh_queued > 0 || mesh_pending_answers > 0) && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(60);
+    for (int s = 0; s < 8; s++) begin
+      automatic int gone = 0;
+      foreach (waiting[s][i])
+        gone += far.requests.exists(waiting[s][i]) ? 0 : 1 + 2 * (i % 2);
+      if (gone != 1)
+        fail($sformatf("alternation: slice %0d sent its data answers ahead of their far-die credits", s));
+    end
+
+    // credits back one slice at a time, so that both channels regain them in the same cycles
+    for (int s = 0; s < 8; s++) begin
+      automatic longint at [$];
+      automatic logic order [$];
+      // Wait until the far die owes no credit outside the withheld channels, not even one still due from a flit
+      // just received, then start its return scan at the escape channel. The scan then finds the adaptive channel
+      // next, so each flit returns one credit of both.
+      waited = 0;
+      while (waited < 100) begin
+        automatic int owed = 0;
+        for (int t = 0; t < 8; t++)
+          for (int c = 0; c < 8; c++)
+            owed += far_withhold[t][c] ? 0 : far_owed[t][c] + far.return_ready[t][c].size();
+        if (owed == 0)
+          break;
+        @(posedge clk);
+        waited++;
+      end
+      far.owed_pointer = 8 * s + 7;
+      far_withhold[s][6] = 1'b0;
+      far_withhold[s][7] = 1'b0;
+      wait_answered(waiting[s], 200, $sformatf("alternation on slice %0d", s));
+      foreach (waiting[s][i]) begin
+        at.push_back(0);
+        if (far_arrival.exists(waiting[s][i]))
+          at[i] = far_arrival[waiting[s][i]];
+      end
+      for (int n = 0; n < waiting[s].size(); n++) begin
+        automatic int pick = -1;
+        foreach (at[i])
+          if (at[i] > 0 && (pick < 0 || at[i] < at[pick]))
+            pick = i;
+        if (pick < 0)
+          break;
+        order.push_back(vc_of_id[waiting[s][pick]]);
+        at[pick] = 0;
+      end
+      for (int i = 1; i < order.size(); i++)
+        if (order[i] == order[i - 1])
+          fail($sformatf("alternation: slice %0d sent data answers %0d and %0d on vc %0d in turn while the other vc waited",
+                         s, i - 1, i, order[i]));
+      begin
+        automatic string text = "";
+        foreach (order[i])
+          text = {text, $sformatf(" %0d", order[i])};
+        note($sformatf("alternation: slice %0d data answers on vcs%s", s, text));
+      end
+    end
   endtask
 
   // Escape messages of every class must still go while the far die returns no adaptive credit and the block has

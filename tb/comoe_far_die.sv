@@ -298,7 +298,7 @@ module comoe_far_die (
       automatic int pair = (owed_pointer + step) % 64;
       automatic int s = pair / 8;
       automatic int c = pair % 8;
-      if (far_owed[s][c] > 0 && !(far_withhold_adaptive && c % 2 == 0)) begin
+      if (far_owed[s][c] > 0 && !(far_withhold_adaptive && c % 2 == 0) && !far_withhold[s][c]) begin
         far_owed[s][c]--;
         given[s][c]++;
         if (found == 0)

@@ -463,6 +463,9 @@ module comoe_mesh_stop (
       return;
     end
 
+    if (log_egress)
+      egress_log.push_back('{at: cycle, stamp: item.stamp, slice: 3'(s), chan: 3'(c), kind: kind_of(f)});
+
     // data head only after its tail
     if (kind_of(f) == KIND_HEAD && class_of(f) == CLASS_DAT) begin
       automatic bit tail_in = rx_expect[s][c].size() >= 2;

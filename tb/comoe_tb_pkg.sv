@@ -203,8 +203,9 @@ package comoe_tb_pkg;
   // both models offer nothing new while set, and keep their backlogs
   bit offers_paused = 1'b0;
 
-  // far die keeps back the credit returns of the adaptive channels
+  // far die keeps back the credit returns of the adaptive channels, or of single slices and channels
   bit far_withhold_adaptive = 1'b0;
+  bit [7:0] far_withhold [8] = '{default: 8'h00};
 
   // restart and reset runs: far snoop answers as data, the far die's tail held back, data packets judged whole at
   // the mesh egress across a restart, ingress credits spent a set number of cycles after their pulse, data messages
@@ -257,6 +258,18 @@ package comoe_tb_pkg;
   longint delivered_at[int];
   longint far_arrival[int];
   int frozen_flits [8];
+
+  // flits taken at mesh_out while log_egress is set, with their cycle at the receive pins
+  typedef struct packed {
+    longint     at;
+    longint     stamp;
+    logic [2:0] slice;
+    logic [2:0] chan;
+    logic [1:0] kind;
+  } egress_entry_t;
+
+  bit            log_egress = 1'b0;
+  egress_entry_t egress_log[$];
 
   // measurement window
   bit measuring = 1'b0;
