@@ -9,9 +9,9 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![Floorplan of the routed top of run top-17 with the slices of slice-17](runs/pictures/comoe_d2d_floorplan.png)
+![Floorplan of the routed top of run top-18 with the slices of slice-18](runs/pictures/comoe_d2d_floorplan.png)
 
-The routed top of run top-17 with the slices of run slice-17 (commit 3076015),
+The routed top of run top-18 with the slices of run slice-18 (commits 63ad641 and 5416e48),
 drawn by `scripts/floorplan_png.py` from both levels' final databases. The
 strip is split into two rows with north to the right: the inner end, the eight
 slices with their RX, TX and scoreboard SRAMs, the PHY end and the PHY. The
@@ -20,59 +20,65 @@ density.
 
 ## Status
 
-The slice is signed off. The top is not, because its sign-off ends SIGNOFF
-OPEN on one goal, the sustained workload. Both levels were rebuilt from an
-empty build folder on commit 3076015 (runs slice-17 and top-17, run record
-`runs/slice-17-top-17.rst`). The top's first route stopped on global-route
-overflow and went on with M7 given all its tracks (commit 63883d3, also on
-main). Sign-off with `--record`: the slice gives SIGNOFF PASS (28 passed), the
-top SIGNOFF OPEN (28 passed, goals open). Flat timing is met, but with 0.2 ps
-of hold at FF where the flow aims at 2 ps, and the top's clock balance misses
-its 30 ps.
+Neither level is signed off. The design on main carries the transmit-path
+change (two TX-buffer holding registers and a hold-back of grants) and the
+mends of the reset, credit, AHB, PHY and receive-path defects listed under RTL
+freeze. Its first layout is slice-18 and top-18 (run record
+`runs/slice-18-top-18.rst`), built from an empty folder. The slice's sign-off
+ends SIGNOFF FAIL on the slew of 11 clock pins (66.2 ps at TT against 60), one
+delay cell's output slew (0.365 ns against 0.32) and the data stream at seeds 2
+and 3 of the gate-level runs (0.9860 against 0.99). The top was laid out on the
+slice's tree-stage views to start early, so its sign-off fails the slice LEF
+comparison. Its gate-level runs also show the data stream miss and an AHB
+ERROR response without its first cycle after a scan shift during a transfer.
+Each of these stands in `signoff/pending` with its cause as far as it was
+traced. The last signed-off slice is slice-17 (commit 3076015), before the
+transmit-path change.
 
-The main line after that build carries a change of the transmit path (two
-TX-buffer holding registers and a hold-back of grants at the start of
-traffic), which reads 1.0000 flit per cycle out in the bench at PHY latency 4
-over seeds 1 to 8 (run record `runs/throughput-cycle-model.rst`). It has not
-been built into a layout, so no figure below is of it.
-
-The table gives the targets against slice-17 and top-17 (commit 3076015, the
-top's route stage on 63883d3), unless a row names another run. Figures that
-rest on the SRAMs' typical-only views are estimates.
+The table gives the targets against slice-18 and top-18 unless a row names
+another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +51.1 ps; flow +44.2 ps at SS | slice-17 (3076015) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +10.7 ps; flow +2.8 ps at SS after 38 swaps to SLVT | top-17 (3076015, 63883d3) |
-| Hold | 8 ps uncertainty, SS and FF | slice +5.3 ps, top +0.2 ps at sign-off (both at FF); the flow aims at 2 ps and missed it at the top | slice-17, top-17 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-17's views, mesh +63.0 ps setup and +89.8 ps hold, AHB +69.9 and +102.2 ps | `make handoff`, top-17 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 13 cycles over every slice and channel | bench `latency` in the sign-off of both levels (3076015) |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of both levels (3076015) |
-| Sustained workload | 1.0 flit per cycle each way | 0.9905 out, 1.0000 in at PHY latency 4, seed 1 (open); the transmit-path change on main reads 1.0000 out at seeds 1 to 8 in the bench, not yet built | bench `workload` in the sign-off of both levels (3076015); runs/throughput-cycle-model.rst |
-| Cells | about 174,000 placed over all levels | 359,911 (37,591 top + 8 x 40,290 slice), 2.07 times the plan (open) | `make targets`, slice-17 and top-17 |
-| Utilization in partitions | 52% | 52.0% of the routed slice's core less its SRAMs (7,224 of 13,901 um2); the change on main projects about 54.6% (open) | `make targets`, slice-17; `make ci-slice` on 52e3087 |
-| Channels | at most 10 um | 5.94 um | `make targets`, top-17 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-17 |
-| Clock balance along the strip | slices and ends within 30 ps | missed: 40.2 ps at SS and 36.5 ps at FF (top-16: 28.1 and 29.0 ps) | `make targets`, top-17 with slice-17 |
-| SLVT share | at most 25% of cells | 2.6% over all levels (slice 2.7%, top 2.1%) | `make targets`, slice-17 and top-17 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.51% (0.41 slice + 1.11 top), VSS 1.67% (0.38 + 1.28), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels (3076015) |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +41.2 ps | slice-18 (5416e48) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +0.2 ps, on the slice's final views | top-18 (63ad641, on slice-18's tree-stage views) |
+| Hold | 8 ps uncertainty, SS and FF | slice +5.5 ps, top +0.6 ps at sign-off (both at FF) | slice-18, top-18 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-18's views, mesh +62.2 ps setup and +86.6 ps hold, AHB +60.4 and +105.0 ps | `make handoff`, top-18 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 15 cycles over every slice and channel | bench `latency` in the sign-off of top-18 |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-18 |
+| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and in at PHY latency 4, seed 1 (goal met); random-slice traffic below it (bench `mixed_rate`, open) | sign-off of top-18 |
+| Cells | about 174,000 placed over all levels | 374,278 (39,494 top + 8 x 41,848 slice), 2.15 times the plan (open) | `make targets`, slice-18 and top-18 |
+| Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,523 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-18 |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-18 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-18 |
+| Clock balance along the strip | slices and ends within 30 ps | 32.6 ps at SS (missed), 25.3 ps at FF | `make targets`, top-18 with slice-18 |
+| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.0%) | `make targets`, slice-18 and top-18 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.69% (0.42 slice + 1.26 top), VSS 1.59% (0.36 + 1.23), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | met: func SS setup +10.7 ps and hold +22.8 ps, func FF hold +0.2 ps, shift SS hold +22.8 ps, shift FF hold +0.2 ps; every loaded driver annotated | `make flat-timing`, top-17 with slice-17 |
-| LVS with VDDQ separate | clean | slice passes; top passes on the merged GDS (no short, no open over 46,060 nets); VDDQ's own net from its pin to the PHY is quoted from sign-off's files in the run record | sign-off of top-17 |
+| Flat timing across levels | met | func SS setup +0.2 ps and hold +13.9 ps, func FF hold +0.6 ps, shift SS hold +13.9 ps, all met; shift FF still running at this landing | `make flat-timing`, top-18 with slice-18 |
+| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-18 and top-18 |
 
 ## Open
 
-- The sustained workload reads 0.9905 flit per cycle out against 1.0 on the
-  built design. The change on main reaches 1.0000 in the bench but needs
-  about 5% more slice area than the 52% target and the specification's die
-  area leave, and a build of both levels.
-- The cell count is 359,911 against about 174,000 (2.07 times).
-- Top-17 misses the clock balance (40.2 ps at SS) and keeps only 0.2 ps of
-  hold at FF against the flow's 2 ps.
+- The slice's clock slew, one ECO cell's slew, and the top's layout on the
+  final slice views (a new top run), as above.
+- The data stream at PHY latency 4 falls to 0.9860 at seeds 2 and 3 in the
+  gate-level runs, not traced.
+- A block reset after a scan shift (or at power-up) keeps chain data in the AHB
+  slave's and the PHY port's transfer registers, since a reset in mid-traffic
+  must keep a started transfer. The mend must tell the two apart.
+- Traffic whose slices are drawn at random runs below one flit per cycle out
+  (bench `mixed_rate`: 0.9925 with half of all answers data, 0.7090 for data
+  messages alone, at PHY latency 4), bounded by the eight far-die credits per
+  slice and channel that the requirements fix. While this run fails, sign-off
+  does not judge the top's coverage and mutants; on a copy of the run list
+  without it they passed (99.76% of lines, 29 of 30 mutants caught).
+- Between two dies of this design the far-die loop is 17 + 2L, so data
+  messages keep one flit per cycle only up to a PHY latency of 3.
+- The cell count is 2.07 times the plan's 174,000 (slice-17 and top-17).
 
-The first two stand in `signoff/pending` with their figures and causes. The
-longer status, what is closed, and releases 1.0 and 1.1 are in
-`runs/release-history.rst`.
+Each stands in `signoff/pending`. The longer status, what is closed, and
+releases 1.0 and 1.1 are in `runs/release-history.rst`.
 
 ## Building and testing
 
@@ -136,7 +142,7 @@ each with its reason:
 | Synthesis without FSM recoding on both levels (`synth -nofsm`) | Synthesis recoded the egress scheduler's slice pointer to one-hot, so sign-off's comparison of the top's registers with the RTL found 707 without a partner (sign-off rtl, run top_09). | 0045d3d |
 | The TX assembly's next walk positions are named `walk_second` and `walk_third` | Bit 0 of both equals `walk_position[0]`, and Yosys keeps the alphabetically first of equal public names, so the flop of `walk_position[0]` was named `third_position[0]` and sign-off's comparison of the top with the RTL could not pair it (8 registers, rehearsal of top-12's flow). A synthesis of the top with the new names (scratch run on the final slice-12 views) names the flop `walk_position[0]`. The change renames wires only. The release run's comparison still finds the same 8 registers, so the name was not their cause. | dd18762 |
 | The TX assembly's `request_due` is derived from the walk mode (`walk_mode == WALK_OTHERS`) in place of a register of its own | The register held the same value as `walk_mode[0]` from reset in every cycle, and synthesis merged the two into one flop named `request_due`. Sign-off's comparison starts the RTL's two registers from independent states, so the walk's next positions and the two credit fields that they fill differed: the 8 registers of top-13 (sign-off rtl). A synthesis of the TX assembly alone showed the merge (14 flops, none for `walk_mode[0]`); after the change it keeps all 14 registers under their RTL names, and the top's bench, mutants and coverage pass. Sign-off's rtl comparison of top-14 finds no register different. | d58a08c |
-| The TX buffer has two holding entries: a flit that meets a grant's read waits there and is written in a later cycle without a read, and its message's notice follows the SRAM write. The VN arbiter counts the flits that each slice will hold at its grants' read cycles, in place of refusing every grant that meets an announced write, and holds back its grants for 24 cycles after the first ready message after reset, link up or 16 cycles without a ready message, ending the hold-back once ingress has picked nothing for two cycles. The walk's `write_first` bypass, dead once the walk follows the SRAM writes, is removed (`tests/formal/tx_buffer_equiv.py` proves the walk set equal wherever it is read) | Most idle transmit words of the sustained workload were grants refused for a TX-buffer write, and the rest came from pick-to-grant delays that differ by slice, class and interleave, which no backlog covered (0.9885 to 0.9920 out at PHY latency 4, seeds 1 to 4, run record Throughput trials: write deferral in the TX buffer). The transmit cycle model found the two holding entries and a backlog at the start of traffic to remove them (run record Throughput: transmit cycle model). With the change the bench's workload window reads 1.0000 out at L = 4, seeds 1 to 8, and at L = 8 1.0000 at seeds 1, 2 and 4 and 0.9975 at seed 3; the data stream reads 0.9900 to 0.9940 (bench `+verilator+seed+N`, section Change as built of that record). A data grant whose reads leave two flits held is refused, because the write after its last read is announced too late for the arbiter to see; with the looser rule the data stream fell below its floor at seeds 1, 7 and 8. Not yet synthesized into a layout: the slice's cell area grows about 5% (open in `signoff/pending`) | 8c74707, b5137ea |
+| The TX buffer has two holding entries: a flit that meets a grant's read waits there and is written in a later cycle without a read, and its message's notice follows the SRAM write. The VN arbiter counts the flits that each slice will hold at its grants' read cycles, in place of refusing every grant that meets an announced write, and holds back its grants for 24 cycles after the first ready message after reset, link up or 16 cycles without a ready message, ending the hold-back once ingress has picked nothing for two cycles. The walk's `write_first` bypass, dead once the walk follows the SRAM writes, is removed (`tests/formal/tx_buffer_equiv.py` proves the walk set equal wherever it is read) | Most idle transmit words of the sustained workload were grants refused for a TX-buffer write, and the rest came from pick-to-grant delays that differ by slice, class and interleave, which no backlog covered (0.9885 to 0.9920 out at PHY latency 4, seeds 1 to 4, run record Throughput trials: write deferral in the TX buffer). The transmit cycle model found the two holding entries and a backlog at the start of traffic to remove them (run record Throughput: transmit cycle model). With the change the bench's workload window reads 1.0000 out at L = 4, seeds 1 to 8, and at L = 8 1.0000 at seeds 1, 2 and 4 and 0.9975 at seed 3; the data stream reads 0.9900 to 0.9940 (bench `+verilator+seed+N`, section Change as built of that record). A data grant whose reads leave two flits held is refused, because the write after its last read is announced too late for the arbiter to see; with the looser rule the data stream fell below its floor at seeds 1, 7 and 8. First laid out in slice-18, where the slice reaches 54.1% utilization against the plan's 52% within the locked die area | 8c74707, b5137ea |
 | The mesh ingress returns a pick's credit in the pick's own cycle, choosing from the owed counts with that cycle's pick added | The specification's Credit loops section puts a credit on `mesh_in_crd_*` in cycle 2 for a flit offered in cycle 0; the block gave cycle 3, and a mesh stop that spends credits 6 cycles after their pulse ran at 0.889 flit per cycle (bench `ingress_credit`, which fails on the earlier RTL) | 4aef48f |
 | `mesh_ready`, the ingress credit register and the egress output registers clear from the synchronizer at the first edge after `rst_n` falls | The ingress cleared its entries one cycle before `mesh_ready` fell, so a flit offered then was lost without a count (bench `reset_entry`) | 4aef48f |
 | The AHB slave ends a started ERROR response in its second cycle and gives IDLE and BUSY transfers a zero-wait OKAY in reset, holding `ahb_hreadyout` low only for a pending transfer | AMBA 3 AHB-Lite's two-cycle ERROR response and zero-wait OKAY to IDLE; a reset split the ERROR response and stalled an idle bus (bench `ahb_reset`) | 4aef48f |
