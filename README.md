@@ -75,7 +75,7 @@ another run. Figures that rest on the SRAMs' typical-only views are estimates.
   without it they passed (99.76% of lines, 29 of 30 mutants caught).
 - Between two dies of this design the far-die loop is 17 + 2L, so data
   messages keep one flit per cycle only up to a PHY latency of 3.
-- The cell count is 2.07 times the plan's 174,000 (slice-17 and top-17).
+- The cell count is 2.15 times the plan's 174,000 (374,278 in slice-18 and top-18).
 
 Each stands in `signoff/pending`. The longer status, what is closed, and
 releases 1.0 and 1.1 are in `runs/release-history.rst`.
