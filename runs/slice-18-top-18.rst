@@ -129,13 +129,18 @@ re-ran the top's finish stage once from unchanged inputs, and the DEF and
 netlist came out byte for byte equal).
 
 - Flat timing: func SS setup +0.2 ps (+25.5 ps across slice edges) and hold
-  +13.9 ps, func FF hold +0.6 ps, shift SS hold +13.9 ps, all met; shift FF had
-  not finished when this record was written.
+  +13.9 ps, func FF hold +0.6 ps, shift SS hold +13.9 ps and shift FF hold
+  +0.6 ps, all four met with every loaded driver annotated.
 - Targets: 15 passed, 3 failed: cells 374,278 (2.15 times the plan), slice
   utilization 54.1% (7,523 of 13,901 um2) against 52%, clock balance 32.6 ps at
   SS (752.5 to 785.0 ps; 25.3 ps at FF) against 30 ps. Static IR VDD 1.69%,
   VSS 1.59%, VDDQ 0.39%.
 - Hand-off: mesh budget +62.2 ps setup and +86.6 ps hold, AHB +60.4 and
   +105.0 ps, 35 files.
-- ``make scan-sim`` and ``make xsim`` had not finished when this record was
-  written. No release was cut.
+- ``make scan-sim``: 8 chains of each level shifted and compared, and all 303
+  bits of the PHY inputs low in all 11,097 shift cycles of the top.
+- ``make xsim`` first failed to compile: the PHY model reads three bench
+  variables added in this round, which the four-state bench's own package
+  lacked. With them added (commit after ae1b543) it passed: no control output
+  unknown from cycle 3.
+- No release was cut.

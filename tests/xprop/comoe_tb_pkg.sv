@@ -39,4 +39,9 @@ package comoe_tb_pkg;
     $display("ERROR cycle %0d: %s", cycle, what);
   endfunction
 
+  // PHY register port state read by the PHY model
+  bit phy_reg_through_reset = 1'b0;
+  bit phy_reg_req_level = 1'b0;
+  int phy_req_rises = 0;
+
 endpackage

@@ -55,7 +55,7 @@ another run. Figures that rest on the SRAMs' typical-only views are estimates.
 | SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.0%) | `make targets`, slice-18 and top-18 |
 | Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.69% (0.42 slice + 1.26 top), VSS 1.59% (0.36 + 1.23), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | func SS setup +0.2 ps and hold +13.9 ps, func FF hold +0.6 ps, shift SS hold +13.9 ps, all met; shift FF still running at this landing | `make flat-timing`, top-18 with slice-18 |
+| Flat timing across levels | met | func SS setup +0.2 ps and hold +13.9 ps, func FF hold +0.6 ps, shift SS hold +13.9 ps, shift FF hold +0.6 ps, all met | `make flat-timing`, top-18 with slice-18 |
 | LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-18 and top-18 |
 
 ## Open
