@@ -13,3 +13,8 @@
 # after the ECO, +4.1 ps at sign-off) and 1 ps for the spread between builds
 # of the same inputs (slice-13 and slice-14: 0.9 ps).
 set eco_hold_cell_target 6
+
+# Sign-off limits clock slew to 60 ps at TT, which read 0.95 times the SS
+# figure on slice-18's worst clock net (66.2 ps at TT, 69.7 ps at SS). The ECO
+# aims at 56 ps at SS on the extracted wires, to leave room for its own rerouting.
+set eco_clock_slew_limit 56

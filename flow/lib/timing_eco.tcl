@@ -109,6 +109,7 @@ puts "ECO: $setup_swaps cells to SLVT for setup, $hold_swaps cells to RVT for ho
 # FF, whose launching flop feeds a path with little setup slack) take a delay
 # cell at their data pin, where their setup slack allows it.
 set eco_hold_cell [lindex $hold_cells 1]
+set eco_macro_hold_cell BUFx2_ASAP7_75t_R
 set eco_split_buffer BUFx6f_ASAP7_75t_R
 set eco_hold_setup_reserve 100
 # A block may set eco_hold_cell_target above zero, for the hold that it loses
@@ -180,13 +181,51 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $slew_drivers] drivers of pins over $eco_slew_limit ps on the extracted wires"
 set slew_pins [dict size $slew_drivers]
 
+# Clock nets whose sinks exceed the block's eco_clock_slew_limit on the
+# extracted wires take the tree's next buffer size. A buffer that is already
+# the largest gets a twin on the same input net, which takes the half of the
+# sinks farthest from it (slice-18: a BUFx16f drove 19 hazard-queue flops up
+# to 69.7 ps at SS and 66.2 ps at TT, against sign-off's 60 ps at TT).
+set clock_next_size {}
+foreach {small large} [expr {[info exists clock_upsizes] ? $clock_upsizes : {}}] {
+  dict set clock_next_size $small $large
+}
+set clock_fixes {}
+if {[info exists eco_clock_slew_limit]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+      set sink [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $sink]} {
+        set worst [expr {max($worst, [get_property $sink slew_max])}]
+      }
+    }
+    if {$worst <= $eco_clock_slew_limit} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_next_size $master]} {
+      dict set clock_fixes [$inst getName] upsize
+    } elseif {[string match BUF* $master]} {
+      dict set clock_fixes [$inst getName] twin
+    } else {
+      puts [format "ECO: clock driver %s (%s) reaches %.1f ps and has no larger size or twin here" [$inst getName] $master $worst]
+      continue
+    }
+    puts [format "ECO: clock driver %s (%s) reaches %.1f ps at its sinks, %s" [$inst getName] $master $worst [dict get $clock_fixes [$inst getName]]]
+  }
+}
+
 # The placement ECO reroutes incrementally with the stock router. A block that
 # routes with CUGR (the top) leaves it out, since its incremental mode has not
 # been tried here; its misses stay in the report.
 set router_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
 if {"-use_cugr" in $router_options} {
   puts "ECO: the block routes with CUGR, so the placement ECO is left out ([llength $hold_loads] hold endpoints, $slew_pins slew pins)"
-} elseif {[llength $hold_loads] || $slew_pins} {
+} elseif {[llength $hold_loads] || $slew_pins || [dict size $clock_fixes]} {
   set dbu [$block getDbUnitsPerMicron]
   # Lock the placed cells, so that only new cells move, and remember each
   # cell's master and place, to find the nets whose pins change.
@@ -206,9 +245,67 @@ if {"-use_cugr" in $router_options} {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     lappend touched [$iterm getNet]
     lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    # An SRAM's input pin loads a hold cell's weak output past the slew limit
+    # (slice-18: HB2xp67 at 0.365 ns at SS), so a macro pin takes a buffer.
+    set cell [expr {[[[$iterm getInst] getMaster] isBlock] ? $eco_macro_hold_cell : $eco_hold_cell}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   }
+
+  # upsize or twin the clock drivers over the limit
+  set twins 0
+  dict for {name fix} $clock_fixes {
+    set inst [$block findInst $name]
+    if {$fix eq "upsize"} {
+      $inst setPlacementStatus PLACED
+      $inst swapMaster [$database findMaster [dict get $clock_next_size [[$inst getMaster] getName]]]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -real -index 0 -decreasing $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+    incr twins
+    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_${eco_stage}_$twins]
+    set twin_net [odb::dbNet_create $block clknet_eco_${eco_stage}_$twins]
+    $twin_net setSigType CLOCK
+    if {[$output_net getNonDefaultRule] ne "NULL"} {
+      $twin_net setNonDefaultRule [$output_net getNonDefaultRule]
+    }
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $twin_net
+      }
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach sink $far {
+      set iterm [lindex $sink 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+      set x_sum [expr {$x_sum + [lindex $sink 2]}]
+      set y_sum [expr {$y_sum + [lindex $sink 3]}]
+    }
+    $twin setLocation [expr {round($x_sum / [llength $far])}] [expr {round($y_sum / [llength $far])}]
+    $twin setPlacementStatus PLACED
+    lappend touched $input_net $output_net $twin_net
+    puts [format "ECO: %s hands %d of its %d sinks to %s at (%.1f, %.1f)" $name [llength $far] [llength $sinks] [$twin getName] \
+      [expr {$x_sum / [llength $far] / $dbu}] [expr {$y_sum / [llength $far] / $dbu}]]
+  }
+  global_connect
   # A driver without a stronger twin (slice-10: an AO21x2, a hold cell and a
   # BUFx16f, up to 0.41 ns on the wire's far pins) hands its slow loads to a
   # buffer half way along the wire, which halves the wire that each drives.
