@@ -25,6 +25,7 @@
     "rtl/top/comoe_phy_if.sv",
     "rtl/top/comoe_rr_pick.sv",
     "rtl/top/comoe_rx_steer.sv",
+    "rtl/top/comoe_shift_flag.sv",
     "rtl/top/comoe_tx_assembly.sv",
     "rtl/top/comoe_vn_arbiter.sv"
   ],

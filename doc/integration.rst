@@ -424,8 +424,10 @@ shifted at 100 MHz in mode ``shift``. Chain ``i`` runs from the south edge
 through ``scan_in[i]`` to ``scan_out[i]`` of every slice from 0 to 7, then
 through its stripe of the top's own flops in both ends, and returns to the south
 edge over the channel repeaters. Every flop is on a chain except the reset
-synchronizer's two, which assert asynchronously. The PHY is off the chains,
-and while ``scan_en`` is high every PHY input is held low.
+synchronizer's two and a shift flag at each end, which ``scan_en`` sets
+asynchronously so that the AHB slave and the PHY interface drop the chain data
+in their registers after a shift. The PHY is off the chains, and while
+``scan_en`` is high and for two cycles after it every PHY input is held low.
 
 .. list-table::
    :header-rows: 1

@@ -179,9 +179,9 @@ Every port is driven as by ``BUFx4_ASAP7_75t_R`` and loaded with 3 fF.
 
 The PHY (``comoe_phy``) sits inside the block. Its pins are not ports of
 ``comoe_d2d`` but its behaviour is seen through the link. The PHY is off the
-scan chains, so while ``scan_en`` is high every PHY input is held low (its
-``rst_n``, ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``, and the
-idle flit on ``tx_data``).
+scan chains, so while ``scan_en`` is high and for two cycles after it falls,
+every PHY input is held low (its ``rst_n``, ``reg_req``, ``reg_write``,
+``reg_addr`` and ``reg_wdata``, and the idle flit on ``tx_data``).
 
 Mesh ingress
 ------------
@@ -361,6 +361,12 @@ that starts the reset:
   at the PHY's register port until the PHY answers, and its transfer is
   answered with that result, so the PHY sees each access once,
 - the PHY is held in reset, so ``link_up`` falls on both dies.
+
+A scan shift leaves chain data in every register, so the block must be reset
+after it before it carries traffic. While ``scan_en`` is high and in the cycle
+after it falls, the AHB slave gives a zero wait state OKAY. A transfer that was
+waiting ends then without effect, a PHY window access in progress is dropped,
+and only an address phase taken in the cycle after the shift is kept.
 
 A reset loses all traffic in flight, and the mesh side must time out its own
 requests. If the far home never answers a request that this die delivered before

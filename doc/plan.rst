@@ -359,7 +359,12 @@ idle flit on ``tx_data``, ``rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``
 and ``reg_wdata``. The register request and its answer are not reset, so that
 an access started before a block reset is held until ``reg_ack`` and answered
 after it. After power-up the PHY can therefore see one register access of
-unknown content, which ends within 16 cycles.
+unknown content, which ends within 16 cycles. After a scan shift the request
+register holds chain data too, so a shift flag at each end, which ``scan_en``
+sets asynchronously and the first edge after the shift clears, drops the
+request, and the PHY inputs stay held for two cycles more while the window
+registers from the inner end are loaded again. The AHB slave uses its own flag
+in the same way.
 
 The VN arbiter takes the two credit returns of each flit from the PHY receive
 register. RX steering delays every flit by two cycles in its lookahead
@@ -589,8 +594,8 @@ PHY pins
      - the fabric clock; the PHY's serial clocks stay inside it
    * - ``rst_n``
      - in
-     - low while the block is in reset, while ``CTRL.LINK_EN`` is 0 and while
-       ``scan_en`` is high
+     - low while the block is in reset, while ``CTRL.LINK_EN`` is 0, and while
+       ``scan_en`` is high and for two cycles after it
    * - ``tx_data[255:0]``
      - in
      - one flit per cycle, delivered to the far die's ``rx_data`` L cycles later

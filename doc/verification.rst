@@ -250,7 +250,9 @@ Runs
        cycle
      - read values, two-cycle ERROR with no PHY access, PHY port held until
        ``reg_ack``, ``ERR_HASH``, ``ERR_STALE`` and ``ERR_UNEXPECTED``, clear
-       on write; every PHY input low in every cycle with ``scan_en`` high
+       on write; every PHY input low in every cycle with ``scan_en`` high and
+       in the two after it, and the read across the shift ended with an OKAY
+       and its PHY request raised once
      - register map
 
 The transmit-path change (two holding registers in each TX buffer and the
@@ -421,8 +423,9 @@ Not checked
   occupancy check.
 - Scan and ``test_mode``. The bench holds ``test_mode`` at 0, and raises
   ``scan_en`` only in the two cycles of the ``ahb`` run above, where it checks
-  the PHY's inputs and nothing else. A netlist with scan flops shifts its
-  state in those cycles, which is why the block is reset from the same cycle.
+  the PHY's inputs, the AHB response and the PHY request count. A netlist with
+  scan flops shifts its state in those cycles, which is why the block is reset
+  from the same cycle.
   The reset reaches the port registers two edges after ``scan_en`` falls, so
   the mesh stop judges neither the mesh port nor its credits while ``scan_en``
   is high and for two edges after.

@@ -2345,27 +2345,36 @@ module comoe_d2d_tb;
     exp_err_unexpected = 0;
 
     // Raise scan_en while a PHY window read waits for its answer, with the block's reset asserted in the same
-    // cycle so that a netlist whose scan flops shifted starts again from reset.
+    // cycle so that a netlist whose scan flops shifted starts again from reset. The shift ends the read with an
+    // OKAY and drops its PHY access, so the PHY sees no request again.
     note("AHB: scan_en high for two cycles during a PHY window read");
     phy_reg_wait = 14;
     list.delete();
     list.push_back('{write: 1'b0, addr: PHY_WINDOW | 16'h0040, size: 3'b010, wdata: 32'h0});
-    fork
-      ahb.run(list, out);
-      begin
-        cycles(6);
-        @(negedge clk);
-        scan_shift = 1'b1;
-        rst_n = 1'b0;
-        cycles(2);
-        @(negedge clk);
-        scan_shift = 1'b0;
-        repeat (6) @(negedge clk);
-        rst_n = 1'b1;
-        drops_min = 0;
-        stale_slack = 0;
-      end
-    join
+    begin
+      automatic int rises = phy_req_rises;
+      fork
+        ahb.run(list, out);
+        begin
+          cycles(6);
+          @(negedge clk);
+          scan_shift = 1'b1;
+          rst_n = 1'b0;
+          cycles(2);
+          @(negedge clk);
+          scan_shift = 1'b0;
+          repeat (6) @(negedge clk);
+          rst_n = 1'b1;
+          drops_min = 0;
+          stale_slack = 0;
+        end
+      join
+      cycles(40);
+      if (out.size() != 1 || out[0].error)
+        fail("AHB: the PHY window read across a scan shift did not end with an OKAY");
+      if (phy_req_rises - rises != 1)
+        fail($sformatf("AHB: reg_req rose %0d times for one PHY window read across a scan shift", phy_req_rises - rises));
+    end
     phy_reg_wait = 2;
     wait_link(300);
   endtask

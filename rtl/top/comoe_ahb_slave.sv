@@ -3,6 +3,7 @@
 module comoe_ahb_slave (
   input  logic        clk,
   input  logic        rst,
+  input  logic        shifted,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -83,9 +84,12 @@ module comoe_ahb_slave (
   end
 
   // An address phase taken during reset stays pending until reset ends,
-  // while hreadyout holds the data phase.
+  // while hreadyout holds the data phase. After a scan shift the slave's
+  // registers hold chain data, so only a new address phase counts.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (shifted) begin
+      pending <= capture;
+    end else if (rst) begin
       pending <= capture || (pending && !ahb_hready);
     end else if (capture) begin
       pending <= 1'b1;
@@ -105,7 +109,7 @@ module comoe_ahb_slave (
   always_comb begin
     ahb_hreadyout = 1'b1;
     ahb_hresp = 1'b0;
-    if (pending) begin
+    if (pending && !shifted) begin
       if (!legal) begin
         ahb_hreadyout = state == STATE_ERROR;
         ahb_hresp = state == STATE_ERROR || !rst;
@@ -122,7 +126,7 @@ module comoe_ahb_slave (
   // A PHY access starts only out of reset and is kept through one, and an
   // answer that comes in reset is held for the data phase after it.
   always_ff @(posedge clk) begin
-    if (!pending || done) begin
+    if (!pending || done || shifted) begin
       state <= STATE_START;
     end else if (state == STATE_START) begin
       if (!rst) begin
@@ -135,7 +139,7 @@ module comoe_ahb_slave (
 
   // PHY window request
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || shifted) begin
       win_start <= 1'b0;
     end else begin
       win_start <= pending && legal && window_access && state == STATE_START;
@@ -172,7 +176,7 @@ module comoe_ahb_slave (
   end
 
   // control register
-  assign register_write = done && write && legal && register_access;
+  assign register_write = done && !shifted && write && legal && register_access;
 
   always_ff @(posedge clk) begin
     if (rst) begin

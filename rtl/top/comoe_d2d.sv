@@ -132,6 +132,7 @@ module comoe_d2d (
   comoe_inner u_inner (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .test_mode          (test_mode),
     .rst_sync_n         (rst_sync_n),
     .mesh_in_valid      (mesh_in_valid),

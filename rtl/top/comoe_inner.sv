@@ -3,6 +3,7 @@
 module comoe_inner (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            test_mode,
   output logic            rst_sync_n,
 
@@ -98,6 +99,7 @@ module comoe_inner (
   logic [10:0]     drop_add_q;
   logic            far_request;
   logic [9:0]      ingress_drops;
+  logic            shifted;
 
   // reset synchronizer, and its output registered once more
   comoe_reset_sync u_reset_sync (
@@ -191,10 +193,18 @@ module comoe_inner (
     .far_request        (far_request)
   );
 
+  // scan shift flag
+  comoe_shift_flag u_shift_flag (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .shifted (shifted)
+  );
+
   // AHB-Lite slave
   comoe_ahb_slave u_ahb_slave (
     .clk            (clk),
     .rst            (rst),
+    .shifted        (shifted),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

@@ -74,6 +74,7 @@ module comoe_phy_end (
   localparam logic [5:0] FLUSH_CYCLES = 6'd32;
 
   logic            rst;
+  logic            shifted;
   logic [7:0][7:0] ntc_tx_q;
   logic [7:0][1:0] ntc_hq_ready_q;
   logic [7:0][1:0] ntc_hq_refund_q;
@@ -162,11 +163,19 @@ module comoe_phy_end (
     win_wdata_q <= win_wdata;
   end
 
+  // scan shift flag
+  comoe_shift_flag u_shift_flag (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .shifted (shifted)
+  );
+
   // PHY interface registers
   comoe_phy_if u_phy_if (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
+    .shifted       (shifted),
     .phy_rst_n     (phy_rst_n),
     .phy_tx_data   (phy_tx_data),
     .phy_rx_data   (phy_rx_data),

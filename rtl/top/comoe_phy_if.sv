@@ -4,6 +4,7 @@ module comoe_phy_if (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         shifted,
 
   // PHY pins
   output logic         phy_rst_n,
@@ -40,6 +41,8 @@ module comoe_phy_if (
   logic         write_register;
   logic [11:0]  addr_register;
   logic [31:0]  wdata_register;
+  logic         shifted_late;
+  logic         hold;
 
   // receive register
   always_ff @(posedge clk) begin
@@ -68,11 +71,21 @@ module comoe_phy_if (
     end
   end
 
+  // Chain data reaches the PHY pins for two cycles after a shift, since the
+  // window request comes through one more register from the inner end.
+  always_ff @(posedge clk) begin
+    shifted_late <= shifted;
+  end
+
+  assign hold = scan_en || shifted || shifted_late;
+
   // Hold a register window request until reg_ack, through a block reset
   // too, because the PHY's port keeps working while its rst_n is low and
-  // the AHB slave keeps the transfer pending.
+  // the AHB slave keeps the transfer pending. A shift ends it.
   always_ff @(posedge clk) begin
-    if (req_register) begin
+    if (shifted || shifted_late) begin
+      req_register <= 1'b0;
+    end else if (req_register) begin
       req_register <= !phy_reg_ack;
     end else begin
       req_register <= win_start;
@@ -98,13 +111,14 @@ module comoe_phy_if (
     end
   end
 
-  // Hold every PHY input while scan shifts, because the PHY is off the chains
-  // and would otherwise see the shifting flops.
-  assign phy_tx_data = scan_en ? '0 : tx_register;
-  assign phy_rst_n = rst_n_register && !scan_en;
-  assign phy_reg_req = req_register && !scan_en;
-  assign phy_reg_write = write_register && !scan_en;
-  assign phy_reg_addr = scan_en ? '0 : addr_register;
-  assign phy_reg_wdata = scan_en ? '0 : wdata_register;
+  // Hold every PHY input while scan shifts and until the registers behind
+  // the pins are loaded again, because the PHY is off the chains and would
+  // otherwise see chain data.
+  assign phy_tx_data = hold ? '0 : tx_register;
+  assign phy_rst_n = rst_n_register && !hold;
+  assign phy_reg_req = req_register && !hold;
+  assign phy_reg_write = write_register && !hold;
+  assign phy_reg_addr = hold ? '0 : addr_register;
+  assign phy_reg_wdata = hold ? '0 : wdata_register;
 
 endmodule

@@ -97,12 +97,16 @@ module comoe_phy (
     end
   end
 
-  // inputs held in scan shift
+  // inputs held in scan shift and for two cycles after it
+  int shift_left = 0;
+
   always @(posedge clk) begin
-    if (scan_shift && (rst_n !== 1'b0 || reg_req !== 1'b0 || tx_data !== '0 || reg_write !== 1'b0
-                       || reg_addr !== '0 || reg_wdata !== '0))
-      fail($sformatf("PHY inputs not held while scan_en is high: rst_n %b, reg_req %b, reg_write %b, reg_addr %h, reg_wdata %h, tx_data %0s",
-                     rst_n, reg_req, reg_write, reg_addr, reg_wdata, tx_data == '0 ? "zero" : "not zero"));
+    if ((scan_shift || shift_left > 0) && (rst_n !== 1'b0 || reg_req !== 1'b0 || tx_data !== '0 || reg_write !== 1'b0
+                                           || reg_addr !== '0 || reg_wdata !== '0))
+      fail($sformatf("PHY inputs not held %0s: rst_n %b, reg_req %b, reg_write %b, reg_addr %h, reg_wdata %h, tx_data %0s",
+                     scan_shift ? "while scan_en is high" : "in the two cycles after scan_en", rst_n, reg_req, reg_write,
+                     reg_addr, reg_wdata, tx_data == '0 ? "zero" : "not zero"));
+    shift_left = scan_shift ? 2 : (shift_left > 0 ? shift_left - 1 : 0);
   end
 
   // register request level and rises
