@@ -53,7 +53,7 @@ floorplan-%: build/%/2_floorplan.odb ;
 place-%: build/%/3_place.odb ;
 cts-%: build/%/4_cts.odb ;
 route-%: build/%/5_route.odb ;
-eco-%: build/%/5_3_eco.odb ;
+eco-%: build/%/5_4_eco.odb ;
 finish-%: build/%/6_final.odb ;
 
 build/%/1_synth.stamp: FORCE
@@ -114,7 +114,17 @@ build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	DESIGN=$* BUILD_DIR=$(@D) EXTRACT_STAGE=5_2_eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/5_2_eco_extract.log
 	DESIGN=$* BUILD_DIR=$(@D) ECO_SOURCE=5_2_eco ECO_STAGE=5_3_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_3_eco.log
 
-build/%/6_finish.stamp: build/%/5_3_eco.odb FORCE
+# A third round repairs what the second one's rerouting moved (slice-19: the
+# clock twin that the second round placed made one scan hop in the hazard
+# queue miss hold at FF by 3.0 ps).
+build/%/5_4_eco.stamp: build/%/5_3_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/extract.tcl flow/lib/timing_eco.tcl $(wildcard flow/$*/eco_setup.tcl) constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc) --settings "flow/$*/setup.tcl:fill"
+
+build/%/5_4_eco.odb: build/%/5_4_eco.stamp
+	DESIGN=$* BUILD_DIR=$(@D) EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/5_3_eco_extract.log
+	DESIGN=$* BUILD_DIR=$(@D) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_4_eco.log
+
+build/%/6_finish.stamp: build/%/5_4_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(wildcard constraints/$*.flow.sdc)
 
 build/%/6_final.odb: build/%/6_finish.stamp

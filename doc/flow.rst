@@ -134,6 +134,10 @@ Stages and databases
      - ``5_3_eco.odb``
      - extraction of ``5_2_eco`` in a session of its own, then the same ECO
        again on those wires
+   * - third timing ECO
+     - ``flow/lib/extract.tcl``, ``flow/lib/timing_eco.tcl``
+     - ``5_4_eco.odb``
+     - the same again on the extracted wires of ``5_3_eco``
    * - finish
      - ``flow/lib/finish.tcl``
      - ``6_final.odb``
@@ -187,7 +191,13 @@ threshold-voltage rounds run before the placement ECO, so they do not see what
 the reroute costs (slice-10: one output from +34 to -24 ps), so a second round
 (``5_3_eco``) works from the first round's extracted wires. Extraction runs in
 a session that saves no database, because it drops the router's patches from
-the database that it reads. The top leaves the
+the database that it reads. A third round (``5_4_eco``) repairs what the
+second round's own rerouting moves (slice-19: a clock twin placed there made a
+scan hop miss hold at FF by 3.0 ps). Clock nets whose sinks see more than the
+block's ``eco_clock_slew_limit`` at SS take the next tree buffer size, or a
+twin buffer on the same input net for the farther half of the sinks, and a
+hold endpoint on an SRAM pin takes a ``BUFx2`` rather than a hold cell, whose
+weak output exceeds the slew limit on the SRAM's input. The top leaves the
 placement ECO out, since CUGR's incremental mode has not been tried. The flow's figures differ
 from sign-off's by a few picoseconds (slice-08: an output at +10.6 ps in the flow
 and -4.1 ps in sign-off, a bus input's hold at +0.7 ps and -6.6 ps), so the

@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 
 set ::clock_tree_built 1
-load_stage_corners $build_dir/5_3_eco.odb
+load_stage_corners $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
