@@ -483,8 +483,14 @@ one flit per cycle in each direction, and the mesh egress delivers one flit per
 cycle, provided that the PHY's latency L from transmit pins to the far die's
 receive pins is at most 4 cycles and the far die returns each credit 3 cycles
 after the flit reached its ``rx_data``. For traffic of single-flit messages,
-L = 8 is enough. A stream of data messages alone then reaches at least 0.99
-flit per cycle out at L = 4.
+L = 8 is enough. A stream of data messages alone, each answering a far-die
+read, reaches 0.976 to 0.995 flit per cycle out at L = 4, depending on the
+order in which the mesh stop's answers arrive over the slices (testbench run
+``data_stream`` at seeds 1 to 8 with a random start, on the RTL of slice-19
+and top-19). It falls below 0.99 when two answers for one
+slice arrive much closer together than one in four, because each slice and
+channel holds only two data messages at a time in its TX partition and on the
+far die.
 
 Each slice and channel has eight receive-buffer entries on the far die. The
 far-die credit loop takes 15 + 2L cycles against such a far die and 17 + 2L
