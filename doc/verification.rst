@@ -812,11 +812,17 @@ Known weaknesses of the bench
 - The throughput runs use seed 1 only. The tables above give seeds 1 to 4
   from scratch builds of the bench, run with ``+verilator+seed+N``. Over the
   sustained window the workload at L = 4 reads 0.9885 out at seed 2 and
-  0.9905 at seed 1, within 1.15% of the floor's margin. The data stream at L = 4 passes at every seed,
-  but with no margin at seed 3 (0.9900) and at most 0.0015 at the others.
-  Over 28 seeds, in scratch runs of the design of release 1.0, the data
-  stream at L = 4 reads below the floor of 0.99 at 6 seeds, so a reseeded
-  bench can fail on the design as built.
+  0.9905 at seed 1, within 1.15% of the floor's margin. The data stream at
+  L = 4 fails at some seeds. With the simulator's random start
+  (``+verilator+rand+reset+2 +verilator+seed+N``, as sign-off's gate-level
+  runs use) it reads 0.9950, 0.9860, 0.9760, 0.9930, 0.9765, 0.9925, 0.9840
+  and 0.9925 at seeds 1 to 8 on the RTL of slice-19 and top-19, so seeds 2, 3,
+  5 and 7 are below 0.99, and sign-off's gate-level runs of both levels fail
+  at seeds 2 and 3. The cause is traced in the run record of slice-19 and
+  top-19.
+- With the random start, seed 9 stops at 2 ns, before the reset has acted,
+  on the slice scoreboard's assertion that no way is allocated without a
+  reservation.
 - The idle-cycle accounting replays ingress steering from the plan's rule, and
   its offsets were checked against the block once, on the RTL of this
   revision. A change of the steering's order or of a path's length makes it

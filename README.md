@@ -148,6 +148,7 @@ each with its reason:
 | The AHB slave ends a started ERROR response in its second cycle and gives IDLE and BUSY transfers a zero-wait OKAY in reset, holding `ahb_hreadyout` low only for a pending transfer | AMBA 3 AHB-Lite's two-cycle ERROR response and zero-wait OKAY to IDLE; a reset split the ERROR response and stalled an idle bus (bench `ahb_reset`) | 4aef48f |
 | The PHY register request and its answer are kept across a block reset, and `reg_write`, `reg_addr` and `reg_wdata` are held low in shift | The specification's PHY pins hold an access until `reg_ack`, also in reset, and the requirements hold every PHY input in shift; a reset dropped the access and raised it again (bench `phy_reset`), and three inputs followed scan flops in shift | 4aef48f |
 | RX steering looks two words ahead: a data head bypasses only when its body and tail follow in the next two cycles, other data packets are read from the RX buffer once their tail is written, and a restart drops a packet whose tail never came | A link restart that cut a far-die data message left it open at the mesh egress, and an answer cut so was answered twice (bench `restart_cut`). Every flit now takes 15 cycles from the receive pins (13 before), and the far-die loop between two dies of this design is 17 + 2L | 3f70ba0 |
+| A shift flag at each end, set asynchronously by `scan_en` and cleared by the first edge after the shift: meanwhile the AHB slave answers OKAY with no wait state and drops its transfer registers, and the PHY interface drops its register request and holds every PHY input low for two cycles after `scan_en` falls | With the reset keeping a started transfer, chain data in the AHB slave's registers survived the reset after a shift, and top-18's gate-level `ahb` run gave an ERROR response without its first cycle; the PHY request was exposed the same way (bench `ahb` now checks the PHY inputs after the shift, the OKAY and a single PHY request, which fail on b22da3f) | ee63309 |
 
 ## Documents
 
