@@ -27,19 +27,19 @@ comoe_d2d,bench_startup_tx_flits_per_cycle,0.9747
 comoe_d2d,bench_startup_tx_flits_per_cycle_l8,0.9733
 comoe_d2d,bench_tx_flits_per_cycle,1
 comoe_d2d,bench_tx_flits_per_cycle_l8,1
-comoe_d2d,cell_area_um2,6374.68
+comoe_d2d,cell_area_um2,6356.12
 comoe_d2d,core_area_um2,160475
 comoe_d2d,die_area_um2,168041
 comoe_d2d,excepted_endpoints,4
 comoe_d2d,exceptions,4
-comoe_d2d,hold_slack_ns,0.000635
+comoe_d2d,hold_slack_ns,0.002364
 comoe_d2d,max_delays_ns,0.588
 comoe_d2d,period_ns,1.176
-comoe_d2d,power_mw,116.869
-comoe_d2d,setup_slack_ns,0.000244
-comoe_d2d,synth_cells,30011
-comoe_d2d,timed_endpoints,48873
-comoe_d2d,wire_length_um,545779
+comoe_d2d,power_mw,343.792
+comoe_d2d,setup_slack_ns,0.009504
+comoe_d2d,synth_cells,29944
+comoe_d2d,timed_endpoints,48877
+comoe_d2d,wire_length_um,546971
 comoe_slice,bench_burst_slice0_6_cycles,27
 comoe_slice,bench_burst_slice0_8_cycles,31
 comoe_slice,bench_burst_slice1_7_cycles,29
@@ -67,16 +67,16 @@ comoe_slice,bench_startup_tx_flits_per_cycle,0.9747
 comoe_slice,bench_startup_tx_flits_per_cycle_l8,0.9733
 comoe_slice,bench_tx_flits_per_cycle,1
 comoe_slice,bench_tx_flits_per_cycle_l8,1
-comoe_slice,cell_area_um2,7522.57
+comoe_slice,cell_area_um2,7525.55
 comoe_slice,core_area_um2,17715.6
 comoe_slice,die_area_um2,17792.3
 comoe_slice,excepted_endpoints,588
 comoe_slice,exceptions,6
-comoe_slice,hold_slack_ns,0.005506
+comoe_slice,hold_slack_ns,0.003978
 comoe_slice,max_delays_ns,2.352
 comoe_slice,period_ns,1.176
-comoe_slice,power_mw,28.3693
-comoe_slice,setup_slack_ns,0.041162
+comoe_slice,power_mw,28.3759
+comoe_slice,setup_slack_ns,0.049363
 comoe_slice,synth_cells,26749
 comoe_slice,timed_endpoints,44060
-comoe_slice,wire_length_um,505629
+comoe_slice,wire_length_um,505919

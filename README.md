@@ -9,9 +9,9 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![Floorplan of the routed top of run top-18 with the slices of slice-18](runs/pictures/comoe_d2d_floorplan.png)
+![Floorplan of the routed top of run top-19 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
 
-The routed top of run top-18 with the slices of run slice-18 (commits 63ad641 and 5416e48),
+The routed top of run top-19 with the slices of run slice-19 (commits c957793 and 3edcff3),
 drawn by `scripts/floorplan_png.py` from both levels' final databases. The
 strip is split into two rows with north to the right: the inner end, the eight
 slices with their RX, TX and scoreboard SRAMs, the PHY end and the PHY. The
@@ -21,61 +21,61 @@ density.
 ## Status
 
 Neither level is signed off. The design on main carries the transmit-path
-change (two TX-buffer holding registers and a hold-back of grants) and the
-mends of the reset, credit, AHB, PHY and receive-path defects listed under RTL
-freeze. Its first layout is slice-18 and top-18 (run record
-`runs/slice-18-top-18.rst`), built from an empty folder. The slice's sign-off
-ends SIGNOFF FAIL on the slew of 11 clock pins (66.2 ps at TT against 60), one
-delay cell's output slew (0.365 ns against 0.32) and the data stream at seeds 2
-and 3 of the gate-level runs (0.9860 against 0.99). The top was laid out on the
-slice's tree-stage views to start early, so its sign-off fails the slice LEF
-comparison. Its gate-level runs also show the data stream miss and an AHB
-ERROR response without its first cycle after a scan shift during a transfer.
-Each of these stands in `signoff/pending` with its cause as far as it was
-traced. The last signed-off slice is slice-17 (commit 3076015), before the
-transmit-path change.
+change, the mends of the reset, credit, AHB, PHY and receive-path defects, and
+a shift flag at each end that clears the AHB slave's and the PHY port's
+transfer registers after a scan shift (see RTL freeze). Its layout is slice-19
+and top-19 (run record `runs/slice-19-top-19.rst`): slice-18's routed slice
+through a timing ECO that mends its clock slew and one hold cell's slew, and
+the top laid out anew on the slice's final views. The slice's sign-off ends
+SIGNOFF OPEN on one miss: the data stream at PHY latency 4 reads 0.9860 at
+seeds 2 and 3 of the gate-level runs, against 0.99. The top's sign-off ends SIGNOFF OPEN: its
+gate-level runs show the same data stream miss and the listed miss of
+random-slice traffic (`mixed_rate`), which also keeps sign-off from judging
+the top's coverage and mutants, and the slice's own sign-off is not a pass.
+Slack, clocks, LVS, DRC, IR, macros and goals pass, the top's goals at 1.0
+flit per cycle each way and 15 cycles.
+Each miss stands in `signoff/pending` with its cause. The last signed-off slice
+is slice-17 (commit 3076015), before the transmit-path change.
 
-The table gives the targets against slice-18 and top-18 unless a row names
+The table gives the targets against slice-19 and top-19 unless a row names
 another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +41.2 ps | slice-18 (5416e48) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +0.2 ps, on the slice's final views | top-18 (63ad641, on slice-18's tree-stage views) |
-| Hold | 8 ps uncertainty, SS and FF | slice +5.5 ps, top +0.6 ps at sign-off (both at FF) | slice-18, top-18 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-18's views, mesh +62.2 ps setup and +86.6 ps hold, AHB +60.4 and +105.0 ps | `make handoff`, top-18 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 15 cycles over every slice and channel | bench `latency` in the sign-off of top-18 |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-18 |
-| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and in at PHY latency 4, seed 1 (goal met); random-slice traffic below it (bench `mixed_rate`, open) | sign-off of top-18 |
-| Cells | about 174,000 placed over all levels | 374,278 (39,494 top + 8 x 41,848 slice), 2.15 times the plan (open) | `make targets`, slice-18 and top-18 |
-| Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,523 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-18 |
-| Channels | at most 10 um | 5.94 um | `make targets`, top-18 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-18 |
-| Clock balance along the strip | slices and ends within 30 ps | 32.6 ps at SS (missed), 25.3 ps at FF | `make targets`, top-18 with slice-18 |
-| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.0%) | `make targets`, slice-18 and top-18 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.69% (0.42 slice + 1.26 top), VSS 1.59% (0.36 + 1.23), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
+| Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +49.4 ps | slice-19 (3edcff3) |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +9.5 ps, on the slice's final views | top-19 (c957793) |
+| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +2.4 ps at sign-off (both at FF) | slice-19, top-19 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-19's views, mesh +70.0 ps setup and +85.7 ps hold, AHB +62.1 and +103.1 ps | `make handoff`, top-19 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 15 cycles over every slice and channel | bench `latency` in the sign-off of top-19 |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-19 |
+| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and in at PHY latency 4, seed 1 (goal met); random-slice traffic below it (bench `mixed_rate`, open); data stream 0.976 to 0.995 at seeds 1 to 8 (open) | sign-off of top-19 |
+| Cells | about 174,000 placed over all levels | 374,225 (39,313 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-19 |
+| Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,526 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-19 |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-19 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-19 |
+| Clock balance along the strip | slices and ends within 30 ps | 26.1 ps at SS, 28.9 ps at FF | `make targets`, top-19 with slice-19 |
+| SLVT share | at most 25% of cells | 2.4% over all levels (slice 2.5%, top 1.9%) | `make targets`, slice-19 and top-19 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.73% (0.42 slice + 1.31 top), VSS 1.60% (0.36 + 1.24), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | func SS setup +0.2 ps and hold +13.9 ps, func FF hold +0.6 ps, shift SS hold +13.9 ps, shift FF hold +0.6 ps, all met | `make flat-timing`, top-18 with slice-18 |
-| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-18 and top-18 |
+| Flat timing across levels | met | func SS setup +9.5 ps and hold +16.1 ps, func FF hold +2.4 ps, shift SS hold +16.1 ps, shift FF hold +2.4 ps, all met | `make flat-timing`, top-19 with slice-19 |
+| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-19 |
 
 ## Open
 
-- The slice's clock slew, one ECO cell's slew, and the top's layout on the
-  final slice views (a new top run), as above.
-- The data stream at PHY latency 4 falls to 0.9860 at seeds 2 and 3 in the
-  gate-level runs, not traced.
-- A block reset after a scan shift (or at power-up) keeps chain data in the AHB
-  slave's and the PHY port's transfer registers, since a reset in mid-traffic
-  must keep a started transfer. The mend must tell the two apart.
+- The data stream at PHY latency 4 reads 0.976 to 0.995 at seeds 1 to 8 with
+  a random start (four seeds below 0.99), and sign-off's gate-level runs fail
+  at seeds 2 and 3. The receive path's two-word look-ahead reorders the mesh
+  stop's answers over the slices; four arbitration and ingress changes were
+  tried without holding 0.99 at every seed.
 - Traffic whose slices are drawn at random runs below one flit per cycle out
   (bench `mixed_rate`: 0.9925 with half of all answers data, 0.7090 for data
   messages alone, at PHY latency 4), bounded by the eight far-die credits per
   slice and channel that the requirements fix. While this run fails, sign-off
-  does not judge the top's coverage and mutants; on a copy of the run list
-  without it they passed (99.76% of lines, 29 of 30 mutants caught).
+  does not judge the top's coverage and mutants.
 - Between two dies of this design the far-die loop is 17 + 2L, so data
   messages keep one flit per cycle only up to a PHY latency of 3.
-- The cell count is 2.15 times the plan's 174,000 (374,278 in slice-18 and top-18).
+- The cell count is 2.15 times the plan's 174,000, and the slice's utilization
+  is above the plan's 52% within the locked die area.
 
 Each stands in `signoff/pending`. The longer status, what is closed, and
 releases 1.0 and 1.1 are in `runs/release-history.rst`.
