@@ -434,17 +434,16 @@ in their registers after a shift. The PHY is off the chains, and while
 
    * - Segment
      - Flops per chain
-   * - One slice (slice-14, 9,519 flops over eight chains)
-     - 1,189 or 1,190
+   * - One slice (slice-19, 10,030 flops over eight chains)
+     - 1,253 or 1,254
    * - Eight slices
-     - 9,512 to 9,520
-   * - The top's own flops, after slice 7 (top-15, 7,461 flops over eight chains)
-     - about 933
-   * - Whole chain (scan-shift simulation of top-15)
-     - 10,444 to 10,453
+     - 10,024 to 10,032
+   * - The top's own flops, after slice 7 (top-19, 7,999 flops over eight chains)
+     - about 1,000
+   * - Whole chain (scan-shift simulation of top-19)
+     - 11,023 to 11,032
 
-One load of a chain thus takes about 105 us at 100 MHz. The top's share will
-change with the next top build, and the slice's with the next slice build.
+One load of a chain thus takes about 110 us at 100 MHz.
 
 Modes
 -----
