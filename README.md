@@ -28,13 +28,13 @@ and top-19 (run record `runs/slice-19-top-19.rst`): slice-18's routed slice
 through a timing ECO that mends its clock slew and one hold cell's slew, and
 the top laid out anew on the slice's final views. The slice's sign-off ends
 SIGNOFF OPEN on one miss: the data stream at PHY latency 4 reads 0.9860 at
-seeds 2 and 3 of the gate-level runs, against 0.99. The top's sign-off ends SIGNOFF OPEN: its
-gate-level runs show the same data stream miss and the listed miss of
-random-slice traffic (`mixed_rate`), which also keeps sign-off from judging
-the top's coverage and mutants, and the slice's own sign-off is not a pass.
-Slack, clocks, LVS, DRC, IR, macros and goals pass, the top's goals at 1.0
-flit per cycle each way and 15 cycles.
-Each miss stands in `signoff/pending` with its cause. The last signed-off slice
+seed 2 of the gate-level runs, against 0.99, and fails at seed 3 too. The top's
+sign-off ends SIGNOFF OPEN: its gate-level runs show the same data stream miss
+and the listed miss of random-slice traffic (`mixed_rate`), which also keeps
+sign-off from judging the top's coverage and mutants, and the slice's own
+sign-off is not a pass. Slack, clocks, LVS, DRC, IR, macros and goals pass,
+the goals at 1.0 flit per cycle each way and 15 cycles. Each miss stands in
+`signoff/pending` with its cause. The last signed-off slice
 is slice-17 (commit 3076015), before the transmit-path change.
 
 The table gives the targets against slice-19 and top-19 unless a row names
@@ -48,7 +48,7 @@ another run. Figures that rest on the SRAMs' typical-only views are estimates.
 | Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-19's views, mesh +70.0 ps setup and +85.7 ps hold, AHB +62.1 and +103.1 ps | `make handoff`, top-19 |
 | Receive pins to mesh egress | at most 16 cycles uncontended | 15 cycles over every slice and channel | bench `latency` in the sign-off of top-19 |
 | Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-19 |
-| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and in at PHY latency 4, seed 1 (goal met); random-slice traffic below it (bench `mixed_rate`, open); data stream 0.976 to 0.995 at seeds 1 to 8 (open) | sign-off of top-19 |
+| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and in at PHY latency 4, seed 1 (goal met); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.976 to 0.995 at seeds 1 to 8 with a random start (open, RTL bench runs) | sign-off of top-19 |
 | Cells | about 174,000 placed over all levels | 374,225 (39,313 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-19 |
 | Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,526 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-19 |
 | Channels | at most 10 um | 5.94 um | `make targets`, top-19 |
