@@ -61,13 +61,13 @@
       "+test=data_stream +phy_latency=4",
       "+test=data_stream +phy_latency=7",
       "+test=mixed_rate +phy_latency=4",
-      "+test=latency",
+      "+test=latency,credit_return",
       "+test=hazard,scoreboard",
       "+test=data_packets,ingress_credit",
       "+test=reset_near,reset_entry",
       "+test=reset_far,restart_cut",
-      "+test=escape_link",
-      "+test=ahb,ahb_reset,phy_reset"
+      "+test=escape_link,escape_data",
+      "+test=phy_powerup,ahb,ahb_reset,phy_reset +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/interface.rst",

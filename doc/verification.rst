@@ -50,8 +50,11 @@ leave reset. While ``link_up`` is low both delay lines are emptied and
 ``rx_data`` is the idle flit. The register port answers after
 ``phy_reg_wait`` + 1 cycles, and a register that was never written reads as
 ``0x50480000`` plus its address. The PHY model drops a register access when
-its ``rst_n`` falls, except in ``phy_reset``, where the port answers through
-the reset as the specification says.
+its ``rst_n`` falls, except in ``phy_reset`` and ``phy_powerup``, where the
+port answers through the reset as the specification says. The PHY model can
+also log the message flits on ``rx_data`` and the credit returns on
+``tx_data`` by cycle, and check each register access that it takes against the
+transfers that the bench has issued.
 
 Reference model and checks
 --------------------------
@@ -173,7 +176,7 @@ Runs
        1.0, ``mixed_data_tx_flits_per_cycle`` at least 0.99, over 2,000-cycle
        windows (``+rate_window``, ``+rotate_slices`` change them)
      - throughput target for any mix over four slices; a listed miss
-   * - ``+test=latency``
+   * - ``+test=latency,credit_return``
      - one message per slice and channel, 16 cycles apart; six snoops to one
        slice and four to slices 7 to 4 on consecutive mesh cycles; then a
        held request on every scoreboard way of every slice, each with its own
@@ -230,7 +233,7 @@ Runs
        withheld until they are sent, ``FAR_CLEAR``, ``ERR_STALE``,
        ``mesh_ready`` kept high and egress credits intact
      - review finding 4, second review cases 3 and 4
-   * - ``+test=escape_link``
+   * - ``+test=escape_link,escape_data``
      - escape-only traffic both ways; 56 requests held over every slice and
        vc, one in every set group but one per slice, with the low bits of the
        set moving from group to group, and 12 snoops queued behind them, then
@@ -242,7 +245,8 @@ Runs
        ``LINK_DROPS`` at least the flits sent while the link was down, and 0
        after the clearing writes
      - escape channels, link restart, the scoreboard walk of every set group
-   * - ``+test=ahb,ahb_reset,phy_reset``
+   * - ``+test=phy_powerup,ahb,ahb_reset,phy_reset +verilator+rand+reset+2
+       +verilator+seed+4``
      - every register, writes to read-only registers, the PHY window with 0 to
        14 wait states, ERROR cases, back-to-back transfers, a wrong slice, two
        stale and three unexpected answers; ``scan_en`` high for two cycles
@@ -373,6 +377,41 @@ starts from a reset of the block and ends with its own end checks.
        ``reg_req`` and ``rst_n`` low for 1 to 3 cycles from 0 to 3 cycles
        after it; the access held until ``reg_ack``, one request per access
        and the transfer answered after the reset with that access's result
+   * - ``phy_powerup``
+     - the run starts at power-up with every register at a random value,
+       ``rst_n`` low for the first four rising edges, and a write to
+       ``0x10A0`` whose address phase is in the last cycle of reset or the
+       first after it, with ``reg_ack`` 8 to 15 cycles after ``reg_req``; then
+       a read back. Every access that the PHY takes must be the next one that
+       a transfer asked for, with its own address and data, the write must be
+       answered after its own ``reg_ack``, and the read must return the
+       written value. The test must come first in its run. The random start
+       comes from the run's own ``+verilator+rand+reset+2 +verilator+seed+4``,
+       which follow the sign-off's ``+verilator+seed+1`` and so replace it. At
+       gate level the sign-off's own random starts come last and replace
+       them in turn
+   * - ``credit_return``
+     - an upgrade and a read per slice and vc held at the far home, then,
+       after the initial credits of both dies, one far message per slice and
+       channel 16 cycles apart (request, snoop, and the two answers, the
+       read's as head, body and tail in consecutive cycles). Every flit must
+       leave 15 cycles after the receive pins, and its credit return must be
+       on ``tx_data`` 3 cycles after the flit was on ``rx_data``, each flit
+       paired with the next return of its slice and channel. The cycles are
+       reported per flit kind, the worst as ``credit_return_cycles``
+   * - ``escape_data``
+     - at L = 2 on slice 5 and at L = 1 on slice 2, an escape data answer
+       (channel 7) to a far snoop, first on an idle link and then 100 cycles
+       into a stream for the same slice. In the stream the mesh stop keeps
+       eight requests (channel 0) and eight snoops (channel 2) queued, and the
+       far die keeps eight requests queued, which this die's home answers on
+       channel 4. Counted from the tail's offer at ``mesh_in`` to the head on
+       the far die's ``rx_data``, the message in the stream may take the
+       cycles that it took alone plus 3, for the tail's ingress turn behind
+       the three adaptive channels, plus 31, for one turn of the VN arbiter in
+       which every other (slice, class) request is granted at most once. The
+       cycles beyond its time alone are reported as ``escape_data_wait_l2``
+       and ``escape_data_wait_l1``
 
 Decisions where the documents are silent
 ----------------------------------------

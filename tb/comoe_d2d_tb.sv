@@ -2892,6 +2892,354 @@ module comoe_d2d_tb;
     cycles(HANDOVER);
   endtask
 
+  // PHY window write from power-up, with a reset of four edges
+  task automatic test_phy_powerup();
+    int delay;
+    int address_edge;
+    logic [11:0] addr;
+    logic [31:0] data;
+    transfer_t list[$];
+    result_t out[$];
+    result_t back[$];
+
+    if (cycle > 0) begin
+      fail("PHY power-up: the test must come first in its run, since it starts at power-up");
+      return;
+    end
+
+    // The address phase is in the last cycle of reset or in the first cycle after it.
+    delay = $urandom_range(15, 8);
+    address_edge = 4 + $urandom_range(1);
+    addr = 12'h0a0;
+    data = $urandom();
+    note($sformatf("PHY power-up: rst_n low for 4 edges, write of %h to %h with its address phase sampled at edge %0d, reg_ack %0d cycles after reg_req",
+                   data, PHY_WINDOW | 16'(addr), address_edge, delay));
+    phy_reg_through_reset = 1'b1;
+    phy_reg_wait = delay - 2;
+    phy_reg_expect.delete();
+    phy_reg_expect.push_back('{write: 1'b1, addr: addr, data: data});
+    phy_reg_strict = 1'b1;
+
+    // release reset after edge 4 and queue the write
+    rst_n = 1'b0;
+    list.push_back('{write: 1'b1, addr: PHY_WINDOW | 16'(addr), size: 3'b010, wdata: data});
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        reset_counts();
+      end
+      begin
+        repeat (address_edge - 2) @(posedge clk);
+        @(negedge clk);
+        ahb.run(list, out);
+      end
+    join
+    note($sformatf("PHY power-up: write's address phase in cycle %0d, answered in cycle %0d with HRESP %b", out[0].issued,
+                   out[0].done, out[0].error));
+
+    // read the register back
+    phy_reg_wait = $urandom_range(15, 8) - 2;
+    phy_reg_expect.push_back('{write: 1'b0, addr: addr, data: 32'h0});
+    list.delete();
+    list.push_back('{write: 1'b0, addr: PHY_WINDOW | 16'(addr), size: 3'b010, wdata: 32'h0});
+    ahb.run(list, back);
+    cycles(4);
+
+    // each transfer reaches the PHY once and gets its own answer
+    note($sformatf("PHY power-up: the PHY completed %0d accesses, the read back returned %h", phy_reg_log.size(),
+                   back[0].rdata));
+    if (phy_reg_expect.size() > 0)
+      fail($sformatf("PHY power-up: %0d of 2 transfers never reached the PHY, the first with write %b address %h",
+                     phy_reg_expect.size(), phy_reg_expect[0].write, phy_reg_expect[0].addr));
+    if (out[0].error)
+      fail("PHY power-up: the write was answered with ERROR");
+    if (phy_reg_log.size() == 0 || phy_reg_log[0] != {1'b1, addr, data})
+      fail("PHY power-up: the PHY's first completed access is not the write");
+    else if (out[0].done < phy_reg_acks[0])
+      fail($sformatf("PHY power-up: the write was answered in cycle %0d, before its reg_ack in cycle %0d", out[0].done,
+                     phy_reg_acks[0]));
+    if (back[0].error || back[0].rdata !== data)
+      fail($sformatf("PHY power-up: the read back of %h returned %h with HRESP %b, want %h", PHY_WINDOW | 16'(addr),
+                     back[0].rdata, back[0].error, data));
+
+    phy_reg_strict = 1'b0;
+    phy_reg_expect.delete();
+    phy_reg_through_reset = 1'b0;
+    phy_reg_wait = 2;
+    wait_link(HANDOVER);
+  endtask
+
+  // Far-die credit returns of bypassing flits. One message at a time per slice and channel, each credit on tx_data
+  // counted from the flit's cycle on rx_data.
+  localparam int CREDIT_RETURN_CYCLES = 3;
+
+  function automatic string flit_kind_name(pin_event_t flit);
+    string name;
+    case (flit.chan[2:1])
+      CLASS_REQ: name = "request";
+      CLASS_SNP: name = "snoop";
+      CLASS_RSP: name = "response";
+      default:   name = flit.kind == KIND_HEAD ? "data head" : (flit.kind == KIND_BODY ? "data body" : "data tail");
+    endcase
+    return {name, flit.chan[0] ? " escape" : " adaptive"};
+  endfunction
+
+  task automatic test_credit_return();
+    logic [45:0] lines [8][2][2];
+    int waited;
+    longint returns [8][8][$];
+    int least [string];
+    int most [string];
+    int count [string];
+    int worst;
+
+    // hold an upgrade and a read per slice and vc at the far home
+    note("credit return: one far message per slice and channel, 16 cycles apart, on an idle link");
+    far_hold_all = 1'b1;
+    for (int s = 0; s < 8; s++)
+      for (int vc = 0; vc < 2; vc++) begin
+        lines[s][vc][0] = line_in_set(s, 8 * vc + 2);
+        lines[s][vc][1] = line_in_set(s, 8 * vc + 3);
+        void'(mesh_request(lines[s][vc][0], 1'(vc), OP_UPGRADE));
+        void'(mesh_request(lines[s][vc][1], 1'(vc), OP_READ));
+      end
+    wait_held(32, 2000);
+    far_hold_all = 1'b0;
+    for (int s = 0; s < 8; s++)
+      for (int vc = 0; vc < 2; vc++)
+        for (int k = 0; k < 2; k++)
+          far_hold_line[lines[s][vc][k]] = 1'b1;
+
+    // wait for the initial credits of both dies
+    waited = 0;
+    while (!far.initial_credits_done() && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      fail("credit return: initial credits not handed over");
+    cycles(20);
+
+    // send request, snoop, response and data of every slice and vc
+    phy_rx_flits.delete();
+    phy_tx_returns.delete();
+    phy_pin_log = 1'b1;
+    latency_strict = 1'b1;
+    latency_unjudged = 0;
+    for (int s = 0; s < 8; s++)
+      for (int vc = 0; vc < 2; vc++) begin
+        far_send(far.make_request(s, 1'(vc), OP_UPGRADE), 16);
+        far_send(far.make_snoop(random_line(s), 1'(vc), 3'(s)), 16);
+        far_release(lines[s][vc][0], 16);
+        far_release(lines[s][vc][1], 16);
+      end
+    wait_directed(4000);
+    cycles(40);
+    phy_pin_log = 1'b0;
+    latency_strict = 1'b0;
+    if (latency_unjudged > 0)
+      fail($sformatf("credit return: %0d flits met another flit's egress cycle, want none", latency_unjudged));
+
+    // pair each flit with the next credit return of its slice and channel
+    foreach (phy_tx_returns[i])
+      returns[phy_tx_returns[i].slice][phy_tx_returns[i].chan].push_back(phy_tx_returns[i].at);
+    worst = 0;
+    foreach (phy_rx_flits[i]) begin
+      automatic pin_event_t flit = phy_rx_flits[i];
+      automatic string name = flit_kind_name(flit);
+      automatic int after;
+      if (returns[flit.slice][flit.chan].size() == 0) begin
+        fail($sformatf("credit return: no credit on tx_data for the %s of slice %0d received in cycle %0d", name,
+                       flit.slice, flit.at));
+        continue;
+      end
+      after = int'(returns[flit.slice][flit.chan].pop_front() - flit.at);
+      if (!count.exists(name)) begin
+        count[name] = 0;
+        least[name] = after;
+        most[name] = after;
+      end
+      count[name]++;
+      if (after < least[name])
+        least[name] = after;
+      if (after > most[name])
+        most[name] = after;
+      if (after > worst)
+        worst = after;
+    end
+    foreach (count[name]) begin
+      note($sformatf("credit return: %0d %s flits, credit on tx_data in cycle %0d to %0d", count[name], name,
+                     least[name], most[name]));
+      if (most[name] != CREDIT_RETURN_CYCLES || least[name] != CREDIT_RETURN_CYCLES)
+        fail($sformatf("credit return: %s flits have their credit in cycles %0d to %0d, want %0d", name, least[name],
+                       most[name], CREDIT_RETURN_CYCLES));
+    end
+    if (phy_rx_flits.size() != 96)
+      fail($sformatf("credit return: %0d message flits on rx_data, want 96", phy_rx_flits.size()));
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 8; c++)
+        if (returns[s][c].size() > 0)
+          fail($sformatf("credit return: %0d credits on tx_data for %s without a flit", returns[s][c].size(),
+                         chan_name(s, c)));
+    $display("FIGURE credit_return_cycles %0d", worst);
+    drain(1000);
+  endtask
+
+  // Escape data behind a stream of single-flit messages into its slice
+  longint escape_tail_offer = -1;
+
+  always @(negedge clk)
+    if (mesh_in_valid === 1'b1 && chan_of(mesh_in_flit) == 3'd7 && kind_of(mesh_in_flit) == KIND_TAIL)
+      escape_tail_offer = cycle;
+
+  // keep requests and snoops of one slice queued at the mesh stop
+  function automatic void mesh_fill(int slice, int depth);
+    for (int k = mesh.outq[0].size(); k < depth; k++) begin
+      automatic logic [45:0] line = random_line(slice);
+      for (int attempt = 0; attempt < 8 && mesh.set_load(line) >= 2; attempt++)
+        line = random_line(slice);
+      if (mesh.set_load(line) < 2)
+        void'(mesh_request(line, 1'b0, OP_UPGRADE));
+    end
+    for (int k = mesh.outq[2].size(); k < depth; k++)
+      void'(mesh_snoop(random_line(slice), 1'b0));
+  endfunction
+
+  // One escape data message (a data answer to an escape snoop of the far die), offered 100 cycles into the stream
+  // when stream is set. Returns the cycles from the tail's offer at mesh_in to the head on the far die's rx_data.
+  localparam int ESCAPE_LEAD = 100;
+  localparam int ESCAPE_LIMIT = 3000;
+
+  task automatic escape_answer(int slice, bit stream, output int latency);
+    message_t snoop;
+    int id;
+    int waited;
+    int saved_min;
+    int saved_max;
+    int saved_data;
+    longint delivered;
+    longint offered;
+    int saved_read;
+    int saved_escape;
+    int saved_backlog;
+    string where;
+
+    where = "alone";
+    if (stream)
+      where = "behind the stream";
+
+    // deliver the far snoop, and have its data answer wait until the stream has run for ESCAPE_LEAD cycles
+    snoop = far.make_snoop(random_line(slice), 1'b1, 3'(slice));
+    id = int'(txn_of(snoop.head));
+    delivered_at.delete(id);
+    far_arrival.delete(id);
+    offered_at.delete(id);
+    saved_min = mesh_answer_min;
+    saved_max = mesh_answer_max;
+    saved_data = mesh_snoop_data_pct;
+    mesh_answer_min = ESCAPE_LEAD + 40;
+    mesh_answer_max = ESCAPE_LEAD + 40;
+    mesh_snoop_data_pct = 100;
+    far_send(snoop, 0);
+    waited = 0;
+    while (!delivered_at.exists(id) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    mesh_answer_min = saved_min;
+    mesh_answer_max = saved_max;
+    mesh_snoop_data_pct = saved_data;
+    if (!delivered_at.exists(id)) begin
+      fail($sformatf("escape data: far snoop %h not delivered", id));
+      latency = -1;
+      return;
+    end
+    delivered = delivered_at[id];
+    while (cycle < delivered + 40)
+      @(posedge clk);
+
+    // stream requests and snoops from the mesh stop, and far requests that this die's home answers
+    saved_read = far_read_pct;
+    saved_escape = far_escape_pct;
+    saved_backlog = far_backlog;
+    if (stream) begin
+      far_slices = '{slice};
+      far_req_pct = 100;
+      far_snp_pct = 0;
+      far_read_pct = 0;
+      far_escape_pct = 0;
+      far_backlog = 8;
+      open_loop = 1'b1;
+    end
+    log_offers = 1'b1;
+    escape_tail_offer = -1;
+    waited = 0;
+    while (!far_arrival.exists(id) && waited < ESCAPE_LIMIT) begin
+      @(negedge clk);
+      if (stream)
+        mesh_fill(slice, 8);
+      waited++;
+      if (stream && waited % 50 == 0)
+        note($sformatf("escape data: %0d cycles into the stream, %0d, %0d and %0d messages queued on channels 0, 2 and 4",
+                       waited, mesh.outq[0].size(), mesh.outq[2].size(), mesh.outq[4].size()));
+    end
+    log_offers = 1'b0;
+    traffic_off();
+    far_slices.delete();
+    far_read_pct = saved_read;
+    far_escape_pct = saved_escape;
+    far_backlog = saved_backlog;
+    open_loop = 1'b0;
+
+    if (!offered_at.exists(id) || escape_tail_offer < 0) begin
+      fail("escape data: the data answer was not offered at mesh_in");
+      latency = -1;
+    end else if (!far_arrival.exists(id)) begin
+      offered = offered_at[id];
+      fail($sformatf("escape data: the data message offered in cycle %0d (tail %0d) has not reached the far die after %0d cycles",
+                     offered, escape_tail_offer, ESCAPE_LIMIT));
+      latency = ESCAPE_LIMIT;
+    end else begin
+      offered = offered_at[id];
+      latency = int'(far_arrival[id] - escape_tail_offer);
+      note($sformatf("escape data: slice %0d, %0s, head offered in cycle %0d, tail in cycle %0d, head at the far die in cycle %0d, %0d cycles after the tail's offer",
+                     slice, where, offered, escape_tail_offer, far_arrival[id], latency));
+    end
+    drain(4000);
+  endtask
+
+  // Escape data bound. The message alone gives the path's own cycles. Behind the stream the tail can wait for one
+  // ingress turn of the three adaptive channels (3 cycles), and the message's grant for one turn of the VN arbiter,
+  // in which each of the other 31 (slice, class) requests is granted at most once (31 cycles).
+  localparam int ESCAPE_INGRESS_TURN = 3;
+  localparam int ESCAPE_ARBITER_TURN = 31;
+
+  task automatic test_escape_data();
+    int saved_latency = phy_latency;
+    int latencies[2] = '{2, 1};
+    int alone;
+    int behind;
+    int bound;
+
+    foreach (latencies[k]) begin
+      automatic int slice = k == 0 ? 5 : 2;
+      note($sformatf("escape data: PHY latency %0d, slice %0d", latencies[k], slice));
+      relink(latencies[k]);
+      cycles(HANDOVER);
+      escape_answer(slice, 1'b0, alone);
+      escape_answer(slice, 1'b1, behind);
+      bound = alone + ESCAPE_INGRESS_TURN + ESCAPE_ARBITER_TURN;
+      $display("FIGURE escape_data_wait_l%0d %0d", latencies[k], behind - alone);
+      if (alone >= 0 && behind > bound)
+        fail($sformatf("escape data: at PHY latency %0d the message behind the stream reached the far die %0d cycles after its tail's offer, bound %0d (%0d alone)",
+                       latencies[k], behind, bound, alone));
+    end
+    relink(saved_latency);
+    cycles(HANDOVER);
+  endtask
+
   // Test selection. +test takes one name or several separated by commas, which run in turn, each from a reset
   // of the block and with its own end checks.
   initial begin
@@ -2909,11 +3257,15 @@ module comoe_d2d_tb;
         start = i + 1;
       end
     note($sformatf("test %s, PHY latency %0d", names, phy_latency));
-    rst_n = 1'b0;
-    cycles(12);
-    reset_block(2);
-    wait_link(40);
-    note("link up");
+
+    // A power-up test makes its own reset from the first edge.
+    if (list[0] != "phy_powerup") begin
+      rst_n = 1'b0;
+      cycles(12);
+      reset_block(2);
+      wait_link(40);
+      note("link up");
+    end
 
     foreach (list[i]) begin
       test = list[i];
@@ -2941,6 +3293,9 @@ module comoe_d2d_tb;
         "ahb_reset":      test_ahb_reset();
         "phy_reset":      test_phy_reset();
         "reset_entry":    test_reset_entry();
+        "phy_powerup":    test_phy_powerup();
+        "credit_return":  test_credit_return();
+        "escape_data":    test_escape_data();
         default:          fail($sformatf("unknown test %s", test));
       endcase
 

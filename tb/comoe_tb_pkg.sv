@@ -98,6 +98,23 @@ package comoe_tb_pkg;
   } reg_access_t;
 
   reg_access_t phy_reg_log[$];
+  longint      phy_reg_acks[$];
+
+  // While phy_reg_strict is set, every access that the PHY takes must be the next one that a transfer asked for.
+  bit          phy_reg_strict = 1'b0;
+  reg_access_t phy_reg_expect[$];
+
+  // message flits on the PHY's rx_data and credit returns on its tx_data, by the cycle they are on the pins
+  typedef struct packed {
+    longint     at;
+    logic [2:0] slice;
+    logic [2:0] chan;
+    logic [1:0] kind;
+  } pin_event_t;
+
+  bit         phy_pin_log = 1'b0;
+  pin_event_t phy_rx_flits[$];
+  pin_event_t phy_tx_returns[$];
 
   // expected message flits, per slice and channel
   typedef struct packed {

@@ -109,6 +109,17 @@ module comoe_phy (
     shift_left = scan_shift ? 2 : (shift_left > 0 ? shift_left - 1 : 0);
   end
 
+  // log message flits and credit returns at the pins
+  always @(posedge clk)
+    if (phy_pin_log) begin
+      if (rx_data[255:254] != KIND_IDLE)
+        phy_rx_flits.push_back('{at: cycle, slice: rx_data[250:248], chan: rx_data[253:251], kind: rx_data[255:254]});
+      if (tx_data[247] === 1'b1)
+        phy_tx_returns.push_back('{at: cycle, slice: tx_data[246:244], chan: tx_data[243:241], kind: KIND_IDLE});
+      if (tx_data[240] === 1'b1)
+        phy_tx_returns.push_back('{at: cycle, slice: tx_data[239:237], chan: tx_data[236:234], kind: KIND_IDLE});
+    end
+
   // register request level and rises
   always @(reg_req)
     phy_reg_req_level = reg_req === 1'b1;
@@ -132,6 +143,22 @@ module comoe_phy (
           held_write = reg_write;
           held_addr = reg_addr;
           held_wdata = reg_wdata;
+          // match the access to the transfers in order, skipped ones reported
+          if (phy_reg_strict) begin
+            automatic int found = -1;
+            foreach (phy_reg_expect[i])
+              if (found < 0 && reg_write === phy_reg_expect[i].write && reg_addr === phy_reg_expect[i].addr
+                  && (reg_write === 1'b0 || reg_wdata === phy_reg_expect[i].data))
+                found = i;
+            if (found < 0)
+              fail($sformatf("PHY register access that no transfer asked for: write %b address %h data %h",
+                             reg_write, reg_addr, reg_wdata));
+            for (int i = 0; i < found; i++)
+              fail($sformatf("PHY register access write %b address %h came before the earlier transfer's write %b address %h",
+                             reg_write, reg_addr, phy_reg_expect[i].write, phy_reg_expect[i].addr));
+            for (int i = 0; i <= found; i++)
+              void'(phy_reg_expect.pop_front());
+          end
           held_broken = 1'b0;
           reg_count = phy_reg_wait < 0 ? 0 : (phy_reg_wait > 14 ? 14 : phy_reg_wait);
           reg_state = 1;
@@ -152,6 +179,7 @@ module comoe_phy (
           if (held_write)
             registers[held_addr[11:2]] = held_wdata;
           phy_reg_log.push_back({held_write, held_addr, held_write ? held_wdata : registers[held_addr[11:2]]});
+          phy_reg_acks.push_back(cycle + 1);
           reg_state = 2;
         end else begin
           reg_count--;
