@@ -390,7 +390,9 @@ AHB
 
 Register accesses take no wait state. An access to the PHY window
 (0x1000 to 0x1FFF) takes five wait states more than the PHY takes to answer,
-which it does within 16 cycles, so at most 21. A transfer that meets a block
+which it does within 16 cycles, so at most 21. In the first 15 cycles after a
+block reset or a scan shift the block starts no window access, so a transfer
+then can wait up to 12 cycles more. A transfer that meets a block
 reset waits with ``ahb_hreadyout`` low and is answered once reset ends, so no
 transfer is lost, while IDLE transfers still get OKAY with no wait state. The
 register map is in the interface page.

@@ -362,6 +362,16 @@ that starts the reset:
   answered with that result, so the PHY sees each access once,
 - the PHY is held in reset, so ``link_up`` falls on both dies.
 
+At power-up every register of the block is unknown. ``rst_n`` must then be low
+for at least one rising edge of ``clk``, with ``ahb_hready`` high in the first
+cycle of reset. From the third rising edge in reset, ``reg_req`` is high only
+for an access that a transfer asked for. Before it the PHY can see a request of
+unknown content, which is dropped without waiting for ``reg_ack``. Because the
+PHY may still answer such a request within 16 cycles, the block starts no PHY
+window access until the 15th rising edge after ``mesh_ready`` rises, after
+every reset, and for 16 cycles after a scan shift. A window transfer whose
+address phase comes earlier waits until then.
+
 A scan shift leaves chain data in every register, so the block must be reset
 after it before it carries traffic. While ``scan_en`` is high and in the cycle
 after it falls, the AHB slave gives a zero wait state OKAY. A transfer that was
@@ -379,7 +389,8 @@ AHB-Lite slave
 The slave takes 32-bit transfers (``ahb_hsize`` 3'b010) at word-aligned
 addresses. Register accesses complete with no wait state. A PHY-window access
 takes five wait states more than the PHY takes to answer (at most 16 cycles
-from ``reg_req`` to ``reg_ack``), so at most 21.
+from ``reg_req`` to ``reg_ack``), so at most 21, except shortly after a reset
+(Block reset).
 Any other size, an unaligned address or an
 address outside the map gets a two-cycle ERROR response.
 

@@ -225,6 +225,9 @@ end to a register at the other, in one cycle.
    * - ``ann_valid``, ``ann_slice[2:0]``
      - inner end to PHY end
      - a TX-buffer write to that slice is announced
+   * - ``pause_valid``, ``pause_slice[2:0]``
+     - PHY end to inner end
+     - ingress steering starts no message for that slice
    * - ``fwd_crd_valid``, ``fwd_crd_chan[2:0]``, ``fwd_rf_valid``,
        ``fwd_rf_chan[2:0]``
      - inner end to PHY end
@@ -335,7 +338,9 @@ of one slice and channel still leave in order. A head computes its slice from
 its line, and body and tail flits follow their head. A flit can go when its
 slice and channel hold a TX-partition credit (eight per slice and channel, held
 at the inner end), and a data head only when there is room for its whole
-packet. The inner end also registers the grant nets and counts a credit back
+packet. No new message goes to a slice that the VN arbiter has paused, while
+the body and tail of a data packet already begun still go. The inner end also
+registers the grant nets and counts a credit back
 one cycle after each grant, because a flit picked then is written into the TX
 buffer at least six cycles after the granted read. The slice's ``txc_ret``
 pulses only count the flits dropped at a link fall. Each
@@ -356,15 +361,22 @@ PHY end
 The PHY interface registers ``rx_data`` and drives ``tx_data`` from the
 transmit register. While ``scan_en`` is high every PHY input is held low: the
 idle flit on ``tx_data``, ``rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``
-and ``reg_wdata``. The register request and its answer are not reset, so that
-an access started before a block reset is held until ``reg_ack`` and answered
-after it. After power-up the PHY can therefore see one register access of
-unknown content, which ends within 16 cycles. After a scan shift the request
-register holds chain data too, so a shift flag at each end, which ``scan_en``
-sets asynchronously and the first edge after the shift clears, drops the
-request, and the PHY inputs stay held for two cycles more while the window
-registers from the inner end are loaded again. The AHB slave uses its own flag
-in the same way.
+and ``reg_wdata``. The AHB slave raises ``win_start`` when a PHY window
+transfer starts and holds it until the transfer has its answer. The PHY
+interface makes one register access for each rise, holds it until ``reg_ack``
+and passes the answer back only while ``win_start`` is high. The request and the
+slave's state are kept through a block reset while the bus waits on the
+transfer, so an access started before the reset is held and answered after it.
+In reset without such a transfer the slave clears its state, and the PHY
+interface then drops any request left from power-up and gates ``reg_req`` with
+``win_start``. The PHY can see a request of unknown content only before the
+reset has reached the PHY end, and it may answer it up to 16 cycles later, so
+the PHY interface starts no access for 16 cycles after a reset or a shift.
+After a scan shift the request register holds chain data too, so a shift flag
+at each end, which ``scan_en`` sets asynchronously and the first edge after the
+shift clears, drops the request, and the PHY inputs stay held for two cycles
+more while the window registers from the inner end are loaded again. The AHB
+slave uses its own flag in the same way.
 
 The VN arbiter takes the two credit returns of each flit from the PHY receive
 register. RX steering delays every flit by two cycles in its lookahead
@@ -455,6 +467,17 @@ held with a write in the next cycle. A data grant is refused when its reads
 would leave two flits held, because the write after its last read is
 announced too late for the arbiter to see. A slice may be granted in
 back-to-back cycles.
+
+Single-flit messages written into a slice in most cycles keep its held count
+at one or two, so that rule alone could refuse the slice's data messages for
+as long as the stream lasts. When the round robin passes a data request that
+the rule refuses, the arbiter pauses that slice. Its single-flit requests
+wait, and ``pause_valid`` tells ingress steering to start no message for it.
+The writes already announced and the rest of a data packet already begun
+land within a few cycles, and the held flits are written out. Once the data
+request's reads fit, the pointer goes back to it, so that it takes the next
+grant that the arbiter issues, and that grant ends the pause. One slice is
+paused at a time.
 
 After a reset, after ``link_active`` has been low, and after 16 cycles in
 which no message was ready, the arbiter holds back its grants until 24 cycles

@@ -52,11 +52,13 @@ module comoe_ahb_slave (
   localparam logic [1:0] STATE_ANSWERED = 2'd3;
 
   logic        capture;
+  logic        held;
   logic        pending;
   logic [15:0] addr;
   logic        write;
   logic [2:0]  size;
   logic [1:0]  state;
+  logic [1:0]  state_next;
   logic        register_access;
   logic        window_access;
   logic        legal;
@@ -86,11 +88,13 @@ module comoe_ahb_slave (
   // An address phase taken during reset stays pending until reset ends,
   // while hreadyout holds the data phase. After a scan shift the slave's
   // registers hold chain data, so only a new address phase counts.
+  assign held = pending && !ahb_hready;
+
   always_ff @(posedge clk) begin
     if (shifted) begin
       pending <= capture;
     end else if (rst) begin
-      pending <= capture || (pending && !ahb_hready);
+      pending <= capture || held;
     end else if (capture) begin
       pending <= 1'b1;
     end else if (done) begin
@@ -124,26 +128,29 @@ module comoe_ahb_slave (
   assign done = pending && ahb_hreadyout;
 
   // A PHY access starts only out of reset and is kept through one, and an
-  // answer that comes in reset is held for the data phase after it.
-  always_ff @(posedge clk) begin
-    if (!pending || done || shifted) begin
-      state <= STATE_START;
+  // answer that comes in reset is held for the data phase after it. Reset
+  // clears the state unless the bus waits on the transfer, because after
+  // power-up only a transfer that holds the bus is known to be real.
+  always_comb begin
+    state_next = state;
+    if (!pending || done || shifted || (rst && !held)) begin
+      state_next = STATE_START;
     end else if (state == STATE_START) begin
       if (!rst) begin
-        state <= legal ? STATE_WAIT : STATE_ERROR;
+        state_next = legal ? STATE_WAIT : STATE_ERROR;
       end
     end else if (state == STATE_WAIT && win_ack) begin
-      state <= STATE_ANSWERED;
+      state_next = STATE_ANSWERED;
     end
   end
 
-  // PHY window request
   always_ff @(posedge clk) begin
-    if (rst || shifted) begin
-      win_start <= 1'b0;
-    end else begin
-      win_start <= pending && legal && window_access && state == STATE_START;
-    end
+    state <= state_next;
+  end
+
+  // PHY window request, high while the transfer waits for the PHY's answer
+  always_ff @(posedge clk) begin
+    win_start <= state_next == STATE_WAIT;
   end
 
   always_ff @(posedge clk) begin

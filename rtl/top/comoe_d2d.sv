@@ -76,6 +76,8 @@ module comoe_d2d (
   logic [2:0]          gnt_slice;
   logic [2:0]          gnt_chan;
   logic                link_active;
+  logic                pause_valid;
+  logic [2:0]          pause_slice;
   logic [7:0][7:0]     ntc_tx;
   logic [7:0][1:0]     ntc_hq_ready;
   logic [7:0][1:0]     ntc_hq_refund;
@@ -182,6 +184,8 @@ module comoe_d2d (
     .win_addr           (win_addr),
     .win_wdata          (win_wdata),
     .link_active        (link_active),
+    .pause_valid        (pause_valid),
+    .pause_slice        (pause_slice),
     .win_ack            (win_ack),
     .win_rdata          (win_rdata),
     .status_link_up     (status_link_up),
@@ -698,6 +702,8 @@ module comoe_d2d (
     .win_wdata       (win_wdata),
     .win_ack         (win_ack),
     .win_rdata       (win_rdata),
+    .pause_valid     (pause_valid),
+    .pause_slice     (pause_slice),
     .status_link_up  (status_link_up),
     .status_epoch    (status_epoch),
     .status_flushing (status_flushing),

@@ -69,6 +69,8 @@ module comoe_inner (
   input  logic [2:0]      gnt_slice,
   input  logic [2:0]      gnt_chan,
   input  logic            link_active,
+  input  logic            pause_valid,
+  input  logic [2:0]      pause_slice,
   input  logic            win_ack,
   input  logic [31:0]     win_rdata,
   input  logic            status_link_up,
@@ -89,6 +91,8 @@ module comoe_inner (
   logic [7:0]      err_stale_q;
   logic [7:0]      err_unexpected_q;
   logic            link_active_q;
+  logic            pause_valid_q;
+  logic [2:0]      pause_slice_q;
   logic            win_ack_q;
   logic [31:0]     win_rdata_q;
   logic            link_up_q;
@@ -136,6 +140,8 @@ module comoe_inner (
     err_stale_q <= err_stale;
     err_unexpected_q <= err_unexpected;
     link_active_q <= link_active;
+    pause_valid_q <= pause_valid;
+    pause_slice_q <= pause_slice;
     win_ack_q <= win_ack;
     win_rdata_q <= win_rdata;
     link_up_q <= status_link_up;
@@ -169,6 +175,8 @@ module comoe_inner (
     .gnt_valid          (gnt_valid_q),
     .gnt_slice          (gnt_slice_q),
     .gnt_chan           (gnt_chan_q),
+    .pause_valid        (pause_valid_q),
+    .pause_slice        (pause_slice_q),
     .far_request        (far_request),
     .far_clear          (far_clear),
     .drop_add           (ingress_drops)

@@ -31,6 +31,10 @@ module comoe_mesh_ingress (
   input  logic [2:0]      gnt_slice,
   input  logic [2:0]      gnt_chan,
 
+  // slice that takes no new message for now
+  input  logic            pause_valid,
+  input  logic [2:0]      pause_slice,
+
   // far-die requests delivered at the mesh egress
   input  logic            far_request,
   output logic            far_clear,
@@ -121,6 +125,7 @@ module comoe_mesh_ingress (
   logic                    pick_answer;
   logic [ENTRIES-1:0]      pick_free;
   logic [7:0]              spend [8];
+  logic [7:0]              paused;
 
   logic [1:0]              stage_valid;
   logic [3:0]              stage_entry;
@@ -282,6 +287,14 @@ module comoe_mesh_ingress (
     end
   end
 
+  // Hold back new messages for a paused slice. The body and tail of a data
+  // packet already begun still go, so that the channel is not held up.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      paused[s] = pause_valid && pause_slice == 3'(s);
+    end
+  end
+
   // shared entries that can go, and the oldest of each adaptive channel
   for (genvar k = 0; k < 4; k++) begin : g_adaptive
     for (genvar i = 0; i < 8; i++) begin : g_entry
@@ -301,10 +314,10 @@ module comoe_mesh_ingress (
       assign shared_discard[k][i] = discard;
 
       if (2'(k) == CLASS_DATA) begin : g_data
-        assign credit_ok = entry_first[E] ? partition_room[0][entry_slice[E]]
+        assign credit_ok = entry_first[E] ? !paused[entry_slice[E]] && partition_room[0][entry_slice[E]]
                                           : partition_avail[2*k][entry_slice[E]];
       end else begin : g_single
-        assign credit_ok = partition_avail[2*k][entry_slice[E]];
+        assign credit_ok = !paused[entry_slice[E]] && partition_avail[2*k][entry_slice[E]];
       end
 
       assign shared_go[k][i] = shared_valid[i] && shared_class[i] == 2'(k) && stream_first[i]
@@ -345,7 +358,11 @@ module comoe_mesh_ingress (
         chan_discard[2*k + 1] = !link_active || dropping[2*k + 1][entry_slice[k]];
       end
       if (2'(k) == CLASS_DATA && entry_first[k]) begin
-        chan_ready[2*k + 1] = entry_valid[k] && (chan_discard[2*k + 1] || partition_room[1][entry_slice[k]]);
+        chan_ready[2*k + 1] = entry_valid[k] && (chan_discard[2*k + 1]
+                                                 || (!paused[entry_slice[k]] && partition_room[1][entry_slice[k]]));
+      end else if (entry_first[k]) begin
+        chan_ready[2*k + 1] = entry_valid[k] && (chan_discard[2*k + 1]
+                                                 || (!paused[entry_slice[k]] && partition_avail[2*k + 1][entry_slice[k]]));
       end else begin
         chan_ready[2*k + 1] = entry_valid[k] && (chan_discard[2*k + 1] || partition_avail[2*k + 1][entry_slice[k]]);
       end

@@ -61,6 +61,8 @@ module comoe_phy_end (
   // to the inner end
   output logic            win_ack,
   output logic [31:0]     win_rdata,
+  output logic            pause_valid,
+  output logic [2:0]      pause_slice,
   output logic            status_link_up,
   output logic            status_epoch,
   output logic            status_flushing,
@@ -346,7 +348,9 @@ module comoe_phy_end (
     .ann_slice   (ann_slice_q),
     .gnt_valid   (gnt_valid),
     .gnt_slice   (gnt_slice),
-    .gnt_chan    (gnt_chan)
+    .gnt_chan    (gnt_chan),
+    .pause_valid (pause_valid),
+    .pause_slice (pause_slice)
   );
 
   // TX assembly

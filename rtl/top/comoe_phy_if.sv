@@ -43,6 +43,11 @@ module comoe_phy_if (
   logic [31:0]  wdata_register;
   logic         shifted_late;
   logic         hold;
+  logic         restart;
+  logic         orphan;
+  logic         taken;
+  logic         start;
+  logic [3:0]   settle;
 
   // receive register
   always_ff @(posedge clk) begin
@@ -78,22 +83,50 @@ module comoe_phy_if (
   end
 
   assign hold = scan_en || shifted || shifted_late;
+  assign restart = shifted || shifted_late;
+
+  // The AHB slave holds win_start high while its transfer waits for the PHY,
+  // through a block reset too. A request without it is left from power-up or
+  // from a shift, so it is dropped, and its answer never reaches the slave.
+  assign orphan = restart || !win_start;
+
+  // Start no request until 16 cycles after a reset or a shift. Until the
+  // reset has reached this end, the pins can carry a request of unknown
+  // content, and a PHY that took it answers within 16 cycles, so an earlier
+  // request could take that answer for its own.
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      settle <= 4'd15;
+    end else if (settle != '0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  assign start = win_start && !taken && !req_register && !rst && settle == '0;
+
+  // mark the transfer whose request has been made
+  always_ff @(posedge clk) begin
+    if (orphan) begin
+      taken <= 1'b0;
+    end else if (start) begin
+      taken <= 1'b1;
+    end
+  end
 
   // Hold a register window request until reg_ack, through a block reset
-  // too, because the PHY's port keeps working while its rst_n is low and
-  // the AHB slave keeps the transfer pending. A shift ends it.
+  // too, because the PHY's port keeps working while its rst_n is low.
   always_ff @(posedge clk) begin
-    if (shifted || shifted_late) begin
+    if (orphan) begin
       req_register <= 1'b0;
     end else if (req_register) begin
       req_register <= !phy_reg_ack;
     end else begin
-      req_register <= win_start;
+      req_register <= start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (win_start && !req_register) begin
+    if (start) begin
       write_register <= win_write;
       addr_register <= win_addr;
       wdata_register <= win_wdata;
@@ -102,7 +135,7 @@ module comoe_phy_if (
 
   // register window answer
   always_ff @(posedge clk) begin
-    win_ack <= req_register && phy_reg_ack;
+    win_ack <= req_register && phy_reg_ack && !orphan;
   end
 
   always_ff @(posedge clk) begin
@@ -116,7 +149,7 @@ module comoe_phy_if (
   // otherwise see chain data.
   assign phy_tx_data = hold ? '0 : tx_register;
   assign phy_rst_n = rst_n_register && !hold;
-  assign phy_reg_req = req_register && !hold;
+  assign phy_reg_req = req_register && win_start && !hold;
   assign phy_reg_write = write_register && !hold;
   assign phy_reg_addr = hold ? '0 : addr_register;
   assign phy_reg_wdata = hold ? '0 : wdata_register;

@@ -23,7 +23,11 @@ module comoe_vn_arbiter #(
 
   output logic            gnt_valid,
   output logic [2:0]      gnt_slice,
-  output logic [2:0]      gnt_chan
+  output logic [2:0]      gnt_chan,
+
+  // TX-buffer writes held back from one slice, to the inner end
+  output logic            pause_valid,
+  output logic [2:0]      pause_slice
 );
 
   // Simulation checks start at the first reset: a run from random register
@@ -79,6 +83,18 @@ module comoe_vn_arbiter #(
   logic                 holding;
   logic                 issue;
   logic [7:0][7:0]      granted;
+  logic [7:0]           data_present;
+  logic [7:0]           data_passed;
+  logic [7:0]           data_next;
+  logic [7:0]           data_waiting;
+  logic                 turn_found;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]           turn_onehot;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [2:0]           turn_pick;
+  logic                 turn_start;
+  logic                 turn_ready;
+  logic                 turn_done;
 
   // announcement delay line
   always_ff @(posedge clk) begin
@@ -145,7 +161,8 @@ module comoe_vn_arbiter #(
       logic blocked;
       logic pending_ok;
 
-      assign blocked = (2'(k) == CLASS_DATA) ? data_blocked[s] : single_blocked[s];
+      assign blocked = (2'(k) == CLASS_DATA) ? data_blocked[s]
+                       : single_blocked[s] || (pause_valid && pause_slice == 3'(s));
       assign pending_ok = 2'(k) != CLASS_REQUEST || pend_credit[s] != '0;
 
       always_comb begin
@@ -242,9 +259,71 @@ module comoe_vn_arbiter #(
     end
   end
 
+  // Give a data message its turn. A data request is refused while its
+  // slice holds flits or is written at the grant's reads, and a stream of
+  // single-flit writes into the slice keeps it so without end. When the
+  // round robin passes a refused data request, the slice is paused: the
+  // inner end writes no new message into its TX buffer and its single-flit
+  // messages wait, until the held flits are written out. The pointer then
+  // goes back to the data request, which is granted next. The passed
+  // requests are registered first, to keep the pause off the pick's path.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [4:0] index;
+      index = 5'(4 * s + 3);
+      data_present[s] = link_active && (has_now[s][6] || has_now[s][7]);
+      if (!found) begin
+        data_passed[s] = 1'b1;
+      end else if (pointer <= winner) begin
+        data_passed[s] = index >= pointer && index < winner;
+      end else begin
+        data_passed[s] = index >= pointer || index < winner;
+      end
+      data_next[s] = data_present[s] && data_blocked[s] && data_passed[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_active || holding || !backlog_done) begin
+      data_waiting <= '0;
+    end else begin
+      data_waiting <= data_next;
+    end
+  end
+
+  comoe_rr_pick #(.WIDTH(8)) u_turn_pick (
+    .request (data_waiting & data_present & data_blocked),
+    .pointer (pointer[4:2]),
+    .valid   (turn_found),
+    .grant   (turn_onehot),
+    .index   (turn_pick)
+  );
+
+  assign turn_start = !pause_valid && turn_found;
+  assign turn_ready = request[{pause_slice, CLASS_DATA}];
+  assign turn_done = (issue && winner == {pause_slice, CLASS_DATA}) || !data_present[pause_slice];
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_active) begin
+      pause_valid <= 1'b0;
+    end else if (turn_start) begin
+      pause_valid <= 1'b1;
+    end else if (turn_done) begin
+      pause_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_start) begin
+      pause_slice <= turn_pick;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pointer <= '0;
+    end else if (pause_valid && turn_ready && !turn_done) begin
+      pointer <= {pause_slice, CLASS_DATA};
     end else if (issue) begin
       pointer <= winner + 5'd1;
     end
