@@ -631,17 +631,15 @@ If the PHY team's views differ from these figures, the block must be timed
 again.
 
 The PHY's latency from ``tx_data`` to the far die's ``rx_data`` must be at most
-3 cycles of ``clk`` for one flit per cycle with any mix of messages over four
-slices between two dies of this design. Single-flit traffic alone allows 7
-cycles. Against a far die that returns each credit 3 cycles after the flit
-reached its ``rx_data``, one more cycle is allowed in both cases. A longer latency does not
-break the link, but throughput falls. With L the latency, the far-die credit
-loop is 17 + 2L cycles between two dies of this design, and four slices carry
-about 32/(17 + 2L) flits per cycle of single-flit messages and 24/(17 + 2L) of
-data messages, at most 1. Data messages then keep one flit per cycle only up to
-L = 3. At L = 6 a data stream reaches about 0.83 flit per cycle in the
-reference model. The PHY
-team has not stated L yet.
+4 cycles of ``clk`` for one flit per cycle with any mix of messages over four
+slices between two dies of this design. Single-flit traffic alone allows 8
+cycles. A longer latency does not break the link, but throughput falls. With L
+the latency, the far-die credit loop is 15 + 2L cycles, because each die returns
+the credit of a flit that does not wait in its receive buffer 3 cycles after the
+flit reached its ``rx_data``. Four slices then carry about 32/(15 + 2L) flits
+per cycle of single-flit messages and 24/(15 + 2L) of data messages, at most 1.
+At L = 7 a data stream reaches about 0.83 flit per cycle in the reference model.
+The PHY team has not stated L yet.
 
 Protocol requirements
 ---------------------

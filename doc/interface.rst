@@ -252,11 +252,11 @@ conflict. Without this, a snoop that waits behind a local request can deadlock
 the link.
 
 Uncontended, a flit received on the PHY's receive pins leaves at the mesh
-egress 15 cycles later, whichever slice and channel it uses. This holds for a
+egress 14 cycles later, whichever slice and channel it uses. This holds for a
 data message whose head, body and tail are received in three consecutive
 cycles, as this design sends them. A data message received with other flits
 between its own waits in the receive buffer for its tail. Its head then leaves
-16 cycles after the tail is received, and the body and tail follow in the next
+15 cycles after the tail is received, and the body and tail follow in the next
 two cycles.
 
 Ordering
@@ -489,26 +489,23 @@ Where two requests meet
 Throughput
 ----------
 
-With line addresses spread evenly over four or more slices, the link carries
-one flit per cycle in each direction, and the mesh egress delivers one flit per
+With line addresses spread evenly over four or more slices, the link carries one
+flit per cycle in each direction, and the mesh egress delivers one flit per
 cycle, provided that the PHY's latency L from transmit pins to the far die's
 receive pins is at most 4 cycles and the far die returns each credit 3 cycles
-after the flit reached its ``rx_data``. For traffic of single-flit messages,
-L = 8 is enough. A stream of data messages alone, each answering a far-die
-read, reaches 0.976 to 0.995 flit per cycle out at L = 4, depending on the
-order in which the mesh stop's answers arrive over the slices (testbench run
-``data_stream`` at seeds 1 to 8 with a random start, on the RTL of slice-19
-and top-19). It falls below 0.99 when two answers for one
-slice arrive much closer together than one in four, because each slice and
-channel holds only two data messages at a time in its TX partition and on the
-far die.
+after the flit reached its ``rx_data``. For traffic of single-flit messages, L =
+8 is enough. A stream of data messages alone, each answering a far-die read,
+reaches 0.979 to 0.988 flit per cycle out at L = 4, depending on the order in
+which the mesh stop's answers arrive over the slices (testbench run
+``data_stream`` at seeds 1 to 8 with a random start, on the RTL of top-20). It falls below 0.99 when
+two answers for one slice arrive much closer together than one in four, because
+each slice and channel holds only two data messages at a time in its TX
+partition and on the far die.
 
-Each slice and channel has eight receive-buffer entries on the far die. The
-far-die credit loop takes 15 + 2L cycles against such a far die and 17 + 2L
-against a far die of this design, which returns a credit 5 cycles after the
-flit reached its ``rx_data``. Between two dies of this design, single-flit
-traffic keeps one flit per cycle up to L = 7 and data messages up to L = 3
-(0.96 flit per cycle at L = 4).
+The block puts the credit of a received flit on ``tx_data`` 3 cycles after
+the flit was on ``rx_data``, or later by the time that the flit waits in its
+receive buffer. Each slice and channel has eight receive-buffer entries on the
+far die, and the far-die credit loop takes 15 + 2L cycles.
 
 When each message's slice is drawn at random, a slice can be sent data messages
 faster than its eight credits per channel return. Its flits then hold the

@@ -257,26 +257,26 @@ RX path
      - PHY ``rx_data`` pins
    * - 1
      - PHY receive register
-   * - 2, 3
-     - RX lookahead registers, steered in cycle 3
-   * - 4
+   * - 2
+     - RX lookahead register, steered in cycle 2
+   * - 3
      - RX steering register, driving the RX bus into slice 7
-   * - 12 - k
+   * - 11 - k
      - slice k's RX-bus input register
-   * - 13 - k
+   * - 12 - k
      - lookup stage 1 (L1)
-   * - 14 - k
+   * - 13 - k
      - lookup stage 2 (L2), inserted into the egress slot
-   * - 15 - k
+   * - 14 - k
      - slice k-1's egress-bus input register (slice 0 inserts into the inner
        end's register)
-   * - 15
+   * - 14
      - mesh egress output register, ``mesh_out_*``
 
 Every RX flit takes this path, so each steering cycle maps to exactly one egress
 slot 11 cycles later, whichever slice uses it. An egress grant in the same word
 reaches slice ``gslice`` in the same cycle as a flit would. For a grant of
-``gsrc`` 0 the slice addresses the RX-buffer SRAM in cycle 12 - k, so the read
+``gsrc`` 0 the slice addresses the RX-buffer SRAM in cycle 11 - k, so the read
 flit is available in L1, and passes the rest of the path like a bypassing one.
 
 In L1 the slice compares a snoop's set and partial tag with the valid ways of
@@ -379,12 +379,15 @@ more while the window registers from the inner end are loaded again. The AHB
 slave uses its own flag in the same way.
 
 The VN arbiter takes the two credit returns of each flit from the PHY receive
-register. RX steering delays every flit by two cycles in its lookahead
-registers, with the ``link_up`` value that it was received with, and steers it
-from the second of them. A data head is then steered while its next two words
-are in view. The link state that drives ``link_active`` and the flush is the
-one received with the steered word, so every flit received while ``link_up``
-was high is steered before ``link_active`` falls.
+register. RX steering delays every flit by one cycle in its lookahead
+register, with the ``link_up`` value that it was received with, and steers it
+from there. A data head is then steered while its body is in the PHY receive
+register and its tail on the ``rx_data`` pins. Of the tail, only the kind,
+class and vc bits and ``link_up`` are taken from the pins, which the PHY drives
+from its own registers, so this path stays short. The link state that drives
+``link_active`` and the flush is the one received with the steered word, so
+every flit received while ``link_up`` was high is steered before
+``link_active`` falls.
 
 Steering decodes each header and tracks data packets per channel. For each
 message flit it checks the hash of the head's line against its ``slice``
@@ -406,26 +409,28 @@ its channel against reads until its tail. A flit that does not bypass is
 written into its slice's RX buffer, and keeps its far-die credit until it is
 read. A buffered data packet is read only once its tail has been written, so a
 restart that cuts it discards it whole from the RX buffer. A bypassing flit
-puts its far-die credit into the count owed in the cycle after it is steered,
-and the credit is on the PHY transmit pins 5 cycles after the flit was on the
+puts its far-die credit into the TX word of the cycle in which it is steered,
+so the credit is on the PHY transmit pins 3 cycles after the flit was on the
 receive pins.
 
 The egress scheduler owns the mesh egress credits, per channel. Every word whose
 flit does not bypass has a free egress slot, which the scheduler gives to one
 waiting source, in round-robin order over slices: an RX-buffer read (which needs
-a mesh egress credit, and for a snoop a hazard-queue reservation), a hazard-queue
-release (a ready snoop, counted from ``ntc_hq_ready``), or an error response
-during a flush. A buffered data packet is read one flit per free slot; its
-channel is held from the head to the tail, so no other flit of that channel
-leaves between them. A read returns the flit's far-die credit. The scheduler
-never grants a read of a slice whose RX buffer is written by the same word,
-because the RX buffer is a single-port SRAM.
+a mesh egress credit, and for a snoop a hazard-queue reservation), a
+hazard-queue release (a ready snoop, counted from ``ntc_hq_ready``), or an error
+response during a flush. A buffered data packet is read one flit per free slot;
+its channel is held from the head to the tail, so no other flit of that channel
+leaves between them. A read puts the flit's far-die credit into the TX word of
+its grant's cycle. A word carries a bypass or a read but not both, so one
+credit-return field is enough for them. The scheduler never grants a read of a
+slice whose RX buffer is written by the same word, because the RX buffer is a
+single-port SRAM.
 
 The scheduler proposes each grant one cycle ahead, from registered state, and
 checks it again against the state that the previous word left. Because the word
-that the grant will join is still at the PHY pins when the proposal is made, the
-scheduler makes two proposals. The first is the next waiting source in
-round-robin order over slices, and the alternate is the next one after it in
+that the grant will join is still in the PHY receive register when the proposal
+is made, the scheduler makes two proposals. The first is the next waiting source
+in round-robin order over slices, and the alternate is the next one after it in
 another slice, if any other slice has a waiting source. The alternate takes the
 slot when the word writes the first proposal's slice. Both proposals are counted
 as granted when the next pair is proposed, so the next pair never names a flit
@@ -501,9 +506,10 @@ credit arrives instead of one cycle later, when the counter has taken it. This
 keeps a cycle of slack in the far-die loop at the PHY latency limit. The decode and the pick stay at
 the PHY end, next to the receive register.
 
-TX assembly fills the two credit-return fields of each outgoing flit from
-counters of credits owed to the far die, per (slice, channel), and sends an idle
-flit when no grant arrives.
+TX assembly puts the far-die credit of a flit that bypasses or is read in the
+same cycle into the first credit-return field of the outgoing flit, and fills
+the free fields with the initial credits after link up. It sends an idle flit
+when no grant arrives.
 
 Ordering slice
 ~~~~~~~~~~~~~~
@@ -642,19 +648,18 @@ PHY pins
      - supply
      - PHY supply and ground
 
-The far-die credit loop takes 17 + 2L cycles for a PHY latency L, from
+The far-die credit loop takes 15 + 2L cycles for a PHY latency L, from
 ``tx_data`` to the far die's ``rx_data``: 10 from grant to the transmit pins, L
-over the link, 4 to the far die's count of owed credits (its receive register,
-two lookahead registers and the cycle after steering), 1 into the far transmit
-register, L back, 1 into the PHY receive register, from which the returned
-credit lets its channel bid, and 1 to the next grant. With eight credits per
-slice and channel, four slices carry one flit per cycle only while the loop is
-at most 32 cycles (L at most 7). A data message needs three credits at once, so
-a slice can start its third message of a channel only after the first credit
-of its first one has returned, which takes a loop of at most 24 cycles (L at
-most 3). These counts hold against a far die of this design. A far die that
-returns each credit 3 cycles after the flit reached its ``rx_data`` shortens
-the loop by 2 cycles.
+over the link, 2 to the far die's steering decision (its receive register and
+lookahead register), which puts the credit into its TX word, 1 into the far
+transmit register, L back, 1 into the PHY receive register, from which the
+returned credit lets its channel bid, and 1 to the next grant. With eight
+credits per slice and channel, four slices carry one flit per cycle only while
+the loop is at most 32 cycles (L at most 8). A data message needs three credits
+at once, so a slice can start its third message of a channel only after the
+first credit of its first one has returned, which takes a loop of at most 24
+cycles (L at most 4). A far die of this design returns the credit of a bypassing
+flit 3 cycles after the flit reached its ``rx_data``.
 
 Sizes and budgets
 -----------------
@@ -676,8 +681,8 @@ RX latency
 
    * - Stages
      - Cycles
-   * - PHY receive register, two lookahead registers, RX steering register
-     - 4
+   * - PHY receive register, lookahead register, RX steering register
+     - 3
    * - RX-bus input registers of slices 7 down to k
      - 8 - k
    * - Lookup stages L1 and L2
@@ -687,9 +692,9 @@ RX latency
    * - Mesh egress output register
      - 1
    * - Total
-     - 15
+     - 14
 
-The total does not depend on k. The limit is 16 cycles, which leaves 1 cycle.
+The total does not depend on k. The limit is 16 cycles, which leaves 2 cycles.
 
 Credit loops
 ~~~~~~~~~~~~
@@ -711,10 +716,10 @@ The far-die loop is counted stage by stage as follows.
      - 10
    * - Link to the far die's ``rx_data``
      - L
-   * - Far PHY receive register, two lookahead registers and steering
-       register, where a bypassing flit releases its credit into the count owed
-     - 4
-   * - Far TX assembly into its PHY transmit register
+   * - Far PHY receive register and lookahead register, where a bypassing
+       flit is steered and its credit put into the TX word
+     - 2
+   * - Far PHY transmit register
      - 1
    * - Link back
      - L
@@ -723,20 +728,20 @@ The far-die loop is counted stage by stage as follows.
    * - Next grant register
      - 1
    * - Total
-     - 17 + 2L
+     - 15 + 2L
 
-A flit read out of the far RX buffer releases its credit in the cycle after its
-read grant, so a buffered flit's loop is longer by its wait in the buffer. The
-read of a buffered data packet starts at the earliest in the cycle after its
-tail is steered.
+A flit read out of the far RX buffer puts its credit into the TX word of its
+read grant's cycle, so a buffered flit's loop is longer by its wait in the
+buffer. The read of a buffered data packet starts at the earliest in the cycle
+after its tail is steered.
 
 With four slices on one channel, each slice and channel carries a quarter of the
 link. Eight credits then cover a round trip of 4 x 8 = 32 cycles, so single-flit
-traffic runs at one flit per cycle for L up to 7 and at 32/(17 + 2L) above. A
+traffic runs at one flit per cycle for L up to 8 and at 32/(15 + 2L) above. A
 data message takes three credits at its grant, so a slice holds at most two data
 messages of a channel in flight, which is 6 flits per round trip. Four slices
 then carry 24 flits per round trip, which is one flit per cycle only while
-17 + 2L is at most 24 (L up to 3).
+15 + 2L is at most 24 (L up to 4).
 
 .. list-table:: Far-die loop against the PHY latency, four slices, one channel
    :header-rows: 1
@@ -745,31 +750,31 @@ then carry 24 flits per round trip, which is one flit per cycle only while
      - Round trip
      - Single-flit messages (flit per cycle)
      - Data messages (flit per cycle)
-   * - 3
+   * - 4
      - 23
      - 1.00
      - 1.00
-   * - 4
+   * - 5
      - 25
      - 1.00
      - 0.96
-   * - 6
+   * - 7
      - 29
      - 1.00
      - 0.83
-   * - 7
+   * - 8
      - 31
      - 1.00
      - 0.77
-   * - 8
+   * - 9
      - 33
      - 0.97
      - 0.73
 
-The figures come from the reference model's ``rate`` command, which counts the
-loop as 15 + 2L, run at L + 1 for the same round trip. At both limits of the
-PHY latency the round trip is one cycle shorter than the credits cover (31
-cycles at L = 7, 23 at L = 3). That cycle absorbs a grant that comes one cycle
+The figures come from the reference model's ``rate`` command (``-L`` at each
+latency, ``--slices 4``, ``--mix single`` and ``--mix data``). At both limits of
+the PHY latency the round trip is one cycle shorter than the credits cover (31
+cycles at L = 8, 23 at L = 4). That cycle absorbs a grant that comes one cycle
 late while its channel waits for credits, and one more cycle of PHY latency
 shows a loss.
 
@@ -817,9 +822,9 @@ by cause.
      - Needed for one flit per cycle
    * - Far-die RX buffers
      - VN arbiter
-     - 17 + 2L
+     - 15 + 2L
      - 8 per slice and channel
-     - L at most 3, or 7 for single-flit messages (above)
+     - L at most 4, or 8 for single-flit messages (above)
    * - Hazard-queue reservations
      - PHY end
      - 14 - k, at most 14 (slice 0)
@@ -854,19 +859,19 @@ by cause.
      - 4 per slice
      - 4 per slice for request grants at a quarter of the link, met (below)
 
-The hazard-queue reservation is taken in the steering register (cycle 4) and
-refunded when the lookup finds no hazard. The result is in L2 in cycle 14 - k,
-the refund notice in cycle 15 - k, the PHY end register in cycle 16 - k and the
-reservation count in cycle 17 - k, so the steering register can spend it again
-in cycle 18 - k. A snoop that waits in the hazard queue keeps its reservation
+The hazard-queue reservation is taken in the steering register (cycle 3) and
+refunded when the lookup finds no hazard. The result is in L2 in cycle 13 - k,
+the refund notice in cycle 14 - k, the PHY end register in cycle 15 - k and the
+reservation count in cycle 16 - k, so the steering register can spend it again
+in cycle 17 - k. A snoop that waits in the hazard queue keeps its reservation
 until its release grant, so that part of the pool is sized by the hazards and
 not by this loop.
 
-The mesh egress credit is spent in the steering register (cycle 4) and the flit
-leaves in cycle 15. The fastest mesh stop returns the credit in cycle 16. The
-inner end registers it in cycle 17, the PHY end in cycle 18 and the egress
-scheduler counts it in cycle 19, so the next steering register can spend it in
-cycle 20. A data head reserves three credits at once, and its tail's credit
+The mesh egress credit is spent in the steering register (cycle 3) and the flit
+leaves in cycle 14. The fastest mesh stop returns the credit in cycle 15. The
+inner end registers it in cycle 16, the PHY end in cycle 17 and the egress
+scheduler counts it in cycle 18, so the next steering register can spend it in
+cycle 19. A data head reserves three credits at once, and its tail's credit
 comes back two cycles after its head's, so a stream of data messages on one
 channel needs two more credits than the round trip. The interface page asks
 the mesh stop for at least 16 credits per channel, which covers single-flit

@@ -1156,7 +1156,7 @@ module comoe_d2d_tb;
 
   // A read granted with one word reaches slice 0 nine cycles after that word is steered, so the next eight words
   // find it in flight. A whole data packet of slice 0 whose head comes in those words must then be written into the
-  // RX buffer, and it leaves later than 15 cycles after the receive pins. Each trial holds the tail of a first packet,
+  // RX buffer, and it leaves later than 14 cycles after the receive pins. Each trial holds the tail of a first packet,
   // which is read out once its tail arrives, and sends a second packet on the same channel a few cycles later.
   task automatic bypass_behind_read();
     logic [45:0] lines[$];
@@ -1203,7 +1203,7 @@ module comoe_d2d_tb;
         continue;
       end
 
-      // words between the first tail's read, whose slot leaves at mesh_out 15 cycles after its word, and the head
+      // words between the first tail's read, whose slot leaves at mesh_out 14 cycles after its word, and the head
       words = int'(second_head.stamp - (first_tail.at - RX_LATENCY));
       note($sformatf("latency: trial %0d, second head %0d words after the first tail's read, %0d cycles to mesh_out",
                      t, words, second_head.at - second_head.stamp));
@@ -1934,7 +1934,7 @@ module comoe_d2d_tb;
     end
 
     // The flush has sent all its error responses, so nothing is left to contend with a new flit.
-    note("link: one far snoop per slice and vc after the flush, each 15 cycles to mesh_out");
+    note("link: one far snoop per slice and vc after the flush, each 14 cycles to mesh_out");
     latency_strict = 1'b1;
     latency_unjudged = 0;
     for (int s = 0; s < 8; s++)

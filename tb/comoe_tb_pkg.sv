@@ -28,9 +28,9 @@ package comoe_tb_pkg;
   // The hazard-queue depth is the design's own sizing constant, read from its package.
   localparam int HQ_DEPTH = comoe_pkg::HQ_DEPTH;
 
-  localparam int RX_LATENCY = 15;
+  localparam int RX_LATENCY = 14;
   // A data message received with other flits between its own leaves from this many cycles after its tail.
-  localparam int RX_TAIL_WAIT = 16;
+  localparam int RX_TAIL_WAIT = 15;
   localparam int FAR_ENTRIES = 8;
   localparam int EGRESS_CREDITS = 18;
   localparam int TRAIN_CYCLES = 32;
@@ -539,8 +539,8 @@ package comoe_tb_pkg;
             rx_expect[s][c][i].maybe = 1'b1;
     endfunction
 
-    // Return the egress cycle of a data head: 15 cycles after its receipt when the three flits came back to back,
-    // else 16 cycles after the tail.
+    // Return the egress cycle of a data head: 14 cycles after its receipt when the three flits came back to back,
+    // else 15 cycles after the tail.
     static function longint packet_due(longint head, longint body, longint tail);
       if (body == head + 1 && tail == head + 2)
         return head + RX_LATENCY;
@@ -650,7 +650,7 @@ package comoe_tb_pkg;
   //   a credit return sent by the far die at edge X lets a grant go at X + L + 2,
   //   a TX-partition credit that a grant at g returns can be spent by a pick at g + 3 (the inner end registers the
   //   grant and counts the credit one cycle later),
-  //   a word sent by the far die at edge X leaves at mesh_out, when it bypasses, at X + L + 16,
+  //   a word sent by the far die at edge X leaves at mesh_out, when it bypasses, at X + L + 15,
   //   an egress credit driven by the mesh stop at edge Z can be spent on a flit leaving at Z + 16.
   class acct;
 

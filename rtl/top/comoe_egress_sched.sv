@@ -720,19 +720,13 @@ module comoe_egress_sched
   assign hq_release_slice = proposal_slice;
   assign hq_release_pool = proposal_vc;
 
-  // far-die credit of a bypassing or read flit
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ret_valid <= 1'b0;
-    end else begin
-      ret_valid <= bypass || read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ret_slice <= bypass ? st_slice : grant_slice;
-    ret_chan <= bypass ? st_chan : grant_chan;
-  end
+  // Put the far-die credit of a bypassing or read flit into this cycle's TX
+  // word, registered only by the PHY transmit register, so that a bypassing
+  // flit's credit is on the transmit pins 3 cycles after the flit was on the
+  // receive pins.
+  assign ret_valid = bypass || read;
+  assign ret_slice = bypass ? st_slice : grant_slice;
+  assign ret_chan = bypass ? st_chan : grant_chan;
 
   // Count the flits left in the RX buffers at a link fall, less those of a
   // packet that is still finished.

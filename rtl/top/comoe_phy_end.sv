@@ -200,7 +200,7 @@ module comoe_phy_end (
     .win_rdata     (win_rdata)
   );
 
-  // Run the link state on the link state of the steered word, two cycles
+  // Run the link state on the link state of the steered word, one cycle
   // behind the receive register, so that steering sees each word as it was
   // received.
   always_ff @(posedge clk) begin
@@ -245,6 +245,8 @@ module comoe_phy_end (
     .flush_start   (flush_start),
     .rx_flit       (rx_flit),
     .rx_link_up    (rx_link_up),
+    .pin_header    (phy_rx_data[255:251]),
+    .pin_link_up   (phy_link_up),
     .steer_link_up (steer_link_up),
     .st_valid      (st_valid),
     .st_slice      (st_slice),

@@ -6,9 +6,11 @@ module comoe_rx_steer (
   input  logic         link_active,
   input  logic         flush_start,
 
-  // receive register
+  // receive register, and the header bits and link state on the PHY pins
   input  logic [255:0] rx_flit,
   input  logic         rx_link_up,
+  input  logic [4:0]   pin_header,
+  input  logic         pin_link_up,
   output logic         steer_link_up,
 
   // decision shared with the egress scheduler
@@ -54,8 +56,6 @@ module comoe_rx_steer (
   localparam logic [1:0] CLASS_SNOOP = 2'd1;
   localparam logic [1:0] CLASS_DATA = 2'd3;
 
-  logic [255:0] next_flit;
-  logic         next_link_up;
   logic [255:0] steer_flit;
 
   logic [1:0]   kind;
@@ -74,21 +74,19 @@ module comoe_rx_steer (
   logic [1:0]   packet_body;
   logic [2:0]   packet_slice [2];
 
-  // Delay every word two cycles, with the link state of its arrival, so
-  // that a data head is steered while its body and tail are in view.
+  // Delay every word one cycle, with the link state of its arrival, so that
+  // a data head is steered while its body is in the receive register and its
+  // tail on the PHY pins.
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_link_up <= 1'b0;
       steer_link_up <= 1'b0;
     end else begin
-      next_link_up <= rx_link_up;
-      steer_link_up <= next_link_up;
+      steer_link_up <= rx_link_up;
     end
   end
 
   always_ff @(posedge clk) begin
-    next_flit <= rx_flit;
-    steer_flit <= next_flit;
+    steer_flit <= rx_flit;
   end
 
   // header fields
@@ -104,10 +102,12 @@ module comoe_rx_steer (
 
   // A data head is whole when its body and tail are the next two words, both
   // received with the link up. The link state is taken from the steered
-  // word, so both are then steered before any flush.
-  assign st_whole = next_link_up && rx_link_up
-                    && next_flit[255:251] == {KIND_BODY, CLASS_DATA, vc}
-                    && rx_flit[255:251] == {KIND_TAIL, CLASS_DATA, vc};
+  // word, so both are then steered before any flush. The tail is judged on
+  // the PHY pins, which the PHY drives from its own registers, so keep this
+  // cone to the compare of its six bits.
+  assign st_whole = rx_link_up && pin_link_up
+                    && rx_flit[255:251] == {KIND_BODY, CLASS_DATA, vc}
+                    && pin_header == {KIND_TAIL, CLASS_DATA, vc};
 
   // body and tail follow their head
   assign st_head = kind == KIND_HEAD;

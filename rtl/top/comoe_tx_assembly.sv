@@ -73,7 +73,7 @@ module comoe_tx_assembly (
   assign first_valid = walking && !walk_position[9];
   assign second_valid = walking && !walk_second[9];
 
-  // The released credit goes out in the next flit. The walk fills the other
+  // The released credit goes into this cycle's word. The walk fills the other
   // field, and both fields while nothing is released.
   assign field1 = first_valid ? {1'b1, walk_position[2:0], walk_position[5:3]} : 7'd0;
 
