@@ -360,7 +360,7 @@ later acknowledges the stale ``PUTM``.
 
 Bench run: withhold the far-die request credits of one slice so that a request
 for X stays in the TX buffer, and send a snoop for X. Expect the snoop at the
-mesh egress 15 cycles after it reaches the PHY's receive pins, while the
+mesh egress 14 cycles after it reaches the PHY's receive pins, while the
 request is still queued. Then return the credits and expect the request on the
 link.
 

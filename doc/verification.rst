@@ -181,7 +181,7 @@ Runs
        slice and four to slices 7 to 4 on consecutive mesh cycles; then a
        held request on every scoreboard way of every slice, each with its own
        partial tag, met by a same-line snoop, 24 ways per slice at a time
-     - every flit 15 cycles from receive pins to ``mesh_out``,
+     - every flit 14 cycles from receive pins to ``mesh_out``,
        ``rx_latency_cycles``; each burst on consecutive transmit cycles; no
        snoop leaves before the answer of its way's request
      - latency target, back-to-back grants, the partial tags of all 2,048
@@ -215,8 +215,8 @@ Runs
        after it; other channels between data flits on the link with a backlog
        of snoops behind them; buffered packets on all eight slices with egress
        credits held back
-     - in the first four parts, 15 cycles for every single flit and every
-       back-to-back data message, and a data head 16 cycles after its tail
+     - in the first four parts, 14 cycles for every single flit and every
+       back-to-back data message, and a data head 15 cycles after its tail
        was received with body and tail in the next two cycles; packets whole
        at ``mesh_out``
      - review finding 3
@@ -306,14 +306,14 @@ runs:
    * - ``escape_link``
      - after the flush of the 56 held requests, one far snoop per slice and
        vc, 16 cycles apart
-     - every snoop leaves 15 cycles after the receive pins, with no egress
+     - every snoop leaves 14 cycles after the receive pins, with no egress
        cycle shared
    * - ``latency``
      - ten trials on slice 0: a data answer whose tail the far die holds
        back, then a whole data answer on the same channel 1 to 10 words
        after the read of the first answer's tail
      - a head that comes 1 to 8 words after that read does not bypass (it
-       leaves later than 15 cycles after the receive pins), and one trial
+       leaves later than 14 cycles after the receive pins), and one trial
        puts it exactly 8 words after
    * - ``escape_link``
      - on every slice, with five adaptive and two escape data credits left at
@@ -395,7 +395,7 @@ starts from a reset of the block and ends with its own end checks.
        after the initial credits of both dies, one far message per slice and
        channel 16 cycles apart (request, snoop, and the two answers, the
        read's as head, body and tail in consecutive cycles). Every flit must
-       leave 15 cycles after the receive pins, and its credit return must be
+       leave 14 cycles after the receive pins, and its credit return must be
        on ``tx_data`` 3 cycles after the flit was on ``rx_data``, each flit
        paired with the next return of its slice and channel. The cycles are
        reported per flit kind, the worst as ``credit_return_cycles``
@@ -444,7 +444,7 @@ Decisions where the documents are silent
   part of ``data_packets`` the snoops behind the data answer claim its egress
   cycles, so the answer and those snoops are contended there (7 flits in
   ``signoff run --only bench`` on this revision), while the two snoops
-  between its flits are held to 15 cycles. The third part has nothing behind
+  between its flits are held to 14 cycles. The third part has nothing behind
   the answer, and there every flit must meet its figure.
 - A reset loses a flit that the mesh stop offered in its first cycle, and it
   clears ``LINK_DROPS`` as well, so ``reset_entry`` judges ``mesh_ready``
