@@ -172,7 +172,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # global route, 21 of them one gated clock's leaf net of the mesh ingress that
 # CUGR ran along a strap column without M7 capacity, because clock nets may
 # only use M6 and M7; with M7 whole the same database overflowed 18 units.
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.25 M7 0.0}
+# M6 keeps 80% of its tracks: top-20's tree database overflowed 33 units at 75%
+# and 26 at 80%, with the bottleneck unchanged on M5 (M5 at 80%: 31, at 85%: 28).
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.1 M5 0.25 M6 0.2 M7 0.0}
 # Repair at global-route parasitics reroutes the nets that it changes with the
 # stock router, which stops on congestion over the slices (GRT-0232, top-04 and
 # again on the new abstracts); with -allow_congestion it left nets half routed

@@ -149,6 +149,9 @@ each with its reason:
 | The PHY register request and its answer are kept across a block reset, and `reg_write`, `reg_addr` and `reg_wdata` are held low in shift | The specification's PHY pins hold an access until `reg_ack`, also in reset, and the requirements hold every PHY input in shift; a reset dropped the access and raised it again (bench `phy_reset`), and three inputs followed scan flops in shift | 4aef48f |
 | RX steering looks two words ahead: a data head bypasses only when its body and tail follow in the next two cycles, other data packets are read from the RX buffer once their tail is written, and a restart drops a packet whose tail never came | A link restart that cut a far-die data message left it open at the mesh egress, and an answer cut so was answered twice (bench `restart_cut`). Every flit now takes 15 cycles from the receive pins (13 before), and the far-die loop between two dies of this design is 17 + 2L | 3f70ba0 |
 | A shift flag at each end, set asynchronously by `scan_en` and cleared by the first edge after the shift: meanwhile the AHB slave answers OKAY with no wait state and drops its transfer registers, and the PHY interface drops its register request and holds every PHY input low for two cycles after `scan_en` falls | With the reset keeping a started transfer, chain data in the AHB slave's registers survived the reset after a shift, and top-18's gate-level `ahb` run gave an ERROR response without its first cycle; the PHY request was exposed the same way (bench `ahb` now checks the PHY inputs after the shift, the OKAY and a single PHY request, which fail on b22da3f) | ee63309 |
+| The AHB slave holds `win_start` while a PHY-window transfer waits for its answer and clears its state in reset unless the bus waits on the transfer; the PHY interface makes one request per rise, drops a request without `win_start`, gates `reg_req` with it and starts no access for 16 cycles after a reset or a shift | After power-up the request register, kept through a block reset, could hold an access of unknown content that the PHY took, and its answer ended a later window write, which never reached the PHY (bench `phy_powerup`, which fails on d42004e) | 009be98 |
+| The VN arbiter pauses a slice whose data request the round robin passes while its TX-buffer writes would leave a third flit held: the slice's single-flit requests wait and ingress steering starts no new message for it until that data request's grant | A stream of single-flit writes into one slice kept its data messages, escape data too, refused for as long as it lasted (bench `escape_data`: 339 and 739 cycles beyond the message's time alone on d42004e, 11 and 6 after) | 009be98 |
+| RX steering looks one register ahead, with the data tail's header bits taken from the PHY's `rx_data` pins, and the far-die credit of a bypassing or read flit goes into the TX word of its steering cycle | The look-ahead of 3f70ba0 returned every credit 5 cycles after the flit, so the far-die loop was 17 + 2L; now 3 cycles and 15 + 2L (bench `credit_return`: 96 of 96 flits at 3, 5 on d42004e), and a flit takes 14 cycles from the receive pins to the mesh egress | bfbe4f5 |
 
 ## Documents
 
