@@ -43,28 +43,26 @@ comoe_d2d,wire_length_um,546971
 comoe_slice,bench_burst_slice0_6_cycles,27
 comoe_slice,bench_burst_slice0_8_cycles,31
 comoe_slice,bench_burst_slice1_7_cycles,29
-comoe_slice,bench_cycles,7483
-comoe_slice,bench_data_flits_per_cycle_l4,0.995
-comoe_slice,bench_data_flits_per_cycle_l7,0.821
-comoe_slice,bench_data_flits_per_cycle_slices_4_7_l4,1
+comoe_slice,bench_cycles,7352
+comoe_slice,bench_data_flits_per_cycle_l7,0.8245
 comoe_slice,bench_lull_rx_flits_per_cycle,1
 comoe_slice,bench_lull_rx_flits_per_cycle_l8,1
-comoe_slice,bench_lull_startup_tx_idle_words,50
-comoe_slice,bench_lull_startup_tx_idle_words_l8,60
+comoe_slice,bench_lull_startup_tx_idle_words,51
+comoe_slice,bench_lull_startup_tx_idle_words_l8,57
 comoe_slice,bench_lull_tx_flits_per_cycle,1
 comoe_slice,bench_lull_tx_flits_per_cycle_l8,1
 comoe_slice,bench_lull_tx_idle_words,0
 comoe_slice,bench_lull_tx_idle_words_l8,0
 comoe_slice,bench_retire_snoop_exit_cycles,5
-comoe_slice,bench_rx_flits_per_cycle,1
+comoe_slice,bench_rx_flits_per_cycle,0.997
 comoe_slice,bench_rx_flits_per_cycle_l8,1
-comoe_slice,bench_rx_latency_cycles,15
+comoe_slice,bench_rx_latency_cycles,14
 comoe_slice,bench_single_channel_flits_per_cycle,1
 comoe_slice,bench_single_channel_flits_per_cycle_l8,1
-comoe_slice,bench_startup_rx_flits_per_cycle,0.9903
-comoe_slice,bench_startup_rx_flits_per_cycle_l8,0.9884
-comoe_slice,bench_startup_tx_flits_per_cycle,0.9747
-comoe_slice,bench_startup_tx_flits_per_cycle_l8,0.9733
+comoe_slice,bench_startup_rx_flits_per_cycle,0.9879
+comoe_slice,bench_startup_rx_flits_per_cycle_l8,0.9889
+comoe_slice,bench_startup_tx_flits_per_cycle,0.9743
+comoe_slice,bench_startup_tx_flits_per_cycle_l8,0.9724
 comoe_slice,bench_tx_flits_per_cycle,1
 comoe_slice,bench_tx_flits_per_cycle_l8,1
 comoe_slice,cell_area_um2,7525.55
@@ -75,7 +73,7 @@ comoe_slice,exceptions,6
 comoe_slice,hold_slack_ns,0.003978
 comoe_slice,max_delays_ns,2.352
 comoe_slice,period_ns,1.176
-comoe_slice,power_mw,28.3759
+comoe_slice,power_mw,28.5298
 comoe_slice,setup_slack_ns,0.049363
 comoe_slice,synth_cells,26749
 comoe_slice,timed_endpoints,44060
