@@ -110,14 +110,22 @@ module comoe_phy (
   end
 
   // log message flits and credit returns at the pins
+  pin_event_t pin_event;
+
   always @(posedge clk)
     if (phy_pin_log) begin
-      if (rx_data[255:254] != KIND_IDLE)
-        phy_rx_flits.push_back('{at: cycle, slice: rx_data[250:248], chan: rx_data[253:251], kind: rx_data[255:254]});
-      if (tx_data[247] === 1'b1)
-        phy_tx_returns.push_back('{at: cycle, slice: tx_data[246:244], chan: tx_data[243:241], kind: KIND_IDLE});
-      if (tx_data[240] === 1'b1)
-        phy_tx_returns.push_back('{at: cycle, slice: tx_data[239:237], chan: tx_data[236:234], kind: KIND_IDLE});
+      if (rx_data[255:254] != KIND_IDLE) begin
+        pin_event = {64'(cycle), rx_data[250:248], rx_data[253:251], rx_data[255:254]};
+        phy_rx_flits.push_back(pin_event);
+      end
+      if (tx_data[247] === 1'b1) begin
+        pin_event = {64'(cycle), tx_data[246:244], tx_data[243:241], KIND_IDLE};
+        phy_tx_returns.push_back(pin_event);
+      end
+      if (tx_data[240] === 1'b1) begin
+        pin_event = {64'(cycle), tx_data[239:237], tx_data[236:234], KIND_IDLE};
+        phy_tx_returns.push_back(pin_event);
+      end
     end
 
   // register request level and rises
@@ -131,6 +139,9 @@ module comoe_phy (
   end
 
   // register port
+  int           expect_found;
+  reg_access_t  expected_access;
+
   always @(posedge clk) begin
     reg_ack <= 1'b0;
     // Until the block's reset has reached its PHY interface after power-up, the register port is not judged.
@@ -145,18 +156,22 @@ module comoe_phy (
           held_wdata = reg_wdata;
           // match the access to the transfers in order, skipped ones reported
           if (phy_reg_strict) begin
-            automatic int found = -1;
-            foreach (phy_reg_expect[i])
-              if (found < 0 && reg_write === phy_reg_expect[i].write && reg_addr === phy_reg_expect[i].addr
-                  && (reg_write === 1'b0 || reg_wdata === phy_reg_expect[i].data))
-                found = i;
-            if (found < 0)
+            expect_found = -1;
+            for (int i = 0; i < phy_reg_expect.size(); i++) begin
+              expected_access = phy_reg_expect[i];
+              if (expect_found < 0 && reg_write === expected_access.write && reg_addr === expected_access.addr
+                  && (reg_write === 1'b0 || reg_wdata === expected_access.data))
+                expect_found = i;
+            end
+            if (expect_found < 0)
               fail($sformatf("PHY register access that no transfer asked for: write %b address %h data %h",
                              reg_write, reg_addr, reg_wdata));
-            for (int i = 0; i < found; i++)
+            for (int i = 0; i < expect_found; i++) begin
+              expected_access = phy_reg_expect[i];
               fail($sformatf("PHY register access write %b address %h came before the earlier transfer's write %b address %h",
-                             reg_write, reg_addr, phy_reg_expect[i].write, phy_reg_expect[i].addr));
-            for (int i = 0; i <= found; i++)
+                             reg_write, reg_addr, expected_access.write, expected_access.addr));
+            end
+            for (int i = 0; i <= expect_found; i++)
               void'(phy_reg_expect.pop_front());
           end
           held_broken = 1'b0;

@@ -39,6 +39,25 @@ package comoe_tb_pkg;
     $display("ERROR cycle %0d: %s", cycle, what);
   endfunction
 
+  // register accesses the PHY model checks and its pin log, off in this run
+  typedef struct packed {
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } reg_access_t;
+
+  bit          phy_reg_strict = 1'b0;
+  logic [44:0] phy_reg_expect[$];
+  longint      phy_reg_acks[$];
+
+  localparam logic [1:0] KIND_IDLE = 2'd0;
+
+  typedef logic [71:0] pin_event_t;
+
+  bit         phy_pin_log = 1'b0;
+  pin_event_t phy_rx_flits[$];
+  pin_event_t phy_tx_returns[$];
+
   // PHY register port state read by the PHY model
   bit phy_reg_through_reset = 1'b0;
   bit phy_reg_req_level = 1'b0;
