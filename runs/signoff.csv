@@ -2,44 +2,45 @@ name,figure,value
 comoe_d2d,bench_burst_slice0_6_cycles,27
 comoe_d2d,bench_burst_slice0_8_cycles,31
 comoe_d2d,bench_burst_slice1_7_cycles,29
-comoe_d2d,bench_cycles,7483
-comoe_d2d,bench_data_flits_per_cycle_l4,0.995
-comoe_d2d,bench_data_flits_per_cycle_l7,0.821
-comoe_d2d,bench_data_flits_per_cycle_slices_4_7_l4,1
+comoe_d2d,bench_credit_return_cycles,3
+comoe_d2d,bench_cycles,7352
+comoe_d2d,bench_data_flits_per_cycle_l7,0.8245
+comoe_d2d,bench_escape_data_wait_l1,7
+comoe_d2d,bench_escape_data_wait_l2,8
 comoe_d2d,bench_ingress_flits_per_cycle_lag6,1
 comoe_d2d,bench_lull_rx_flits_per_cycle,1
 comoe_d2d,bench_lull_rx_flits_per_cycle_l8,1
-comoe_d2d,bench_lull_startup_tx_idle_words,50
-comoe_d2d,bench_lull_startup_tx_idle_words_l8,60
+comoe_d2d,bench_lull_startup_tx_idle_words,51
+comoe_d2d,bench_lull_startup_tx_idle_words_l8,57
 comoe_d2d,bench_lull_tx_flits_per_cycle,1
 comoe_d2d,bench_lull_tx_flits_per_cycle_l8,1
 comoe_d2d,bench_lull_tx_idle_words,0
 comoe_d2d,bench_lull_tx_idle_words_l8,0
 comoe_d2d,bench_retire_snoop_exit_cycles,5
-comoe_d2d,bench_rx_flits_per_cycle,1
+comoe_d2d,bench_rx_flits_per_cycle,0.997
 comoe_d2d,bench_rx_flits_per_cycle_l8,1
-comoe_d2d,bench_rx_latency_cycles,15
+comoe_d2d,bench_rx_latency_cycles,14
 comoe_d2d,bench_single_channel_flits_per_cycle,1
 comoe_d2d,bench_single_channel_flits_per_cycle_l8,1
-comoe_d2d,bench_startup_rx_flits_per_cycle,0.9903
-comoe_d2d,bench_startup_rx_flits_per_cycle_l8,0.9884
-comoe_d2d,bench_startup_tx_flits_per_cycle,0.9747
-comoe_d2d,bench_startup_tx_flits_per_cycle_l8,0.9733
+comoe_d2d,bench_startup_rx_flits_per_cycle,0.9879
+comoe_d2d,bench_startup_rx_flits_per_cycle_l8,0.9889
+comoe_d2d,bench_startup_tx_flits_per_cycle,0.9743
+comoe_d2d,bench_startup_tx_flits_per_cycle_l8,0.9724
 comoe_d2d,bench_tx_flits_per_cycle,1
 comoe_d2d,bench_tx_flits_per_cycle_l8,1
-comoe_d2d,cell_area_um2,6356.12
+comoe_d2d,cell_area_um2,6237.37
 comoe_d2d,core_area_um2,160475
 comoe_d2d,die_area_um2,168041
 comoe_d2d,excepted_endpoints,4
 comoe_d2d,exceptions,4
-comoe_d2d,hold_slack_ns,0.002364
+comoe_d2d,hold_slack_ns,0.005918
 comoe_d2d,max_delays_ns,0.588
 comoe_d2d,period_ns,1.176
-comoe_d2d,power_mw,343.792
-comoe_d2d,setup_slack_ns,0.009504
-comoe_d2d,synth_cells,29944
-comoe_d2d,timed_endpoints,48877
-comoe_d2d,wire_length_um,546971
+comoe_d2d,power_mw,344.453
+comoe_d2d,setup_slack_ns,0.002703
+comoe_d2d,synth_cells,29442
+comoe_d2d,timed_endpoints,47905
+comoe_d2d,wire_length_um,549680
 comoe_slice,bench_burst_slice0_6_cycles,27
 comoe_slice,bench_burst_slice0_8_cycles,31
 comoe_slice,bench_burst_slice1_7_cycles,29

@@ -9,9 +9,9 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![Floorplan of the routed top of run top-19 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
+![Floorplan of the routed top of run top-20 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
 
-The routed top of run top-19 with the slices of run slice-19 (commits c957793 and 3edcff3),
+The routed top of run top-20 with the slices of run slice-19 (commits 6137173 and 3edcff3),
 drawn by `scripts/floorplan_png.py` from both levels' final databases. The
 strip is split into two rows with north to the right: the inner end, the eight
 slices with their RX, TX and scoreboard SRAMs, the PHY end and the PHY. The
@@ -21,59 +21,66 @@ density.
 ## Status
 
 Neither level is signed off. The design on main carries the transmit-path
-change, the mends of the reset, credit, AHB, PHY and receive-path defects, and
-a shift flag at each end that clears the AHB slave's and the PHY port's
-transfer registers after a scan shift (see RTL freeze). Its layout is slice-19
-and top-19 (run record `runs/slice-19-top-19.rst`): slice-18's routed slice
-through a timing ECO that mends its clock slew and one hold cell's slew, and
-the top laid out anew on the slice's final views. The slice's sign-off ends
-SIGNOFF OPEN on one miss: the data stream at PHY latency 4 reads 0.9860 at
-seed 2 of the gate-level runs, against 0.99, and fails at seed 3 too. The top's
-sign-off ends SIGNOFF OPEN: its gate-level runs show the same data stream miss
-and the listed miss of random-slice traffic (`mixed_rate`), which also keeps
-sign-off from judging the top's coverage and mutants, and the slice's own
-sign-off is not a pass. Slack, clocks, LVS, DRC, IR, macros and goals pass,
-the goals at 1.0 flit per cycle each way and 15 cycles. Each miss stands in
-`signoff/pending` with its cause. The last signed-off slice
-is slice-17 (commit 3076015), before the transmit-path change.
+change, the mends of the reset, credit, AHB, PHY and receive-path defects, the
+scan shift flags, and three later changes (see RTL freeze): a PHY-window access
+only for a transfer that asks for it, also after power-up; a paused slice for a
+data request refused for its TX-buffer writes; and far-die credits on
+`tx_data` 3 cycles after their flit, with the receive path one register
+shorter. Its layout is slice-19, whose RTL and flow did not change, and top-20,
+laid out anew (run record `runs/slice-19-top-20.rst`). Both sign-offs end
+SIGNOFF OPEN, on misses that stand in `signoff/pending` with their causes: the
+data stream at PHY latency 4 reads 0.9850 at seed 1 against 0.99 (0.9790 to
+0.9875 at seeds 1 to 8 with a random start), so neither level's coverage and
+mutants are judged; the top's random-slice traffic (`mixed_rate`) stays a
+listed miss; and the workload reads 0.9970 in at seed 1 against the goal of
+1.0. Slack, clocks, LVS, DRC, IR, macros and the other goals pass on both
+levels. The last signed-off slice is slice-17 (commit 3076015), before the
+transmit-path change.
 
-The table gives the targets against slice-19 and top-19 unless a row names
+The table gives the targets against slice-19 and top-20 unless a row names
 another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +49.4 ps | slice-19 (3edcff3) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +9.5 ps, on the slice's final views | top-19 (c957793) |
-| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +2.4 ps at sign-off (both at FF) | slice-19, top-19 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-19's views, mesh +70.0 ps setup and +85.7 ps hold, AHB +62.1 and +103.1 ps | `make handoff`, top-19 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 15 cycles over every slice and channel | bench `latency` in the sign-off of top-19 |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-19 |
-| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and in at PHY latency 4, seed 1 (goal met); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.976 to 0.995 at seeds 1 to 8 with a random start (open, RTL bench runs) | sign-off of top-19 |
-| Cells | about 174,000 placed over all levels | 374,225 (39,313 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-19 |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +2.7 ps (to `scan_out[3]`; +13.0 ps between registers), on the slice's final views | top-20 (6137173) |
+| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +5.9 ps at sign-off (both at FF) | slice-19, top-20 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-20's views, mesh +63.4 ps setup and +84.3 ps hold, AHB +64.1 and +104.5 ps | `make handoff`, top-20 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 14 cycles over every slice and channel | bench `latency` in the sign-off of top-20 |
+| Far-die credit return | loop of 15 + 2L between two dies of this design | every flit's credit on `tx_data` 3 cycles after it was on `rx_data` | bench `credit_return` in the sign-off of top-20 |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-20 |
+| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and 0.9970 in at PHY latency 4, seed 1 (goal missed in; 1.0000 both ways at seeds 2 to 8); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.9790 to 0.9875 at seeds 1 to 8 with a random start (open) | sign-off of top-20, RTL bench runs |
+| Cells | about 174,000 placed over all levels | 373,595 (38,683 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-20 |
 | Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,526 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-19 |
-| Channels | at most 10 um | 5.94 um | `make targets`, top-19 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-19 |
-| Clock balance along the strip | slices and ends within 30 ps | 26.1 ps at SS, 28.9 ps at FF | `make targets`, top-19 with slice-19 |
-| SLVT share | at most 25% of cells | 2.4% over all levels (slice 2.5%, top 1.9%) | `make targets`, slice-19 and top-19 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.73% (0.42 slice + 1.31 top), VSS 1.60% (0.36 + 1.24), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-20 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-20 |
+| Clock balance along the strip | slices and ends within 30 ps | 26.2 ps at SS, 26.8 ps at FF | `make targets`, top-20 with slice-19 |
+| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.4%) | `make targets`, slice-19 and top-20 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.56% (0.43 slice + 1.13 top), VSS 1.49% (0.36 + 1.13), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | func SS setup +9.5 ps and hold +16.1 ps, func FF hold +2.4 ps, shift SS hold +16.1 ps, shift FF hold +2.4 ps, all met | `make flat-timing`, top-19 with slice-19 |
-| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-19 |
+| Flat timing across levels | met | func SS setup +2.7 ps and hold +22.3 ps, func FF hold +4.0 ps, shift SS hold +22.3 ps, shift FF hold +4.0 ps, all met | `make flat-timing`, top-20 with slice-19 |
+| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-20 |
+| X-propagation after reset | no control output unknown | not run: Icarus cannot elaborate the VN arbiter (see Open) | `make xsim`, top-20's RTL |
 
 ## Open
 
-- The data stream at PHY latency 4 reads 0.976 to 0.995 at seeds 1 to 8 with
-  a random start (four seeds below 0.99), and sign-off's gate-level runs fail
-  at seeds 2 and 3. The receive path's two-word look-ahead reorders the mesh
-  stop's answers over the slices; four arbitration and ingress changes were
-  tried without holding 0.99 at every seed.
+- The data stream at PHY latency 4 reads 0.9790 to 0.9875 at seeds 1 to 8
+  with a random start, against 0.99. Every lost word falls while the mesh
+  stop's answers still reach ingress out of slice rotation, before they settle
+  into it; each slice and channel holds two data messages, with one cycle of
+  slack in its loop. While this run fails, sign-off judges neither level's
+  coverage and mutants.
 - Traffic whose slices are drawn at random runs below one flit per cycle out
-  (bench `mixed_rate`: 0.9925 with half of all answers data, 0.7090 for data
-  messages alone, at PHY latency 4), bounded by the eight far-die credits per
-  slice and channel that the requirements fix. While this run fails, sign-off
-  does not judge the top's coverage and mutants.
-- Between two dies of this design the far-die loop is 17 + 2L, so data
-  messages keep one flit per cycle only up to a PHY latency of 3.
+  (bench `mixed_rate` at PHY latency 4: 0.9980 with half of all answers data,
+  0.7310 for data messages alone), bounded by the eight far-die credits per
+  slice and channel that the requirements fix.
+- The workload at PHY latency 4 reads 0.9970 in at seed 1 (1.0000 at seeds 2
+  to 8): a far snoop held by a same-set, same-partial-tag request, which the
+  interface page allows, loses its egress slot while the far die sends in every
+  word, and the backlog costs five more.
+- The X-propagation run (`make xsim`) does not run: Icarus 13 cannot elaborate
+  the VN arbiter's new pause logic (a variable index into a packed array that
+  continuous assignments drive), so it fails on this RTL.
 - The cell count is 2.15 times the plan's 174,000, and the slice's utilization
   is above the plan's 52% within the locked die area.
 
