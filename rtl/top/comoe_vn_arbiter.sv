@@ -56,6 +56,7 @@ module comoe_vn_arbiter #(
   logic [7:0][7:0]      return_hit0;
   logic [7:0][7:0]      return_hit1;
   logic [7:0][7:0]      has_now;
+  logic [7:0]           has_data;
   logic [7:0][3:0]      last_vc;
   logic [7:0][2:0]      pend_credit;
   logic [1:0]           ann_valid_late;
@@ -259,6 +260,12 @@ module comoe_vn_arbiter #(
     end
   end
 
+  // one flag a slice, so that the loop below reads no bit of has_now by
+  // its loop index
+  for (genvar s = 0; s < 8; s++) begin : g_has_data
+    assign has_data[s] = has_now[s][6] || has_now[s][7];
+  end
+
   // Give a data message its turn. A data request is refused while its
   // slice holds flits or is written at the grant's reads, and a stream of
   // single-flit writes into the slice keeps it so without end. When the
@@ -271,7 +278,7 @@ module comoe_vn_arbiter #(
     for (int s = 0; s < 8; s++) begin
       logic [4:0] index;
       index = 5'(4 * s + 3);
-      data_present[s] = link_active && (has_now[s][6] || has_now[s][7]);
+      data_present[s] = link_active && has_data[s];
       if (!found) begin
         data_passed[s] = 1'b1;
       end else if (pointer <= winner) begin
