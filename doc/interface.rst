@@ -49,8 +49,10 @@ head flit. A data message is a head, a body and a tail flit, in that order.
 Within one channel no other flit comes between the head and the tail of a data
 message, on the link and at the mesh port. Flits of other channels may come
 between them. A data message from the far die leaves at the mesh egress only
-once its tail has been received, so the mesh port never sees a data message
-without its tail. An idle flit (``kind`` 0) carries no message and has class,
+once its tail has been received, so a link restart never leaves a data message
+without its tail at the mesh port. A block reset can end a data message at the
+mesh egress after its head or body, and the mesh stop discards such a message
+when ``mesh_ready`` falls. An idle flit (``kind`` 0) carries no message and has class,
 vc and slice set to 0, but it may carry credit returns.
 
 .. list-table:: Head body
@@ -416,7 +418,9 @@ address outside the map gets a two-cycle ERROR response.
      - ``STATUS``
      - RO
      - 0x00000004
-     - bit 0 ``LINK_UP``, bit 1 ``EPOCH``, bit 2 ``FAR_CLEAR``, bit 3 ``FLUSHING``
+     - bit 0 ``LINK_UP``, bit 1 ``EPOCH``, bit 2 ``FAR_CLEAR``, bit 3 ``FLUSHING``.
+       ``FLUSHING`` rises three cycles after ``LINK_UP`` falls and is high for
+       32 cycles, while the block discards what it held.
    * - 0x000C
      - ``ERR_HASH``
      - RO, write clears

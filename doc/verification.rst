@@ -122,8 +122,8 @@ an error response or none.
 The mesh stop holds its ingress traffic in the cycles around a change of
 ``link_up``, because the block's own view of the link follows the PHY by a
 few cycles. Flits that it sends while the link is down are counted as lost
-and set the least value of ``LINK_DROPS``. Outside ``restart_cut``, a data
-packet that a restart cuts may leave at ``mesh_out`` without its tail.
+and set the least value of ``LINK_DROPS``. Only ``restart_cut`` checks that
+no data packet is left at ``mesh_out`` without its tail.
 
 The AHB bus has a default slave, so ``ahb_hready`` is high except in a data
 phase of this slave, where it follows ``ahb_hreadyout``. A transfer issued
