@@ -10,7 +10,10 @@ source flow/$design/clock_groups.tcl
 # stage, 42.0 ps at SS once routed). This step moves the top's own tree
 # buffers from LVT to RVT to slow the earliest groups, or to SLVT to speed up
 # the latest. A flavour shares its layout and pins, so the routed wires stay
-# as they are.
+# as they are. The flow does not run this step: on top-21 it met the balance,
+# but flat timing then missed setup by 7.6 ps at SS from the PHY end's
+# link_active into slice 0, whose path had lived on the imbalance. Run it by
+# hand after the third ECO round, as make did at commit 9a0f207.
 set ::clock_tree_built 1
 set ::stage_start [clock seconds]
 set stage 5_4_eco
