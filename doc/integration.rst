@@ -440,9 +440,9 @@ in their registers after a shift. The PHY is off the chains, and while
      - 1,253 or 1,254
    * - Eight slices
      - 10,024 to 10,032
-   * - The top's own flops, after slice 7 (top-20, 7,756 flops over eight chains)
+   * - The top's own flops, after slice 7 (top-21, 7,756 flops over eight chains)
      - 969 or 970
-   * - Whole chain (scan-shift simulation of top-20)
+   * - Whole chain (scan-shift simulation of top-21)
      - 10,993 to 11,002
 
 One load of a chain thus takes about 110 us at 100 MHz.

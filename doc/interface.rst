@@ -501,7 +501,7 @@ after the flit reached its ``rx_data``. For traffic of single-flit messages, L =
 8 is enough. A stream of data messages alone, each answering a far-die read,
 reaches 0.979 to 0.988 flit per cycle out at L = 4, depending on the order in
 which the mesh stop's answers arrive over the slices (testbench run
-``data_stream`` at seeds 1 to 8 with a random start, on the RTL of top-20). It falls below 0.99 when
+``data_stream`` at seeds 1 to 8 with a random start, on the RTL of top-21). It falls below 0.99 when
 two answers for one slice arrive much closer together than one in four, because
 each slice and channel holds only two data messages at a time in its TX
 partition and on the far die.

@@ -855,22 +855,25 @@ Known weaknesses of the bench
   L = 4 fails at every seed. With the simulator's random start
   (``+verilator+rand+reset+2 +verilator+seed+N``, as sign-off's gate-level
   runs use) it reads 0.9850, 0.9875, 0.9860, 0.9800, 0.9790, 0.9855, 0.9855
-  and 0.9815 at seeds 1 to 8 on the RTL of top-20, and 0.9850 at seed 1 from
+  and 0.9815 at seeds 1 to 8 on the RTL of top-21, and 0.9850 at seed 1 from
   the bench's own start, so the bench and gate-level runs of both levels fail.
   Every lost word falls before the mesh stop's answers settle into slice
   rotation, within the first 330 to 600 cycles of the window, which opens a
-  fixed 300 cycles after the traffic starts rather than at the interface
-  page's sustained window. The cause is traced in the run record of slice-19
-  and top-20.
-- The workload at L = 4 reads 0.9970 in at seed 1 on the RTL of top-20: a far
+  fixed 300 cycles after the traffic starts (cycle 397) rather than at the
+  interface page's sustained window: this die has handed over its initial
+  credits only at cycle 474, and 9 to 16 of the 25 to 42 lost words per seed
+  have their grant before then. The cause is traced in the run records of
+  slice-19 with top-20 and with top-21.
+- The data stream's second phase, over slices 4 to 7, is reported and not
+  judged. With the random start it reads 0.9035 at seed 5, lost steadily over
+  the whole window and counted as ``arbitration``. It was not traced.
+- The workload at L = 4 reads 0.9970 in at seed 1 on the RTL of top-21: a far
   snoop held by a request of the same set and partial tag loses its egress
   slot. The idle-word accounting has no cause for such a slot and counts it as
   ``rx_write``.
 - With the random start, seeds 9 and 19 stop before the reset has acted, on
   the slice scoreboard's assertion that no way is allocated without a
   reservation, so ``phy_powerup`` runs from seed 4.
-- ``make xsim`` does not run on the RTL of top-20, because Icarus 13 cannot
-  elaborate the VN arbiter's pause logic.
 - The idle-cycle accounting replays ingress steering from the plan's rule, and
   its offsets were checked against the block once, on the RTL of this
   revision. A change of the steering's order or of a path's length makes it

@@ -28,19 +28,19 @@ comoe_d2d,bench_startup_tx_flits_per_cycle,0.9743
 comoe_d2d,bench_startup_tx_flits_per_cycle_l8,0.9724
 comoe_d2d,bench_tx_flits_per_cycle,1
 comoe_d2d,bench_tx_flits_per_cycle_l8,1
-comoe_d2d,cell_area_um2,6237.37
+comoe_d2d,cell_area_um2,6266.25
 comoe_d2d,core_area_um2,160475
 comoe_d2d,die_area_um2,168041
 comoe_d2d,excepted_endpoints,4
 comoe_d2d,exceptions,4
-comoe_d2d,hold_slack_ns,0.005918
+comoe_d2d,hold_slack_ns,0.000159
 comoe_d2d,max_delays_ns,0.588
 comoe_d2d,period_ns,1.176
-comoe_d2d,power_mw,344.453
-comoe_d2d,setup_slack_ns,0.002703
-comoe_d2d,synth_cells,29442
+comoe_d2d,power_mw,116.302
+comoe_d2d,setup_slack_ns,0.012079
+comoe_d2d,synth_cells,29641
 comoe_d2d,timed_endpoints,47905
-comoe_d2d,wire_length_um,549680
+comoe_d2d,wire_length_um,551005
 comoe_slice,bench_burst_slice0_6_cycles,27
 comoe_slice,bench_burst_slice0_8_cycles,31
 comoe_slice,bench_burst_slice1_7_cycles,29

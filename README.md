@@ -9,9 +9,9 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![Floorplan of the routed top of run top-20 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
+![Floorplan of the routed top of run top-21 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
 
-The routed top of run top-20 with the slices of run slice-19 (commits 6137173 and 3edcff3),
+The routed top of run top-21 with the slices of run slice-19 (commits 039e74a and 3edcff3),
 drawn by `scripts/floorplan_png.py` from both levels' final databases. The
 strip is split into two rows with north to the right: the inner end, the eight
 slices with their RX, TX and scoreboard SRAMs, the PHY end and the PHY. The
@@ -22,45 +22,47 @@ density.
 
 Neither level is signed off. The design on main carries the transmit-path
 change, the mends of the reset, credit, AHB, PHY and receive-path defects, the
-scan shift flags, and three later changes (see RTL freeze): a PHY-window access
-only for a transfer that asks for it, also after power-up; a paused slice for a
-data request refused for its TX-buffer writes; and far-die credits on
+scan shift flags, and the later changes of the RTL freeze table: a PHY-window
+access only for a transfer that asks for it, also after power-up; a paused
+slice for a data request refused for its TX-buffer writes; far-die credits on
 `tx_data` 3 cycles after their flit, with the receive path one register
-shorter. Its layout is slice-19, whose RTL and flow did not change, and top-20,
-laid out anew (run record `runs/slice-19-top-20.rst`). Both sign-offs end
-SIGNOFF OPEN, on misses that stand in `signoff/pending` with their causes: the
-data stream at PHY latency 4 reads 0.9850 at seed 1 against 0.99 (0.9790 to
-0.9875 at seeds 1 to 8 with a random start), so neither level's coverage and
-mutants are judged; the top's random-slice traffic (`mixed_rate`) stays a
-listed miss; and the workload reads 0.9970 in at seed 1 against the goal of
-1.0. Slack, clocks, LVS, DRC, IR, macros and the other goals pass on both
-levels. The last signed-off slice is slice-17 (commit 3076015), before the
-transmit-path change.
+shorter; and pause logic that Icarus compiles. Its layout is slice-19, whose
+RTL and flow did not change, and top-21, laid out anew (run record
+`runs/slice-19-top-21.rst`). Both sign-offs end SIGNOFF OPEN, on misses that
+stand in `signoff/pending` with their causes: the data stream at PHY latency 4
+reads 0.9850 at seed 1 against 0.99 (0.9790 to 0.9875 at seeds 1 to 8 with a
+random start), so neither level's coverage and mutants are judged; the top's
+random-slice traffic (`mixed_rate`) stays a listed miss; and the workload
+reads 0.9970 in at seed 1 against the goal of 1.0. Slack, clocks, LVS, DRC,
+IR, macros and the other goals pass on both levels. Of the targets that
+sign-off does not measure, the cell count, the slice's utilization and the
+clock balance along the strip are missed. The last signed-off slice is
+slice-17 (commit 3076015), before the transmit-path change.
 
-The table gives the targets against slice-19 and top-20 unless a row names
+The table gives the targets against slice-19 and top-21 unless a row names
 another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +49.4 ps | slice-19 (3edcff3) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +2.7 ps (to `scan_out[3]`; +13.0 ps between registers), on the slice's final views | top-20 (6137173) |
-| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +5.9 ps at sign-off (both at FF) | slice-19, top-20 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-20's views, mesh +63.4 ps setup and +84.3 ps hold, AHB +64.1 and +104.5 ps | `make handoff`, top-20 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 14 cycles over every slice and channel | bench `latency` in the sign-off of top-20 |
-| Far-die credit return | loop of 15 + 2L between two dies of this design | every flit's credit on `tx_data` 3 cycles after it was on `rx_data` | bench `credit_return` in the sign-off of top-20 |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-20 |
-| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and 0.9970 in at PHY latency 4, seed 1 (goal missed in; 1.0000 both ways at seeds 2 to 8); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.9790 to 0.9875 at seeds 1 to 8 with a random start (open) | sign-off of top-20, RTL bench runs |
-| Cells | about 174,000 placed over all levels | 373,595 (38,683 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-20 |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +12.1 ps (from `mesh_in_flit[251]`; the ten worst are port paths), on the slice's final views | top-21 (039e74a) |
+| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +0.2 ps at sign-off (both at FF) | slice-19, top-21 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-21's views, mesh +63.9 ps setup and +78.7 ps hold, AHB +65.0 and +100.4 ps | `make handoff`, top-21 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 14 cycles over every slice and channel | bench `latency` in the sign-off of top-21 |
+| Far-die credit return | loop of 15 + 2L between two dies of this design | every flit's credit on `tx_data` 3 cycles after it was on `rx_data` | bench `credit_return` in the sign-off of top-21 |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-21 |
+| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and 0.9970 in at PHY latency 4, seed 1 (goal missed in; 1.0000 both ways at seeds 2 to 8); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.9790 to 0.9875 at seeds 1 to 8 with a random start (open) | sign-off of top-21, RTL bench runs |
+| Cells | about 174,000 placed over all levels | 373,806 (38,894 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-21 |
 | Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,526 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-19 |
-| Channels | at most 10 um | 5.94 um | `make targets`, top-20 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-20 |
-| Clock balance along the strip | slices and ends within 30 ps | 26.2 ps at SS, 26.8 ps at FF | `make targets`, top-20 with slice-19 |
-| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.4%) | `make targets`, slice-19 and top-20 |
-| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.56% (0.43 slice + 1.13 top), VSS 1.49% (0.36 + 1.13), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-21 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-21 |
+| Clock balance along the strip | slices and ends within 30 ps | 38.4 ps at SS, 33.8 ps at FF (open) | `make targets`, top-21 with slice-19 |
+| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.3%) | `make targets`, slice-19 and top-21 |
+| Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.66% (0.43 slice + 1.23 top), VSS 1.60% (0.36 + 1.24), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | func SS setup +2.7 ps and hold +22.3 ps, func FF hold +4.0 ps, shift SS hold +22.3 ps, shift FF hold +4.0 ps, all met | `make flat-timing`, top-20 with slice-19 |
-| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-20 |
-| X-propagation after reset | no control output unknown | not run: Icarus cannot elaborate the VN arbiter (see Open) | `make xsim`, top-20's RTL |
+| Flat timing across levels | met | func SS setup +12.1 ps (+15.1 ps across slice edges) and hold +23.6 ps, func FF hold +0.2 ps, shift SS hold +23.6 ps, shift FF hold +0.2 ps, all met | `make flat-timing`, top-21 with slice-19 |
+| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-21 |
+| X-propagation after reset | no control output unknown | none unknown from cycle 3 to 88 | `make xsim`, top-21's RTL |
 
 ## Open
 
@@ -78,9 +80,15 @@ another run. Figures that rest on the SRAMs' typical-only views are estimates.
   to 8): a far snoop held by a same-set, same-partial-tag request, which the
   interface page allows, loses its egress slot while the far die sends in every
   word, and the backlog costs five more.
-- The X-propagation run (`make xsim`) does not run: Icarus 13 cannot elaborate
-  the VN arbiter's new pause logic (a variable index into a packed array that
-  continuous assignments drive), so it fails on this RTL.
+- The clock balance along the strip is missed: the routed top's slices and
+  ends arrive 38.4 ps apart at SS and 33.8 ps at FF, against 30. The routed
+  trunks come out faster than the tree stage estimates, more so towards the
+  PHY end. `flow/comoe_d2d/clock_balance.tcl`, which the flow ran after its
+  third ECO round at commit 9a0f207 and which is now run by hand, brought them
+  within 20.0 and 24.3 ps by the threshold voltage of three tree buffers, but
+  flat timing then missed setup by 7.6 ps from the PHY end's `link_active`
+  into slice 0, whose path lives on that skew. Flat timing and sign-off meet
+  timing without it.
 - The cell count is 2.15 times the plan's 174,000, and the slice's utilization
   is above the plan's 52% within the locked die area.
 
@@ -159,6 +167,7 @@ each with its reason:
 | The AHB slave holds `win_start` while a PHY-window transfer waits for its answer and clears its state in reset unless the bus waits on the transfer; the PHY interface makes one request per rise, drops a request without `win_start`, gates `reg_req` with it and starts no access for 16 cycles after a reset or a shift | After power-up the request register, kept through a block reset, could hold an access of unknown content that the PHY took, and its answer ended a later window write, which never reached the PHY (bench `phy_powerup`, which fails on d42004e) | 009be98 |
 | The VN arbiter pauses a slice whose data request the round robin passes while its TX-buffer writes would leave a third flit held: the slice's single-flit requests wait and ingress steering starts no new message for it until that data request's grant | A stream of single-flit writes into one slice kept its data messages, escape data too, refused for as long as it lasted (bench `escape_data`: 339 and 739 cycles beyond the message's time alone on d42004e, 11 and 6 after) | 009be98 |
 | RX steering looks one register ahead, with the data tail's header bits taken from the PHY's `rx_data` pins, and the far-die credit of a bypassing or read flit goes into the TX word of its steering cycle | The look-ahead of 3f70ba0 returned every credit 5 cycles after the flit, so the far-die loop was 17 + 2L; now 3 cycles and 15 + 2L (bench `credit_return`: 96 of 96 flits at 3, 5 on d42004e), and a flit takes 14 cycles from the receive pins to the mesh egress | bfbe4f5 |
+| The VN arbiter's pause logic reads one data-ready flag a slice, assigned outside its loop, in place of two bits of `has_now` read by the loop index | Icarus 13 could not elaborate that read, so the four-state reset simulation failed at compile (`make xsim` on 2bdfa10); the logic is unchanged | bdf560b |
 
 ## Documents
 
