@@ -75,7 +75,12 @@ so the broadcast of ``link_active`` across the strip into slice 0 lost the
 22.2 ps of skew that had carried it (+14.6 ps before). The slice's views time
 that input against the midpoint of the slice's own tree, so the flow did not
 see the loss. The balance and this path pull against each other: at FF the
-plan's 30 ps needs slice 0 and the PHY end brought at least 3.9 ps closer. The
+plan's 30 ps needs slice 0 and the PHY end brought at least 3.9 ps closer.
+From the probe's steps (one of the PHY end's two BUFx12 to RVT: about
++12 ps at SS and +5 ps at FF; a slice's tap: +11.3 and +5.0), slowing only
+``clock_entry_phy_end`` and the taps of slices 6 and 7 would meet 30 ps at
+both corners and leave that path about +2.6 ps in flat timing. This estimate
+was not run. The
 top's sign-off on that database was stopped after slack, clocks and LVS had
 passed. The step stays in the tree, run by hand, and the build goes back to
 the third ECO round alone. An earlier version in a scratch session, which
@@ -236,6 +241,8 @@ sign-off, and ``make targets`` after it.
   VSS 1.60%, VDDQ 0.39%. A first ``make targets`` that ran while the top's
   sign-off still wrote its report failed the IR row for the missing report,
   and passed it once the report was there.
+- CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed on 4b489a1
+  in 14 minutes 24 seconds.
 - No release was cut.
 
 What was not checked
