@@ -137,7 +137,8 @@ Stages and databases
    * - third timing ECO
      - ``flow/lib/extract.tcl``, ``flow/lib/timing_eco.tcl``
      - ``5_4_eco.odb``
-     - the same again on the extracted wires of ``5_3_eco``
+     - the same again on the extracted wires of ``5_3_eco``; at the top,
+       then the clock trim (``flow/comoe_d2d/clock_trim.tcl``)
    * - finish
      - ``flow/lib/finish.tcl``
      - ``6_final.odb``
@@ -286,8 +287,8 @@ had 8 pins over behind clock gates. Sizing the gates too passed on slice-10.
 
 The top's tree stage builds a tree of equal branches (see the specification,
 section Clock tree). Every slice and both ends see the same nine buffers and
-the same wire from the clock pin, so the slices are balanced by the layout and
-are never tuned. Only the ends move: ``BUFx4_ASAP7_75t_L`` delay buffers ahead
+the same wire from the clock pin, so the slices are balanced by the layout
+until the wires are routed. At the tree stage only the ends move: ``BUFx4_ASAP7_75t_L`` delay buffers ahead
 of each end's own roots bring its mean register arrival, averaged over SS and
 FF, to the slices' mean. The stage balances the ends again after timing repair
 and stops when the group means are more than 30 ps apart at SS or at FF
@@ -309,6 +310,20 @@ group saw a different length of routed trunk. On the extracted wires of top-09
 those group means were 162.2 ps apart at SS, and a balance by threshold voltage
 after routing (stage ``5_1_clock``, since removed) brought them only to
 98.6 ps at SS and 87.0 ps at FF.
+
+The routed trunks carry the rule's double width and come out faster than
+estimated, more so towards the PHY end. On top-21 the tree stage left the
+group means 17.9 ps apart at SS, and the routed wires 42.1 ps (the PHY end
+from 813.4 to 758.1 ps, slices 6 and 7 from about 810 to 759 ps, slices 0 and
+1 about 25 ps earlier). The top's third ECO round therefore ends with a clock
+trim: where every group below a slice's tap or an end's entry buffer arrives
+more than 30 ps ahead of the latest group at SS, that buffer moves from LVT to
+RVT. The trim only slows. The PHY end's ``link_active`` reaches slice 0 on the
+skew that the early PHY end gives it, and a search that also sped up the
+slices of the inner end (``flow/comoe_d2d/clock_balance.tcl``, run at commit
+9a0f207 and now outside the build) met 20.0 ps at SS but cost that path 22 ps
+in flat timing, down to -7.6 ps. A flavour shares its layout, so no wire
+changes. The trim stops the flow when the flow's own timing misses after it.
 
 After balancing, the stage repairs hold once more and puts a delay cell at any
 load that repair leaves under its margin (top-05 left mesh inputs at -61.6 ps).

@@ -30,6 +30,18 @@ build/comoe_d2d/4_cts.stamp: private FLOW_LIB += flow/comoe_d2d/clock_groups.tcl
 build/comoe_d2d/5_route.stamp: private FLOW_LIB += flow/comoe_d2d/clock_groups.tcl flow/comoe_d2d/global_route_report.tcl flow/comoe_d2d/route_report.tcl
 build/comoe_d2d/6_finish.stamp: private FLOW_LIB += flow/comoe_d2d/clock_groups.tcl flow/comoe_d2d/finish_report.tcl
 
+# The top's third ECO round ends with a clock trim on the routed wires
+# (flow/comoe_d2d/clock_trim.tcl), which swaps tree buffers only.
+build/comoe_d2d/5_4_eco.stamp: build/comoe_d2d/5_3_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(FLOW_LIB) flow/lib/extract.tcl flow/lib/timing_eco.tcl flow/comoe_d2d/eco_setup.tcl \
+	  flow/comoe_d2d/clock_groups.tcl flow/comoe_d2d/clock_trim.tcl constraints/comoe_d2d.func.sdc $(wildcard constraints/comoe_d2d.flow.sdc) \
+	  --settings "flow/comoe_d2d/setup.tcl:fill"
+
+build/comoe_d2d/5_4_eco.odb: build/comoe_d2d/5_4_eco.stamp
+	DESIGN=comoe_d2d BUILD_DIR=$(@D) EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(@D)/logs/5_3_eco_extract.log
+	DESIGN=comoe_d2d BUILD_DIR=$(@D) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco $(OPENROAD) flow/lib/timing_eco.tcl 2>&1 | tee $(@D)/logs/5_4_eco.log
+	DESIGN=comoe_d2d BUILD_DIR=$(@D) $(OPENROAD) flow/comoe_d2d/clock_trim.tcl 2>&1 | tee $(@D)/logs/5_4_eco_trim.log
+
 .PHONY: top-route top-gds
 top-route: build/comoe_d2d/5_route.odb
 top-gds: build/comoe_d2d/6_final.gds
