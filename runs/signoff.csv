@@ -33,11 +33,11 @@ comoe_d2d,core_area_um2,160475
 comoe_d2d,die_area_um2,168041
 comoe_d2d,excepted_endpoints,4
 comoe_d2d,exceptions,4
-comoe_d2d,hold_slack_ns,0.000159
+comoe_d2d,hold_slack_ns,0.001449
 comoe_d2d,max_delays_ns,0.588
 comoe_d2d,period_ns,1.176
-comoe_d2d,power_mw,116.302
-comoe_d2d,setup_slack_ns,0.012079
+comoe_d2d,power_mw,116.3
+comoe_d2d,setup_slack_ns,0.008728
 comoe_d2d,synth_cells,29641
 comoe_d2d,timed_endpoints,47905
 comoe_d2d,wire_length_um,551005

@@ -9,9 +9,9 @@ and transmit buffers, a scoreboard of outstanding local requests and a hazard
 queue for far-die snoops, sit in a strip of ASAP7 between the mesh stop at the
 inner end and the PHY at the die edge. Each compute die has four of them.
 
-![Floorplan of the routed top of run top-21 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
+![Floorplan of the routed top of run top-22 with the slices of slice-19](runs/pictures/comoe_d2d_floorplan.png)
 
-The routed top of run top-21 with the slices of run slice-19 (commits 039e74a and 3edcff3),
+The routed top of run top-22 with the slices of run slice-19 (commits 909793f and 3edcff3),
 drawn by `scripts/floorplan_png.py` from both levels' final databases. The
 strip is split into two rows with north to the right: the inner end, the eight
 slices with their RX, TX and scoreboard SRAMs, the PHY end and the PHY. The
@@ -27,42 +27,43 @@ access only for a transfer that asks for it, also after power-up; a paused
 slice for a data request refused for its TX-buffer writes; far-die credits on
 `tx_data` 3 cycles after their flit, with the receive path one register
 shorter; and pause logic that Icarus compiles. Its layout is slice-19, whose
-RTL and flow did not change, and top-21, laid out anew (run record
-`runs/slice-19-top-21.rst`). Both sign-offs end SIGNOFF OPEN, on misses that
+RTL and flow did not change, and top-22, the top of top-21 laid out anew with
+a clock trim at the end of its last ECO round (run records
+`runs/slice-19-top-21.rst` and `runs/slice-19-top-22.rst`). Both sign-offs end SIGNOFF OPEN, on misses that
 stand in `signoff/pending` with their causes: the data stream at PHY latency 4
 reads 0.9850 at seed 1 against 0.99 (0.9790 to 0.9875 at seeds 1 to 8 with a
 random start), so neither level's coverage and mutants are judged; the top's
 random-slice traffic (`mixed_rate`) stays a listed miss; and the workload
 reads 0.9970 in at seed 1 against the goal of 1.0. Slack, clocks, LVS, DRC,
 IR, macros and the other goals pass on both levels. Of the targets that
-sign-off does not measure, the cell count, the slice's utilization and the
-clock balance along the strip are missed. The last signed-off slice is
+sign-off does not measure, the cell count and the slice's utilization are
+missed. The last signed-off slice is
 slice-17 (commit 3076015), before the transmit-path change.
 
-The table gives the targets against slice-19 and top-21 unless a row names
+The table gives the targets against slice-19 and top-22 unless a row names
 another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock `clk`, slice | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | sign-off: met in both modes and corners, setup +49.4 ps | slice-19 (3edcff3) |
-| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +12.1 ps (from `mesh_in_flit[251]`; the ten worst are port paths), on the slice's final views | top-21 (039e74a) |
-| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +0.2 ps at sign-off (both at FF) | slice-19, top-21 |
-| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-21's views, mesh +63.9 ps setup and +78.7 ps hold, AHB +65.0 and +100.4 ps | `make handoff`, top-21 |
-| Receive pins to mesh egress | at most 16 cycles uncontended | 14 cycles over every slice and channel | bench `latency` in the sign-off of top-21 |
-| Far-die credit return | loop of 15 + 2L between two dies of this design | every flit's credit on `tx_data` 3 cycles after it was on `rx_data` | bench `credit_return` in the sign-off of top-21 |
-| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-21 |
-| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and 0.9970 in at PHY latency 4, seed 1 (goal missed in; 1.0000 both ways at seeds 2 to 8); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.9790 to 0.9875 at seeds 1 to 8 with a random start (open) | sign-off of top-21, RTL bench runs |
-| Cells | about 174,000 placed over all levels | 373,806 (38,894 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-21 |
+| Clock `clk`, top with slices as abstracts | as above | sign-off: met in both modes and corners, setup +8.7 ps (from the PHY end's `far_credit[230]` to `scan_out[4]`; +11.1 ps from `mesh_in_flit[251]`), on the slice's final views | top-22 (909793f) |
+| Hold | 8 ps uncertainty, SS and FF | slice +4.0 ps, top +1.4 ps at sign-off (both at FF) | slice-19, top-22 |
+| Port budgets | mesh 470 ps, AHB 640 ps | met: hand-off check on top-22's views, mesh +63.1 ps setup and +79.5 ps hold, AHB +64.2 and +101.2 ps | `make handoff`, top-22 |
+| Receive pins to mesh egress | at most 16 cycles uncontended | 14 cycles over every slice and channel | bench `latency` in the sign-off of top-22 |
+| Far-die credit return | loop of 15 + 2L between two dies of this design | every flit's credit on `tx_data` 3 cycles after it was on `rx_data` | bench `credit_return` in the sign-off of top-22 |
+| Grants | back-to-back | bursts leave on consecutive transmit cycles | bench `latency` in the sign-off of top-22 |
+| Sustained workload | 1.0 flit per cycle each way | 1.0000 out and 0.9970 in at PHY latency 4, seed 1 (goal missed in; 1.0000 both ways at seeds 2 to 8); random-slice traffic below it (bench `mixed_rate`, open); data stream at L = 4 0.9790 to 0.9875 at seeds 1 to 8 with a random start (open) | sign-off of top-22, RTL bench runs |
+| Cells | about 174,000 placed over all levels | 373,806 (38,894 top + 8 x 41,864 slice), 2.15 times the plan (open) | `make targets`, slice-19 and top-22 |
 | Utilization in partitions | 52% | 54.1% of the routed slice's core less its SRAMs (7,526 of 13,901 um2), within the specification's locked die area (open) | `make targets`, slice-19 |
-| Channels | at most 10 um | 5.94 um | `make targets`, top-21 |
-| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-21 |
-| Clock balance along the strip | slices and ends within 30 ps | 38.4 ps at SS, 33.8 ps at FF (open) | `make targets`, top-21 with slice-19 |
-| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.3%) | `make targets`, slice-19 and top-21 |
+| Channels | at most 10 um | 5.94 um | `make targets`, top-22 |
+| Aspect ratio | about 8:1 | 8.33:1 (142.02 x 1,183.22 um) | `make targets`, top-22 |
+| Clock balance along the strip | slices and ends within 30 ps | 26.7 ps at SS, 29.0 ps at FF | `make targets`, top-22 with slice-19 |
+| SLVT share | at most 25% of cells | 2.5% over all levels (slice 2.5%, top 2.3%) | `make targets`, slice-19 and top-22 |
 | Static IR | at most 3% per rail (1.0% slice, 2.0% top) | VDD 1.66% (0.43 slice + 1.23 top), VSS 1.60% (0.36 + 1.24), VDDQ 0.39% (top) | `make targets` on the sign-off of both levels |
 | SRAM power | 3.5 mW per 64x256, 1.5 mW per 256x64 | taken as given from the specification (typical-only views) | none, the specification's figure |
-| Flat timing across levels | met | func SS setup +12.1 ps (+15.1 ps across slice edges) and hold +23.6 ps, func FF hold +0.2 ps, shift SS hold +23.6 ps, shift FF hold +0.2 ps, all met | `make flat-timing`, top-21 with slice-19 |
-| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-21 |
-| X-propagation after reset | no control output unknown | none unknown from cycle 3 to 88 | `make xsim`, top-21's RTL |
+| Flat timing across levels | met | func SS setup +2.7 ps (also across slice edges) and hold +23.5 ps, func FF hold +1.4 ps, shift SS hold +23.5 ps, shift FF hold +1.4 ps, all met | `make flat-timing`, top-22 with slice-19 |
+| LVS with VDDQ separate | clean | slice and top pass (the top on the merged GDS) | sign-off of slice-19 and top-22 |
+| X-propagation after reset | no control output unknown | none unknown from cycle 3 to 88 | `make xsim`, top-22's RTL |
 
 ## Open
 
@@ -80,15 +81,6 @@ another run. Figures that rest on the SRAMs' typical-only views are estimates.
   to 8): a far snoop held by a same-set, same-partial-tag request, which the
   interface page allows, loses its egress slot while the far die sends in every
   word, and the backlog costs five more.
-- The clock balance along the strip is missed: the routed top's slices and
-  ends arrive 38.4 ps apart at SS and 33.8 ps at FF, against 30. The routed
-  trunks come out faster than the tree stage estimates, more so towards the
-  PHY end. `flow/comoe_d2d/clock_balance.tcl`, which the flow ran after its
-  third ECO round at commit 9a0f207 and which is now run by hand, brought them
-  within 20.0 and 24.3 ps by the threshold voltage of three tree buffers, but
-  flat timing then missed setup by 7.6 ps from the PHY end's `link_active`
-  into slice 0, whose path lives on that skew. Flat timing and sign-off meet
-  timing without it.
 - The cell count is 2.15 times the plan's 174,000, and the slice's utilization
   is above the plan's 52% within the locked die area.
 
@@ -125,6 +117,11 @@ levels.
 
 A stage is redone when the content of its inputs changes. `build/` is not kept
 in the repository, and `make` rebuilds every result from committed files.
+
+`flow/comoe_d2d/clock_balance.tcl` is not part of the build. It balanced the
+top's clock by a search over its whole tree after the third ECO round, as the
+flow ran it at commit 9a0f207, and it cost flat timing 22 ps on the PHY end's
+`link_active` into slice 0. The clock trim in its place only slows buffers.
 
 ## Tools
 
