@@ -321,6 +321,17 @@ runs:
        adaptive answer goes and the rest wait; the far die then returns the
        credits of both data channels in the same flits, one slice at a time
      - each slice's four answers reach the far die on alternating vcs
+   * - ``scoreboard``
+     - on slice 0, a data answer on vc 0, then two held requests that take
+       both ways of its set, then a snoop of this die on vc 0 that the far die
+       answers with data, then a third request to the set
+     - the third request waits until a held answer is released
+   * - ``scoreboard``
+     - on slice 0, five trials during a stream of 16 requests each, whose
+       answers are held until the trial ends: eight adaptive answers back to
+       back, a far snoop, then 3 to 7 escape answers and another far snoop
+     - every answer leaves at ``mesh_out`` with its own id restored, and each
+       stream is answered within 400 cycles
 
 Each new check was seen to fail on a broken copy of the RTL: with the
 hold-back removed (``reset_near``, ``reset_far`` and ``escape_link`` report a
@@ -344,6 +355,22 @@ slice 5's data class always preferring the adaptive vc, slice 5 sends ``vcs 0
 0 1 1`` (``slice 5 sent data answers 0 and 1 on vc 0 in turn while the other vc
 waited``). The phases add about 1,300 cycles to ``escape_link`` and 1,000 to
 ``latency``. The sign-off's mutant check has not been run on this bench yet.
+
+The two ``scoreboard`` rows answer the slice's survivors 19 and 101 of the
+top-22 draw (see Mutants). Each was seen to fail on a scratch copy of the RTL
+with that mutant applied by hand to ``u_slice0`` alone, and to pass on the
+unchanged RTL, at seed 1 in both ``scoreboard`` and ``hazard,scoreboard``.
+With the tail on vc 0 leaving ``data_open[0]`` set, the data answer to the
+snoop frees a held way and the third request goes at once (``far die: renamed
+id 0084 is already outstanding``, then ``a third request to a set was sent
+after a data answer to a snoop``). With entry 2 keeping the shifted word, the
+trial with five escape answers puts a stream request into entry 2 in the cycle
+of a write, and its answer leaves with the id of the request before it
+(``got ... id 6df6 ..., want ... id 6df7``). Only that trial reaches the
+cycle, because the freed credit comes back as an allocation six cycles after
+the write at L = 4, 7 and 8, and the other four trials end their reads one or
+two cycles to either side of it. The phases add about 1,200 cycles to
+``scoreboard``.
 
 The tests below share runs with the earlier ones, as the table of runs shows.
 ``+test`` takes several names separated by commas. Each test after the first
@@ -983,7 +1010,15 @@ and the top's whole sign-off of release 1.1 (commit 6b77a61) and of top-16
 configuration in between) both list the survivors 0, 25, 26 and 29 over all
 modules (26 of 30 caught) and 92, 100, 107 and 109 in control logic (16 of
 20 caught, against the bar of 14): top 107 was caught at adad852 and survives
-now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
+now. The slice's sign-off lists 0, 14, 20 and 107 in both runs. The rows
+marked top-22 draw come from sign-off's mutant draw on the RTL of top-22 with
+the data stream at L = 4 left out of the run list, a scratch run and not a
+sign-off of record, which left only those two survivors at the slice. Their
+numbers are of that draw. The same check on the bench with the new
+``scoreboard`` phases caught 30 of 30 over all modules and 20 of 20 in control
+logic at the slice. At the top that draw left 0 and 26 over all modules (28 of
+30 caught) and none in control logic, the same two as top 0 and top 25 in the
+table.
 
 .. list-table:: Survivors of the draws on this revision
    :header-rows: 1
@@ -1093,6 +1128,24 @@ now. The slice's sign-off lists 0, 14, 20 and 107 in both runs.
        its leader leaves
      - survives, not answered in this revision. It hangs a chain only when
        the chain's leader sits in that entry
+   * - slice 19, top-22 draw
+     - ``comoe_lookup``, a tail on vc 0 never clears ``data_open[0]``, so
+       after the first data answer on vc 0 every later tail on vc 0 retires
+       the way of the last data answer kept there
+     - caught by ``scoreboard``, with the mutant applied by hand and in the
+       mutant check run again on the same list. Only a data message whose head
+       opens no answer shows it, which is a data answer to a snoop of this
+       die. Its tail frees a way that a later request holds, and a third
+       request to that set is then sent
+   * - slice 101, top-22 draw (control)
+     - ``comoe_scoreboard``, pending allocation entry 2 keeps the word shifted
+       in from entry 3 when it is loaded in the same cycle as a pending write
+     - caught by ``scoreboard``, with the mutant applied by hand and in the
+       mutant check run again on the same list. The entry is loaded so only
+       when three allocations wait behind answer reads and a fourth comes in
+       the first cycle without one, which no earlier run reached. The
+       pending-allocation trials reach it once, and the request in entry 2
+       then gets the id of an older request restored on its answer
 
 Assertion runs
 --------------

@@ -107,6 +107,33 @@ and ``make targets`` after it.
 - Targets: 16 passed, 2 failed (cells 373,806, 2.15 times the plan; slice
   utilization 54.1% against 52%). Static IR VDD 1.66%, VSS 1.60%, VDDQ
   0.39%.
+- CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed on 5ef4bfd
+  in 17 minutes 17 seconds.
+
+Coverage and mutants without the failing runs
+---------------------------------------------
+
+Sign-off judges neither coverage nor mutants while a bench run fails. To see
+what they would give, ``signoff run --only lock,design,bench,mutants,coverage``
+ran on a scratch clone of 5ef4bfd whose design files left out the data stream
+at L = 4 and, at the top, ``mixed_rate`` (not a sign-off of record; its only
+failures were the pending rows with nothing under them)::
+
+    comoe_slice mutants all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    comoe_slice mutants control  95 % (at least 70), 19 of 20 caught
+    comoe_d2d   mutants all      93.333 % (at least 85), 28 of 30 caught (1 set aside)
+    comoe_d2d   mutants control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+Coverage passed with 99.6% of lines and 99.2% of branches at the slice and
+99.8% and 99.3% at the top. The slice's survivors 19 (a tail on vc 0 never
+clears ``data_open[0]`` in ``comoe_lookup``) and 101 (entry 2 of the
+scoreboard's pending allocations keeps a shifted word) were both reachable by
+legal inputs, and two new phases of the ``scoreboard`` test catch them (see
+the verification guide, section Mutants). Each failed on a copy of the RTL
+with the mutant applied by hand and passes on the unchanged RTL, and the
+same scratch check on the new bench caught 30 of 30 and 20 of 20 at the
+slice. The top's survivors 0 and 26 are the verification guide's top 0 and
+top 25. The top's mutants were not drawn again on the new bench.
 
 What was not checked
 --------------------

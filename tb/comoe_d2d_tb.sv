@@ -1639,6 +1639,8 @@ module comoe_d2d_tb;
     far_hold_line.delete(d2);
     drain(1000);
 
+    snoop_data_answer();
+
     // eight answers back to back to one slice while requests to it are granted
     foreach (busy[k]) begin
       automatic int one[$] = '{busy[k]};
@@ -1664,6 +1666,131 @@ module comoe_d2d_tb;
       mesh_req_pct = 0;
       drain(1000);
     end
+
+    pending_allocation_trials();
+  endtask
+
+  // A data answer to a snoop of this die carries no id of the scoreboard, so its tail must not retire the way that
+  // the last data answer on its slice and vc used. Both ways of that set are taken again before it arrives, and a
+  // third request to the set must still wait.
+  task automatic snoop_data_answer();
+    logic [45:0] lines[4];
+    int ids[4];
+    int snoop;
+    int waited;
+
+    note("scoreboard: data answer to a snoop of this die after a data answer on the same slice and vc");
+    foreach (lines[i])
+      lines[i] = line_in_set(0, 33);
+    ids[0] = mesh_request(lines[0], 1'b0, OP_READ);
+    waited = 0;
+    while (!delivered_at.exists(ids[0]) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!delivered_at.exists(ids[0]))
+      fail($sformatf("scoreboard: data answer to request %h missing", ids[0]));
+
+    // take both ways of the set
+    far_hold_line[lines[1]] = 1'b1;
+    far_hold_line[lines[2]] = 1'b1;
+    ids[1] = mesh_request(lines[1], 1'b0, OP_UPGRADE);
+    ids[2] = mesh_request(lines[2], 1'b0, OP_UPGRADE);
+    wait_received(ids[1], 300);
+    wait_received(ids[2], 300);
+
+    // snoop the same slice on vc 0, answered with data
+    far_snoop_data = 1'b1;
+    snoop = mesh_snoop(random_line(0), 1'b0);
+    waited = 0;
+    while (!far_arrival.exists(snoop) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (mesh.snoops.exists(snoop) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    far_snoop_data = 1'b0;
+    if (!far_arrival.exists(snoop) || mesh.snoops.exists(snoop))
+      fail($sformatf("scoreboard: snoop %h got no data answer", snoop));
+    else
+      note($sformatf("scoreboard: data answer to snoop %h left in cycle %0d", snoop, cycle));
+
+    // the set is still full
+    ids[3] = mesh_request(lines[3], 1'b0, OP_UPGRADE);
+    cycles(100);
+    if (received(ids[3]))
+      fail("scoreboard: a third request to a set was sent after a data answer to a snoop, which freed a way");
+    far_hold_line.delete(lines[1]);
+    cycles(150);
+    if (!received(ids[3]))
+      fail("scoreboard: the third request did not go after an answer freed a way");
+    far_hold_line.delete(lines[2]);
+    drain(1000);
+  endtask
+
+  // A new allocation goes into entry 2 of the four pending ones, in a cycle that also writes one, only when three
+  // wait behind answer reads and the fourth comes in the first cycle without a read. Each trial fills all four
+  // with eight answers back to back during a stream of requests, lets one write with a far snoop in between, and
+  // reads again for 3 to 7 cycles. The freed credit comes back as an allocation after a fixed number of cycles, so
+  // one of the lengths ends the reads in that cycle. The answers of the stream are held until the trial is over.
+  task automatic pending_allocation_trials();
+    logic [45:0] held[$];
+    int stream[$];
+    int first;
+    int waited;
+    int left;
+
+    note("scoreboard: answer bursts to slice 0 during streams of requests to it, second run of 3 to 7 answers");
+    for (int i = 0; i < 65; i++) begin
+      automatic logic [45:0] line = line_in_set(0, 95 + i / 2);
+      held.push_back(line);
+      far_hold_line[line] = 1'b1;
+      void'(mesh_request(line, 1'(i >= 40), OP_UPGRADE));
+    end
+    wait_held(65, 1000);
+
+    first = 40;
+    for (int length = 3; length <= 7; length++) begin
+      // eight adaptive answers, a snoop, then the escape answers and a snoop
+      far_hold_all = 1'b1;
+      for (int i = 0; i < 8; i++)
+        far_release(held[(length - 3) * 8 + i], 0);
+      far_send(far.make_snoop(random_line(0), 1'b0, 3'd0), 0);
+      for (int i = 0; i < length; i++)
+        far_release(held[first + i], 0);
+      far_send(far.make_snoop(random_line(0), 1'b0, 3'd0), 0);
+      first += length;
+
+      // Start the stream two cycles later, so that its first grants meet the first reads. It uses both vcs, so
+      // that the far die's credits for one channel do not run out before the pending entries do.
+      cycles(2);
+      stream.delete();
+      for (int i = 0; i < 16; i++)
+        stream.push_back(mesh_request(line_in_set(0, 16 * (length % 4) + i), 1'(i % 2), OP_UPGRADE));
+      wait_directed(200);
+      cycles(30);
+
+      // answer the stream
+      far_hold_all = 1'b0;
+      waited = 0;
+      left = 1;
+      while (left > 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+        left = 0;
+        foreach (stream[i])
+          left += mesh_reqs.exists(stream[i]) ? 1 : 0;
+      end
+      if (left > 0)
+        fail($sformatf("scoreboard: %0d of 16 stream requests not answered, second run of %0d answers", left, length));
+      else
+        note($sformatf("scoreboard: second run of %0d answers, stream answered %0d cycles after the trial", length,
+                       waited));
+    end
+    drain(1000);
   endtask
 
   // data packets: order within a channel and the RX path

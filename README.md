@@ -72,7 +72,8 @@ another run. Figures that rest on the SRAMs' typical-only views are estimates.
   stop's answers still reach ingress out of slice rotation, before they settle
   into it; each slice and channel holds two data messages, with one cycle of
   slack in its loop. While this run fails, sign-off judges neither level's
-  coverage and mutants.
+  coverage and mutants. A scratch run of those checks without the failing
+  runs passed both on both levels (run record `runs/slice-19-top-22.rst`).
 - Traffic whose slices are drawn at random runs below one flit per cycle out
   (bench `mixed_rate` at PHY latency 4: 0.9980 with half of all answers data,
   0.7310 for data messages alone), bounded by the eight far-die credits per
