@@ -135,6 +135,12 @@ same scratch check on the new bench caught 30 of 30 and 20 of 20 at the
 slice. The top's survivors 0 and 26 are the verification guide's top 0 and
 top 25. The top's mutants were not drawn again on the new bench.
 
+On commit 7852546, with the new phases, ``signoff run --only bench,gatesim``
+of both levels failed only on the pending rows: at the top the data stream
+at L = 4 and ``mixed_rate`` on RTL and on both netlists from every start (13
+of 15 and 20 of 24 items passed), at the slice the data stream at L = 4 (14
+of 15 and 22 of 24). CI passed on 7852546 in 19 minutes 20 seconds.
+
 What was not checked
 --------------------
 
