@@ -506,6 +506,13 @@ two answers for one slice arrive much closer together than one in four, because
 each slice and channel holds only two data messages at a time in its TX
 partition and on the far die.
 
+A far snoop that waits behind a local request to the same set and partial tag
+(see Ordering) loses its egress slot. While the far die sends a flit in every
+word, the receive buffers then keep a backlog, and a later word that must
+write the slice holding the only waiting flit loses a slot as well. In the
+sustained workload at L = 4 this gave 0.997 flit per cycle in at seed 1 and
+1.0 at seeds 2 to 8 (testbench run ``workload``, RTL of top-21).
+
 The block puts the credit of a received flit on ``tx_data`` 3 cycles after
 the flit was on ``rx_data``, or later by the time that the flit waits in its
 receive buffer. Each slice and channel has eight receive-buffer entries on the
