@@ -27,9 +27,9 @@ access only for a transfer that asks for it, also after power-up; a paused
 slice for a data request refused for its TX-buffer writes; far-die credits on
 `tx_data` 3 cycles after their flit, with the receive path one register
 shorter; and pause logic that Icarus compiles. Its layout is slice-19, whose
-RTL and flow did not change, and top-22, the top of top-21 laid out anew with
-a clock trim at the end of its last ECO round (run records
-`runs/slice-19-top-21.rst` and `runs/slice-19-top-22.rst`). Both sign-offs end SIGNOFF OPEN, on misses that
+RTL and flow did not change, and top-22, which is top-21 with a clock trim at
+the end of its third ECO round (run records `runs/slice-19-top-21.rst` and
+`runs/slice-19-top-22.rst`). Both sign-offs end SIGNOFF OPEN, on misses that
 stand in `signoff/pending` with their causes: the data stream at PHY latency 4
 reads 0.9850 at seed 1 against 0.99 (0.9790 to 0.9875 at seeds 1 to 8 with a
 random start), so neither level's coverage and mutants are judged; the top's
