@@ -133,7 +133,7 @@ the verification guide, section Mutants). Each failed on a copy of the RTL
 with the mutant applied by hand and passes on the unchanged RTL, and the
 same scratch check on the new bench caught 30 of 30 and 20 of 20 at the
 slice. The top's survivors 0 and 26 are the verification guide's top 0 and
-top 25. The top's mutants were not drawn again on the new bench.
+top 25, and the same check at the top on the new bench gave the same two.
 
 On commit 7852546, with the new phases, ``signoff run --only bench,gatesim``
 of both levels failed only on the pending rows: at the top the data stream
